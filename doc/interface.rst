@@ -1,0 +1,140 @@
+Ilhabela-MOCO interface
+=======================
+
+This page gives what you see at the ports and registers of ``moco``. The
+arithmetic behind the output data is given in the specification
+(``doc/specification.rst``).
+
+Ports
+-----
+
+========================== ===== ===== ========== ===========================================
+port                       dir   edge  clock      function
+========================== ===== ===== ========== ===========================================
+core_clk                   in    west             core clock, 120 MHz
+core_rst_n                 in    west             core reset, asserted low asynchronously
+apb_clk                    in    west             APB clock, 50 MHz, asynchronous to core_clk
+apb_rst_n                  in    west             APB reset, asserted low asynchronously
+in_valid                   in    north core_clk   input beat valid
+in_ready                   out   north core_clk   input beat accepted when high with in_valid
+in_data[127:0]             in    north core_clk   rx r in [32r+31:32r], I low, Q high
+in_slot[1:0]               in    north core_clk   transmit slot, 0 to 2
+in_bin[7:0]                in    north core_clk   range bin
+in_last                    in    north core_clk   last beat of a TDM cycle (slot 2, bin 255)
+out_valid                  out   south core_clk   output beat valid
+out_ready                  in    south core_clk   output beat taken when high with out_valid
+out_data[127:0]            out   south core_clk   corrected samples, same layout as in_data
+out_slot[1:0]              out   south core_clk   slot of the beat
+out_bin[7:0]               out   south core_clk   bin of the beat
+out_last                   out   south core_clk   last beat of a TDM cycle
+apb_psel                   in    west  apb_clk    APB select
+apb_penable                in    west  apb_clk    APB enable
+apb_pwrite                 in    west  apb_clk    APB write
+apb_paddr[11:0]            in    west  apb_clk    APB byte address
+apb_pwdata[31:0]           in    west  apb_clk    APB write data
+apb_prdata[31:0]           out   west  apb_clk    APB read data
+apb_pready                 out   west  apb_clk    APB ready
+apb_pslverr                out   west  apb_clk    APB error
+test_clk                   in    west             scan shift clock, 100 MHz
+test_mode                  in    west             scan test mode, static
+scan_en                    in    west             scan shift enable, static
+scan_in[7:0]               in    west  shift_clk  chain inputs, chains 2g and 2g+1 on shift_clk g
+scan_out[7:0]              out   west  shift_clk  chain outputs, chains 2g and 2g+1 on shift_clk g
+test_phase                 out   west  test_clk   high in the test_clk period that ends with the shift_clk0 edge
+bist_en                    in    west  core_clk   memory test request, synchronized inside
+bist_done                  out   west  core_clk   memory test finished
+bist_fail                  out   west  core_clk   a bank failed, valid with bist_done
+========================== ===== ===== ========== ===========================================
+
+Each input is driven by sg13g2_buf_4 and each output drives 10 fF. The input
+link has an external delay of 3.3 ns, the output link 3.8 ns, the APB 10 ns,
+and the scan ports 16 ns of the shift period. test_phase has 5 ns of the
+test_clk period.
+
+Links
+~~~~~
+
+Both links transfer a beat in each cycle in which valid and ready are both
+high. in_ready and out_valid are register outputs. in_ready is high at most
+once every ``P = 4 / LANES`` cycles, and out_valid, once high, stays high with
+the same beat until out_ready is seen high, except at the entry of a memory
+test, where out_valid falls and the beat is lost.
+
+Register map
+------------
+
+Registers are 32 bits wide at word addresses. An access to any other address,
+or with ``apb_paddr[1:0]`` not zero, completes with PSLVERR high, and a read then
+returns zero. Writes to read-only registers are ignored without an error.
+Unused bits read as zero.
+
+====== =========== ====== ============ ===============================================================
+offset name        access reset        fields
+====== =========== ====== ============ ===============================================================
+0x000  ID          RO     0x4D4F4301   block identifier
+0x004  WINDOW      RW     0x00FF0000   [7:0] WIN_LO, [23:16] WIN_HI, first and last counted bin
+0x008  THRESHOLD   RW     0x00000000   [31:0] least squared magnitude of a counted bin
+0x00C  GAIN        RW     0x10004000   [15:0] KP, unsigned Q1.15; [31:16] KI, unsigned Q0.16
+0x010  LOCK_TOL    RW     0x00000100   [15:0] largest loop error of a good update
+0x014  PHASE       RO     0x00000000   [15:0] step d of the last update, [31:16] rate r
+0x018  STATUS      RO/W1C 0x00000000   [0] LOCKED, [1] PAIR1 measured, [2] PAIR2 measured, [8] TAG_ERROR (write 1 to clear), [31:16] loop error of the last update
+0x01C  CYCLES      RO     0x00000000   [15:0] loop updates, [31:16] abandoned cycles, both wrapping
+0x020  BIST        RO     0x00000000   [11:0] fail bit of bank v, [16] DONE
+====== =========== ====== ============ ===============================================================
+
+The settings (WINDOW, THRESHOLD, GAIN, LOCK_TOL) apply to a whole TDM cycle.
+The values in the registers when a cycle's first beat is accepted are used for
+that cycle's correlation and its loop update. A write in the middle of a cycle
+reads back at once and applies from the next cycle.
+
+BIST keeps the fail bits and DONE of the last memory test until the next one
+starts.
+
+Where requests meet
+-------------------
+
+=========================================== =====================================================================
+requests                                    outcome
+=========================================== =====================================================================
+writer write and correlator read-back       different banks in the same cycle (slot s and bank 4(s-1)+3)
+writer and readout on one bank              different schedule phases, never the same cycle
+writer and readout on one half              the writer waits until the readout has issued every read of the slot it would overwrite
+last input beat against a slow readout      the beat waits until the previous cycle has at most 96 cycles of beats left
+register write against a running cycle      the cycle keeps the settings of its first beat, the write applies from the next one
+register read against a loop update         the read returns the state before or after the update, never a mixture
+two APB accesses                            one at a time, the second waits in PREADY low until the first is acknowledged
+APB access against a core reset             the access stays open and is carried out after the core leaves reset
+APB reset against an open access            an access already seen by the core completes there, the next waits for its acknowledge to fall
+memory test entry against traffic           the cycle in flight is abandoned, out_valid falls, in_ready stays low until exit
+TAG_ERROR write-1 against a new tag error   the flag stays set
+=========================================== =====================================================================
+
+Resets
+------
+
+======================== =================================================================================
+event                    outcome
+======================== =================================================================================
+core_rst_n alone         writer hunting, loop state zero, readout empty, registers at reset values, in_ready
+                         and out_valid low until two core_clk edges after release, open APB access held
+apb_rst_n alone          APB side idle, PREADY low, a request already seen by the core completes there
+both                     as both above
+minimum length           two cycles of the reset's own clock
+======================== =================================================================================
+
+Error and limit cases
+---------------------
+
+=================================== ==============================================================================
+case                                behaviour
+=================================== ==============================================================================
+tag sequence error, slot 3          beat discarded, cycle abandoned, TAG_ERROR set, hunt for slot 0 bin 0
+in_last early or missing            as a tag error
+a pair with no counted bin          pair not measured, err from the other pair or zero
+a pair sum of zero                  pair not measured
+phase across half a turn            the pair angles are averaged on their short arc, see the specification
+full-scale data                     41-bit sums hold 256 full-scale bins, rotated samples saturate
+sink stall                          input continues until the writer reaches a slot that is not yet read out
+memory test in mid-traffic          the cycle in flight is lost, the datapath restarts by hunting at exit
+register write in mid-cycle         applies from the next cycle
+=================================== ==============================================================================

@@ -1,0 +1,128 @@
+Design review
+=============
+
+The block plan was reviewed against the requirements before design work, by
+working concrete cases through it. A second review of the plan followed and
+added DR-9 to DR-13. Each row gives the failing case, its severity, the fix and
+the bench run or flow check that covers it. Bench runs are named by their
+``+test=`` argument (see the verification guide, section Testbench).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Two lanes at full rate. The readout trails the writer by one TDM cycle
+       and about 60 cycles, so for the last beats of a readout the writer
+       already writes the next cycle's slot 0 in the same half. A readout that
+       reads the writer's other half returns the wrong cycle.
+     - high
+     - The readout keeps its own cycle count and reads the half of that count.
+     - bench ``workload``, every beat of several back-to-back cycles compared
+   * - DR-2
+     - One coefficient set. The next cycle's coefficients load about 54 cycles
+       after its last beat, so a sink pause in slot 2 rotates the rest of the
+       cycle by the next cycle's phase.
+     - high
+     - Two coefficient sets, one for each half, selected by the readout's half.
+     - bench ``stall``, out_ready low across a cycle boundary while the next
+       cycle completes
+   * - DR-3
+     - The writer runs ahead of the readout: with one lane the latency grows to
+       about 2,565 cycles, and with two lanes a single 60-cycle stall leaves a
+       latency of 120 for good.
+     - high
+     - The writer is paced by the schedule counter of ``4 / LANES`` cycles, and
+       the last beat of a cycle waits until the previous readout has at most
+       96 cycles of beats left.
+     - bench ``stall`` (latency back within 111 after the stall),
+       latency_cycles of the one-lane build (not run yet)
+   * - DR-4
+     - Mean of the pair angles folded at half a turn, and an empty sum taken as
+       a measurement (threshold 0 with zero data).
+     - high
+     - Wrapped errors averaged on the short arc (see DR-9), one pair's error
+       alone, zero with none; a pair counts only with a counted bin and a sum
+       that is not zero.
+     - bench ``phase`` (steps of +179 and -179 degrees, empty pairs)
+   * - DR-5
+     - scan_en as a timed port that also selects the clocks gives about -7 ns
+       of slack in shift, and a divider whose outputs rest high gives extra
+       edges when scan_en changes.
+     - high
+     - scan_en is a static mode pin held by case analysis. Each shift clock is
+       a clock gate on test_clk enabled by a ring counter, so all four rest
+       low.
+     - shift and capture modes at sign-off, and the scan shift simulation on
+       the final netlist (not built yet)
+   * - DR-6
+     - bist_en switches A_BIST_EN while the writer or readout accesses the
+       macro, against the datasheet's idle-cycle rule, and March data leaves
+       as output beats.
+     - medium
+     - bist_en is synchronized, the datapath stops, A_MEN stays low a cycle,
+       A_BIST_EN rises from a register and A_BIST_MEN stays low one more
+       cycle. Exit reverses this and restarts the datapath.
+     - assertion in moco_sram_512x32, bench ``bist`` in mid-traffic
+   * - DR-7
+     - 40-bit pair sums overflow at full scale and read 180 degrees instead
+       of 0.
+     - medium
+     - 33-bit product parts, a 32-bit unsigned magnitude compare and 41-bit
+       sums.
+     - bench ``fullscale``, model self-test
+   * - DR-8
+     - The macro's pins are on its bottom edge, so the orientations of the
+       plan put every pin against the die edge.
+     - medium
+     - North row at R0 and south row at MX, both with pins facing the band.
+     - ``flow/check_placed.py`` in CI
+   * - DR-9
+     - Both pair errors wrapped separately. From ``p = 0`` with pair steps of
+       170 and 190 degrees the errors are +170 and -170, their mean is 0, and
+       the loop stays locked half a turn away.
+     - high
+     - ``err = wrap16(wrap16(e1 - p) + (wrap16(e2 - e1) >>> 1))``, the pair
+       angles averaged on their short arc before ``p`` is taken off.
+     - bench ``phase`` (acquisition from ``p = 0``), model self-test
+   * - DR-10
+     - A core reset or the end of a memory test in mid-cycle. The next beat is
+       slot 1, bin 100, and the plan gives the writer no rule, so it either
+       sends stale beats, misaligns every later cycle or hangs.
+     - high
+     - After a restart the writer discards beats until slot 0, bin 0. A tag
+       error abandons the cycle without output or loop update, sets
+       TAG_ERROR and hunts again.
+     - bench ``tags``, ``reset_core``, ``bist``
+   * - DR-11
+     - The scan ports are timed against the divided shift clocks, but no port
+       shows their phase, and the ring counter's start is undefined, so a
+       tester one test_clk period off loads wrong bits while timing signs off.
+     - high
+     - The ring is held at 0001 while scan_en is low, so the first test_clk
+       edge of a shift gives shift_clk0, and the output ``test_phase`` shows
+       ring bit 0 with a budget against test_clk.
+     - bench ``reset_min`` (test_phase sequence), shift mode at sign-off, the
+       scan shift simulation (not built yet)
+   * - DR-12
+     - An APB reset alone while a request sits in the core's synchronizer
+       clears the held address and data, so the core writes a wrong value;
+       a core reset alone clears the read data while the acknowledge crosses.
+     - high
+     - The held address, data and read data have no reset and are loaded only
+       for a new access, a new access starts only after the old acknowledge
+       has fallen, and each reset's outcome and minimum length are specified.
+     - bench ``reset_apb``, ``reset_core``, ``reset_min``
+   * - DR-13
+     - Settings written during cycle n reach the correlator's last bins and the
+       loop filter of cycle n, which a model by TDM cycle does not do.
+     - medium
+     - Settings are copied when a cycle's first beat is accepted and become
+       active after the previous cycle's loop update, so a cycle uses one set
+       throughout.
+     - bench ``apb`` (the settings case)

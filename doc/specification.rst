@@ -57,7 +57,11 @@ any beat but slot 2 bin 255, or ``in_last`` low on that beat) is a tag error.
 On a tag error the writer discards the beat, abandons the cycle (no output, no
 loop update, the half is not advanced), sets the sticky ``TAG_ERROR`` flag and
 returns to hunting. A beat with slot 0, bin 0 that ends hunting is stored as the
-first beat of the new cycle, in the same half as the abandoned one.
+first beat of the new cycle, in the same half as the abandoned one. Beats
+discarded while hunting set no flag and count as no abandoned cycle. After a
+completed cycle the writer expects slot 0, bin 0 of the next one, so any other
+beat there is a tag error. A tag-error beat is never stored, even when it
+carries slot 0, bin 0.
 
 ``in_ready`` is a register output. It is high only in the cycle of each period
 in which the writer may accept (schedule phase 0), and low while any of the
@@ -150,7 +154,10 @@ PHASE with the new ``r``.
 
 Lock. A loop update with at least one measured pair and ``|err| <= LOCK_TOL``
 counts as good, any other update clears the count. ``LOCKED`` is high after four
-good updates in a row. ``|-32768|`` is taken as 32768.
+good updates in a row, and falls at the first update that is not good.
+``|-32768|`` is taken as 32768. A completed cycle always gives a loop update,
+also with no measured pair, and PAIR1, PAIR2 and the loop error of STATUS show
+that update.
 
 Sine and cosine (rotation CORDIC, 16 iterations) of ``theta = d``. The internal
 ``x`` and ``y`` are 20-bit signed with 1.0 = 2^17, and ``z`` is 18-bit signed.
@@ -203,7 +210,11 @@ correlation and its loop update. Internally the register values are copied at
 that beat and become active once the previous cycle's loop update has finished,
 which is long before the new cycle's slot 1 reaches the correlator. A write
 that lands in the middle of a cycle therefore applies from the next cycle on,
-and the register reads back the new value at once.
+and the register reads back the new value at once. A write whose PREADY is
+seen before a cycle's first beat is offered applies to that cycle.
+
+Note that the CORDIC's angle error of up to about 3.5 LSB leaves slot 0 and
+slot 2 slightly rotated even at ``d = 0`` (``(c, s) = (32768, 2)`` there).
 
 Latency
 -------

@@ -103,11 +103,15 @@ last input beat against a slow readout      the beat waits until the previous cy
 register write against a running cycle      the cycle keeps the settings of its first beat, the write applies from the next one
 register read against a loop update         the read returns the state before or after the update, never a mixture
 two APB accesses                            one at a time, the second waits in PREADY low until the first is acknowledged
-APB access against a core reset             the access stays open and is carried out after the core leaves reset
+APB access against a core reset             the access stays open and is carried out after the core leaves reset; one that the core served just before the reset may be served again after it, so a write can land twice with the same value
 APB reset against an open access            an access already seen by the core completes there, the next waits for its acknowledge to fall
 memory test entry against traffic           the cycle in flight is abandoned, out_valid falls, in_ready stays low until exit
 TAG_ERROR write-1 against a new tag error   the flag stays set
 =========================================== =====================================================================
+
+The handshake's margins assume apb_clk no faster than 50 MHz and core_clk at
+120 MHz. PRDATA is zero for writes and outside the ready cycle. An access
+starts in the APB setup phase and completes after 5 to 8 apb_clk cycles.
 
 Resets
 ------

@@ -308,14 +308,16 @@ Memory test
 
 bist_en is synchronized in moco_mbist. On entry the writer, correlator and
 readout stop, in_ready and out_valid fall (a cycle in flight is lost), A_MEN is
-held low for a cycle, A_BIST_EN rises from a register, and A_BIST_MEN is held
+held low for two cycles (a request registered before the stop still reaches the
+macro in the first), A_BIST_EN rises from a register, and A_BIST_MEN is held
 low for one more cycle, as the macro's datasheet requires around a change of
 A_BIST_EN. The controller then runs March C- over all 12 banks at once with two
 data backgrounds (0x00000000 and 0x55555555):
 up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0), where 1 is the
 inverted background. Each collar compares its own read data and keeps a sticky
 fail bit. bist_done rises when the march ends and bist_fail then gives the OR
-of the 12 bits, which APB reads in BIST. Exit runs the entry steps in reverse
+of the 12 bits, which APB reads in BIST. From bist_en to bist_done takes
+10,250 core_clk cycles (10,240 March operations). Exit runs the entry steps in reverse
 and restarts the datapath as a core reset does, without clearing the
 registers.
 

@@ -312,7 +312,6 @@ module moco #(
     .sum_re         (sum_re),
     .sum_im         (sum_im),
     .sum_count      (sum_count),
-    .cycle_abort    (cycle_abort),
     .coef_valid     (coef_valid),
     .coef_half      (coef_half),
     .coef_cos       (coef_cos),

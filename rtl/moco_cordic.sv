@@ -18,6 +18,8 @@ module moco_cordic (
   // Rotation starts at 2^17 divided by the gain of 16 iterations.
   localparam logic signed [19:0] X_START = 20'sd79594;
 
+  localparam int ADD_WIDTH = 20;
+
   logic               busy;
   logic               rotating;
   logic               negate;
@@ -40,6 +42,27 @@ module moco_cordic (
   logic               result_clock;
 
   // arctangent of 2^-i in binary angle
+  // Sklansky parallel-prefix adder
+  function automatic logic [ADD_WIDTH-1:0] prefix_add(input logic [ADD_WIDTH-1:0] a, input logic [ADD_WIDTH-1:0] b,
+                                                      input logic carry_in);
+    logic [ADD_WIDTH-1:0] half_sum;
+    logic [ADD_WIDTH-1:0] carry_generate;
+    logic [ADD_WIDTH-1:0] carry_propagate;
+    half_sum = a ^ b;
+    carry_generate = a & b;
+    carry_generate[0] = carry_generate[0] | (half_sum[0] & carry_in);
+    carry_propagate = half_sum;
+    for (int k = 0; (1 << k) < ADD_WIDTH; k++) begin
+      for (int i = 0; i < ADD_WIDTH; i++) begin
+        if (i[k]) begin
+          carry_generate[i] = carry_generate[i] | (carry_propagate[i] & carry_generate[((i >> k) << k) - 1]);
+          carry_propagate[i] = carry_propagate[i] & carry_propagate[((i >> k) << k) - 1];
+        end
+      end
+    end
+    return half_sum ^ {carry_generate[ADD_WIDTH-2:0], carry_in};
+  endfunction
+
   function automatic logic signed [17:0] arctangent(input logic [3:0] i);
     case (i)
       4'd0:    return 18'sd8192;
@@ -113,16 +136,16 @@ module moco_cordic (
       z <= z_start;
       iteration <= '0;
     end else begin
-      x <= x + (y_shifted ^ {20{down}}) + 20'(down);
-      y <= y + (x_shifted ^ {20{!down}}) + 20'(!down);
-      z <= z + (step ^ {18{down}}) + 18'(down);
+      x <= prefix_add(x, y_shifted ^ {20{down}}, down);
+      y <= prefix_add(y, x_shifted ^ {20{!down}}, !down);
+      z <= 18'(prefix_add(20'(z), 20'(step ^ {18{down}}), down));
       iteration <= iteration + 4'd1;
     end
   end
 
   assign angle_out = z[15:0];
 
-  // sequence
+  // Sequence. A start abandons any operation in flight.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       busy <= 1'b0;
@@ -132,7 +155,7 @@ module moco_cordic (
       done <= 1'b0;
     end else begin
       finish <= last && rotating && !start;
-      done <= (last && !rotating && !start) || finish;
+      done <= ((last && !rotating) || finish) && !start;
       if (start) begin
         busy <= 1'b1;
         rotating <= mode;

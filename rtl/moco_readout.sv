@@ -34,7 +34,7 @@ module moco_readout #(
   localparam logic [INDEX_BITS-1:0] LAST_INDEX = INDEX_BITS'(PERIOD - 1);
 
   // cycles from a rotator lane's input to its output
-  localparam int LANE_LATENCY = 4;
+  localparam int LANE_LATENCY = 2;
 
   // A credit comes back 6 + PERIOD + LANE_LATENCY cycles after its read
   // decision, so this many keep one read in every period with the sink ready.

@@ -37,9 +37,19 @@ module moco_sram_512x32 (
     .A_BIST_BM   ({32{1'b1}})
   );
 
+  // Arm the check at the first reset. Before it the simulation starts from a
+  // random state, which the macro's rule does not cover.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(negedge reset_n) begin
+    reset_seen <= 1'b1;
+  end
+
   // The macro needs an idle cycle on both ports before and after each change
   // of A_BIST_EN, so check the last cycle with the old and the first with the new value.
-  assert property (@(posedge clock) disable iff (!reset_n)
+  assert property (@(posedge clock) disable iff (!reset_n || !reset_seen)
                    (bist_en == $past(bist_en)) || (!men && !bist_men && !$past(men) && !$past(bist_men)));
 
 endmodule

@@ -1,0 +1,87 @@
+# Ilhabela-MOCO flow settings
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+export MOCO_FLOW_DIR := $(FLOW_DIR)
+
+export DESIGN_NAME = moco
+export DESIGN_NICKNAME = moco
+export PLATFORM = ihp-sg13g2
+
+# SRAM macro
+export SRAM_NAME = RM_IHPSG13_1P_512x32_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+
+# Map against the slow corner, where the block has to close.
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Sources and constraints
+export LANES ?= 2
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)) $(SCRATCH_VERILOG_FILES)
+export VERILOG_TOP_PARAMS = LANES $(LANES)
+export SDC_FILE ?= $(FLOW_DIR)/constraints/flow.sdc
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+# Skip the generic ABC pass inside synth, which ran 20 minutes on this design
+# ahead of the mapping to the kit.
+export SYNTH_ARGS = -noabc
+export REMOVE_ABC_BUFFERS = 1
+
+# Outline, fixed at RTL freeze from the measured cell area after the tree and repair
+export OUTLINE_CELL_AREA_UM2 = 750000
+export OUTLINE_UTILIZATION = 0.53
+export OUTLINE_ASPECT = 4.5
+export OUTLINE_MARGIN_UM = 3.78
+export CORE_AREA := $(shell python3 $(FLOW_DIR)/floorplan/outline.py core)
+export DIE_AREA := $(shell python3 $(FLOW_DIR)/floorplan/outline.py die)
+
+# Macro rows
+export MACRO_GAP_UM = 20
+export MACRO_HALO_UM = 20
+
+# Tracks and layers
+export MAKE_TRACKS = $(FLOW_DIR)/scripts/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/scripts/layers.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Scan replacement ahead of the grid
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_replace.tcl
+
+# Power grid
+export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/scripts/supply_pins.tcl
+export GRID_METAL5_WIDTH_UM = 2.0
+export GRID_METAL5_ROWS = 8
+export GRID_TOPMETAL1_WIDTH_UM = 6.0
+export GRID_TOPMETAL1_PER_THIRD = 16
+export GRID_TAP_LENGTH_UM = 10.0
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export SCAN_CHAINS_PER_GROUP = 2
+export SCAN_GROUPS = 4
+
+# Clock tree, for the kit's fanout limit of 8
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+
+# Routing
+export OR_SEED = 7

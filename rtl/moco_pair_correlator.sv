@@ -198,7 +198,10 @@ module moco_pair_correlator (
       counted5 <= 1'b0;
     end else begin
       if (corr_valid) begin
-        tag1 <= '{pair: corr_slot[1], first: corr_bin == 8'd0, final_bin: corr_bin == 8'hFF, half: corr_half};
+        tag1.pair <= corr_slot[1];
+        tag1.first <= (corr_bin == 8'd0);
+        tag1.final_bin <= (corr_bin == 8'hFF);
+        tag1.half <= corr_half;
         inside1 <= (corr_bin >= win_lo) && (corr_bin <= win_hi);
       end
       if (valid1) begin

@@ -81,3 +81,221 @@ out.hex      the expected output beats in order, in the layout of in.hex
 final.hex    PHASE, STATUS & 0xFFFF0107, CYCLES and WINDOW after the last output beat
 count.hex    the numbers of input beats, output beats and register writes (without the closing line)
 ============ ===================================================================================
+
+Testbench
+---------
+
+The top-level testbench (``tb/moco_tb.sv``, module ``moco_tb``) is written
+from the specification and the interface alone. It drives and checks only the
+ports of ``moco`` at its default parameters. It takes every expected output
+beat and register value from the case files of the reference model, so the
+bench itself only drives, times and compares. Each run is one entry of the
+bench's plusargs in ``design.json`` and ends with ``BENCH PASS`` or
+``BENCH FAIL``.
+
+The bench drives its inputs and samples the outputs on the falling edge of
+their own clock (core_clk for the links, apb_clk for APB). A beat is taken on
+the rising edge at which valid and ready are both high, and since in_ready and
+out_valid are register outputs, the bench knows at the falling edge before it
+which beats will pass. Cycle counts below are counts of core_clk rising edges.
+Every run starts with both resets high for four core_clk cycles, in which
+nothing is judged, and then asserts them. The reset synchronizers start low in
+simulation, and registers behind a clock gate would miss their asynchronous
+clear if the synchronized reset never fell. The core clock takes its period
+from ``+period_ns``, apb_clk runs at 20 ns from a random phase (19.9 ns in the
+``apb`` run, so the phase between the clocks drifts through a whole period),
+and test_clk runs at 10 ns in every run. Random choices come from ``+seed``.
+
+Checks in every run
+~~~~~~~~~~~~~~~~~~~
+
+============================= ===================================================================================
+check                         rule
+============================= ===================================================================================
+output beats                  every beat equals the next line of ``out.hex`` (data, slot, bin and last), and no beat
+                              comes beyond the last one of the case
+held output beat              a beat that is not taken stays valid and unchanged until it is taken, except at a core
+                              reset and at memory test entry
+in_ready spacing              in_ready is never high in two adjacent cycles
+core reset                    in_ready and out_valid are low from the assertion of core_rst_n through the cycle after
+                              the first core_clk edge after its release
+memory test                   in_ready and out_valid stay low from 8 cycles after bist_en rises until it falls
+APB during resets             apb_pready is low while apb_rst_n is low, and while core_rst_n is low from the fifth
+                              apb_clk edge on (an access that the core finished before the reset may complete first)
+APB accesses                  every access completes within 200 apb_clk cycles, with the expected PSLVERR
+latency                       with the sink always ready, every cycle's latency is at most 111 cycles
+final registers               after the last output beat, PHASE, STATUS & 0xFFFF0107, CYCLES and WINDOW equal
+                              ``final.hex``
+============================= ===================================================================================
+
+The latency of a cycle runs from the edge that takes its last input beat to
+the edge that takes its first output beat. The bench pairs the two by
+following the tag rules of the writer on the beats that it sends, so the
+abandoned cycles of the tags case are skipped. The k-th completed input cycle
+belongs to the k-th cycle of ``out.hex``.
+
+Runs
+~~~~
+
+============= ================================= ===============================================================
+run           plusargs                          what it does
+============= ================================= ===============================================================
+workload      ``+test=workload``                workload case with the source always valid and the sink always
+                                                ready. Prints the throughput and latency figures, and fails if
+                                                the input ever waits longer than the schedule period (DR-1, DR-3).
+stall         ``+test=stall +seed=2``           workload case with random out_ready and pauses of 20 to 80
+                                                cycles, a pause of 1,600 cycles in slot 2 of cycle 1, a pause of
+                                                300 cycles that starts when a cycle's last input beat is taken
+                                                while the previous cycle is still coming out (DR-2), and a pause
+                                                of 60 cycles before the sink stays ready. Every cycle whose first
+                                                input beat comes after the last pause must meet the latency
+                                                limit, and there must be at least two (DR-3).
+tags          ``+test=tags``                    tags case, then STATUS: a write of all ones but bit 8 changes
+                                                nothing, and a write of bit 8 clears TAG_ERROR.
+apb           ``+test=apb +apb_ns=19.9``        reset values of all nine registers, four patterns on each
+                                                read-write register with the unused bits, distinct values to
+                                                catch aliasing, 11 unmapped and 12 misaligned addresses for read
+                                                and write (PSLVERR, read data zero, no effect), writes to the
+                                                read-only registers (no error, no effect), 32 accesses back to
+                                                back, a core reset that restores the reset values, and the
+                                                settings case with reads of ID and PHASE between its writes.
+phase         ``+test=phase``                   phase case, a core reset, then the empty case (DR-4).
+fullscale     ``+test=fullscale``               fullscale case (DR-7).
+bist          ``+test=bist``                    workload case, bist_en raised after 300 output beats, bist_done
+                                                awaited, bist_fail low, BIST reads 0 during the march and
+                                                0x00010000 after it. After bist_en falls the workload is sent
+                                                again from its first beat and compared whole, and CYCLES must
+                                                have grown by the case's counts. Then two memory tests are left
+                                                early, 6 and 2,000 cycles after bist_en rises. bist_done stays low,
+                                                BIST reads 0 after the one left in mid-march, and the next cycle
+                                                of traffic is correct (DR-6).
+reset_core    ``+test=reset_core``              core reset in mid-traffic with a read in its setup phase (the read
+                                                completes after the reset with the reset value), a short core
+                                                reset in mid-traffic followed by a read and an input beat in the
+                                                first cycle after it, the workload to its end, and a core reset
+                                                with a write in its setup phase (the write is carried out after
+                                                it).
+reset_apb     ``+test=reset_apb``               APB resets at eight points of a write (LOCK_TOL keeps the old or
+                                                takes the new value), an APB reset in mid-traffic during a read,
+                                                a short one with the bus idle, each followed by an access in the
+                                                first cycle after it. The workload runs through and is compared
+                                                whole.
+reset_min     ``+test=reset_min``               both resets at their minimum length from a random start state,
+              ``+verilator+rand+reset+2``       then the core reset, the APB reset and both together at their
+              ``+verilator+seed+7``             minimum length, each started at every core cycle of one write
+                                                handshake (setup phase to the acknowledge falling), in
+                                                mid-traffic. After each core reset the workload restarts in the
+                                                first cycle and its first cycle must come out correct. Also a
+                                                core reset with apb_clk stopped and an APB reset with core_clk
+                                                stopped.
+modes         ``+test=modes``                   test_phase high in functional mode, a shift sequence under the
+                                                test protocol (test_phase high in one test_clk period of four),
+                                                then a return to functional mode through a reset and one cycle of
+                                                the workload.
+============= ================================= ===============================================================
+
+Figures
+~~~~~~~
+
+============================ =============================================================================
+figure                       meaning
+============================ =============================================================================
+``cycles_per_beat``          the larger of the mean intervals between taken input beats and between taken
+                             output beats over the workload run
+``lanes``                    ``4 / cycles_per_beat`` rounded, which must be 1 or 2, and the measured
+                             in_ready period must equal ``4 / lanes``
+``latency_cycles``           the largest latency of the run, printed only by runs whose sink is always ready
+============================ =============================================================================
+
+Running the bench
+~~~~~~~~~~~~~~~~~
+
+Run ``signoff run signoff/moco.toml --only design,bench`` from the project's
+root. To run it by hand, build it with Verilator from the root with the kit's
+SRAM model and the cell models, and give each run its plusargs::
+
+  verilator --binary --timing -j 4 -Wno-fatal -DFUNCTIONAL --timescale 1ns/1ps \
+    --top-module moco_tb <cell models> \
+    $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+    $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    <files of design.json> tb/moco_tb.sv
+  obj_dir/Vmoco_tb +test=stall +seed=2 +period_ns=8.333
+
+Four-state check
+~~~~~~~~~~~~~~~~
+
+``tests/xcheck/run.sh`` simulates the RTL in Icarus Verilog with the kit's
+cell and SRAM models (``-DFUNCTIONAL``). After reset it checks on every edge
+of both clocks that no control output (in_ready, out_valid, out_last,
+apb_pready, apb_pslverr, bist_done, bist_fail, test_phase, scan_out) is X or
+Z, through two register reads and one cycle of counting data. It exits
+non-zero unless the simulation closes with ``XCHECK PASS`` and all 768 beats
+come out. ``tests/xcheck/run.sh +no_reset`` skips the reset and must fail, and
+``XCHECK_DESIGN`` names another design description to run on.
+
+Note that Icarus skips the concurrent assertions of the RTL
+(``-gsupported-assertions``), so they are checked only by Verilator. The check
+tests for unknown bits by the parity of the outputs, since the ``$isunknown``
+of Icarus 13 is true for a known concatenation.
+
+Results
+~~~~~~~
+
+The bench was run on the RTL with ``signoff run signoff/moco.toml --only
+design,bench`` and then ``--only coverage,mutants``. The design check passed
+all 14 items, and all eleven runs passed, in 11.9 s of simulation together. The times below are
+those of a Verilator build of the same sources.
+
+============= ======== ======= ====================================================================
+run           result   time    note
+============= ======== ======= ====================================================================
+workload      pass     0.9 s   4,608 beats, cycles_per_beat 2.0000, lanes 2, latency 60
+stall         pass     0.9 s   latency 104 for each cycle after the last pause, about 400 for the
+                               cycle held by the pause of DR-2
+tags          pass     1.1 s   3,840 beats, latency 60
+apb           pass     0.8 s   latency 60
+phase         pass     1.9 s   phase and empty cases, latency 60
+fullscale     pass     0.9 s   latency 60
+bist          pass     2.0 s   bist_done about 10,240 cycles after bist_en, latency 60
+reset_core    pass     1.2 s   latency 60
+reset_apb     pass     0.9 s   latency 60
+reset_min     pass     6.4 s   the resets swept over 26 core cycles of a write, latency 60
+modes         pass     0.2 s   latency 60
+============= ======== ======= ====================================================================
+
+The figures are cycles_per_beat 2.0, lanes 2 and latency_cycles 60 against
+the limit of 111. After a sink pause the latency settles at 104, since the
+last-beat rule then keeps up to 96 cycles of the previous cycle ahead of the
+first beat. A copy of the RTL with LANES = 1, built outside the project, also
+passed every run, with cycles_per_beat 4.0, lanes 1 and latency_cycles 62
+(106 after a sink pause). The bench itself never overrides LANES.
+
+The runs cover 99.5% of the RTL's lines and 98.8% of its branches, and they
+caught 27 of 30 mutants over all modules and 18 of 20 in control logic. The
+survivors are an inverted low bit of the correlator's squared magnitude, the
+reset bypass of test_mode, the read flag of a bank in the memory test, the
+exit state of the memory test controller, and a lost reset of a rotator lane
+register.
+
+The four-state check passed on the RTL, with no unknown control output in
+4,689 checks and all 768 beats out, and with ``+no_reset`` it failed as it
+must (in_ready, out_valid and out_last stay unknown).
+
+The bench was also run on a behavioural stand-in of the block with single
+faults, and it failed on each: one flipped data bit, a latency of 121 cycles,
+out_valid dropped before a beat was taken, and an address decoder that
+ignores the upper address bits.
+
+Not covered
+~~~~~~~~~~~
+
+- A tag error and a write of one to TAG_ERROR in the same cycle. The bench
+  cannot place an APB write on one core cycle.
+- A register read that meets a loop update. The case files give no PHASE
+  value between updates, so the read data is not compared.
+- When bist_done falls after the memory test. The specification does not
+  say, so it is not checked.
+- The reset bypass of test_mode, and capture mode. They are left to the scan
+  simulation.
+- A failing bank in the memory test. The kit's SRAM model has no fault, so
+  bist_fail high and the fail bits of BIST are never seen.

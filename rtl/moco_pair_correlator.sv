@@ -151,9 +151,19 @@ module moco_pair_correlator (
     return rows;
   endfunction
 
+  // Arm the checks at the first reset, since the simulation starts from a
+  // random state before it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(negedge reset_n) begin
+    reset_seen <= 1'b1;
+  end
+
   // Every stage register holds its beat for two cycles, so beats must be at
   // least two cycles apart.
-  assert property (@(posedge clock) disable iff (!reset_n) !(corr_valid && valid1));
+  assert property (@(posedge clock) disable iff (!reset_n || !reset_seen) !(corr_valid && valid1));
 
   // pipeline control
   always_ff @(posedge clock or negedge reset_n) begin

@@ -166,9 +166,19 @@ module moco_phase_tracker (
     end
   end
 
+  // Arm the checks at the first reset, since the simulation starts from a
+  // random state before it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(negedge reset_n) begin
+    reset_seen <= 1'b1;
+  end
+
   // The pairs of a cycle are hundreds of cycles apart, so a sum never meets
   // an update in progress.
-  assert property (@(posedge clock) disable iff (!reset_n)
+  assert property (@(posedge clock) disable iff (!reset_n || !reset_seen)
                    !sum_valid || !(norm_valid || vector_start || vector_busy || rotate_busy || (loop_stage != '0)));
 
   // Shift the sums. They hold until the next pair, so they are read here directly.

@@ -326,7 +326,17 @@ module moco_readout #(
     end
   end
 
-  assert property (@(posedge clock) disable iff (!reset_n) rotated_valid == {LANES{rotated_valid[0]}});
+  // Arm the checks at the first reset, since the simulation starts from a
+  // random state before it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(negedge reset_n) begin
+    reset_seen <= 1'b1;
+  end
+
+  assert property (@(posedge clock) disable iff (!reset_n || !reset_seen) rotated_valid == {LANES{rotated_valid[0]}});
 
   assign beat_valid = rotated_valid[0] && (rotated_index == LAST_INDEX);
 
@@ -398,7 +408,7 @@ module moco_readout #(
   end
 
   // The credits bound the beats in flight to the buffer and output register.
-  assert property (@(posedge clock) disable iff (!reset_n) !push || (buffer_count != COUNT_BITS'(DEPTH)));
+  assert property (@(posedge clock) disable iff (!reset_n || !reset_seen) !push || (buffer_count != COUNT_BITS'(DEPTH)));
 
   // output register
   moco_clock_gate u_out_gate (

@@ -65,6 +65,10 @@ settings   THRESHOLD and KP written in cycle 1 while the magnitude  DR-13, regis
            of slot 2 bin 255 lies between the old and new
            thresholds, WINDOW and LOCK_TOL in cycle 2, GAIN at the
            first beat of cycle 3, read-only and unused bits
+threshold  6 cycles of noise, 300 rms, with one bin whose later     threshold edge, 32-bit magnitude
+           elements lie on the Q axis (pair 1) and the I axis       compare, each bit of the squares
+           (pair 2) at 32,767, 32,766 and -32,768, and THRESHOLD
+           equal to the squared magnitude or one above it
 ========== ======================================================== =======================================
 
 Each case has five files. Every file begins with a comment line that names
@@ -160,7 +164,7 @@ apb           ``+test=apb +apb_ns=19.9``        reset values of all nine registe
                                                 back, a core reset that restores the reset values, and the
                                                 settings case with reads of ID and PHASE between its writes.
 phase         ``+test=phase``                   phase case, a core reset, then the empty case (DR-4).
-fullscale     ``+test=fullscale``               fullscale case (DR-7).
+fullscale     ``+test=fullscale``               fullscale case (DR-7), a core reset, then the threshold case.
 bist          ``+test=bist``                    workload case, bist_en raised after 300 output beats, bist_done
                                                 awaited, bist_fail low, BIST reads 0 during the march and
                                                 0x00010000 after it. After bist_en falls the workload is sent
@@ -190,8 +194,14 @@ reset_min     ``+test=reset_min``               both resets at their minimum len
                                                 stopped.
 modes         ``+test=modes``                   test_phase high in functional mode, a shift sequence under the
                                                 test protocol (test_phase high in one test_clk period of four),
-                                                then a return to functional mode through a reset and one cycle of
-                                                the workload.
+                                                then a return to functional mode through a reset. A core reset
+                                                with the clocks stopped, once with test_mode low and once in
+                                                capture mode: the first in_ready must come exactly two core_clk
+                                                edges earlier in capture mode, since the reset then bypasses the
+                                                synchronizer. Four core resets in capture mode in mid-read-out,
+                                                one core cycle apart, each with the clocks stopped, after which
+                                                the workload restarts and its first cycle must come out
+                                                correct. Then functional mode and one cycle of the workload.
 ============= ================================= ===============================================================
 
 Figures
@@ -242,25 +252,26 @@ Results
 ~~~~~~~
 
 The bench was run on the RTL with ``signoff run signoff/moco.toml --only
-design,bench`` and then ``--only coverage,mutants``. The design check passed
-all 14 items, and all eleven runs passed, in 11.9 s of simulation together. The times below are
-those of a Verilator build of the same sources.
+lock,design,bench`` and then ``--only coverage`` and ``--only mutants``. The
+design check passed all 14 items, and all eleven runs passed, in 13.0 s of
+simulation together. The times below are those of the sign-off run.
 
 ============= ======== ======= ====================================================================
 run           result   time    note
 ============= ======== ======= ====================================================================
-workload      pass     0.9 s   4,608 beats, cycles_per_beat 2.0000, lanes 2, latency 60
-stall         pass     0.9 s   latency 104 for each cycle after the last pause, about 400 for the
+workload      pass     0.5 s   4,608 beats, cycles_per_beat 2.0000, lanes 2, latency 60
+stall         pass     0.7 s   latency 104 for each cycle after the last pause, about 400 for the
                                cycle held by the pause of DR-2
-tags          pass     1.1 s   3,840 beats, latency 60
-apb           pass     0.8 s   latency 60
-phase         pass     1.9 s   phase and empty cases, latency 60
-fullscale     pass     0.9 s   latency 60
-bist          pass     2.0 s   bist_done about 10,240 cycles after bist_en, latency 60
-reset_core    pass     1.2 s   latency 60
-reset_apb     pass     0.9 s   latency 60
-reset_min     pass     6.4 s   the resets swept over 26 core cycles of a write, latency 60
-modes         pass     0.2 s   latency 60
+tags          pass     0.7 s   3,840 beats, latency 60
+apb           pass     0.6 s   latency 60
+phase         pass     1.3 s   phase and empty cases, latency 60
+fullscale     pass     1.1 s   fullscale and threshold cases, latency 60
+bist          pass     1.3 s   bist_done about 10,240 cycles after bist_en, latency 60
+reset_core    pass     0.8 s   latency 60
+reset_apb     pass     0.6 s   latency 60
+reset_min     pass     4.7 s   the resets swept over 26 core cycles of a write, latency 60
+modes         pass     0.6 s   first in_ready 4 edges after a core reset with test_mode low and 2
+                               with it high, latency 60
 ============= ======== ======= ====================================================================
 
 The figures are cycles_per_beat 2.0, lanes 2 and latency_cycles 60 against
@@ -271,11 +282,33 @@ passed every run, with cycles_per_beat 4.0, lanes 1 and latency_cycles 62
 (106 after a sink pause). The bench itself never overrides LANES.
 
 The runs cover 99.5% of the RTL's lines and 98.8% of its branches, and they
-caught 27 of 30 mutants over all modules and 18 of 20 in control logic. The
-survivors are an inverted low bit of the correlator's squared magnitude, the
-reset bypass of test_mode, the read flag of a bank in the memory test, the
-exit state of the memory test controller, and a lost reset of a rotator lane
-register.
+caught 29 of 30 mutants over all modules (4 more proved equivalent and 1 set
+aside) and 19 of 20 in control logic. The table lists every mutant that
+survived a mutant run, with its verdict.
+
+========================================== ======================================================================
+mutant                                     verdict
+========================================== ======================================================================
+bit 0 of the Q magnitude inverted in the   caught by the threshold case in the fullscale run. A bin exactly at
+correlator's square                        THRESHOLD or one below it changes its count by any error in the
+                                           square.
+test_mode stuck at 0 at the bypass of the  caught by the modes run, where the first in_ready after a core reset
+core reset synchronizer                    no longer comes two edges earlier in capture mode.
+valid flag of a rotator lane's row stage   caught by the modes run. A core reset in capture mode with the clocks
+never reset                                stopped leaves the flag set, and the lane's extra sample shifts every
+                                           following output beat.
+test read term of a bank's read-register   survives, not visible at the ports. The macro's A_DOUT changes only at
+enable stuck at 1                          a read, and every read is followed by the reload of the read register,
+                                           so reloading it in every cycle gives the same value. The values differ
+                                           only after a core reset that falls between a read and its reload, and
+                                           after a reset no unit uses the read register before its next read.
+exit state of the memory test controller   survives, not visible at the ports. A_BIST_EN falls one cycle early at
+lost from the A_BIST_EN request            exit, when the functional port and the test port of the macro are both
+                                           idle, and the macro model does nothing in that cycle on either port.
+                                           Only the idle-cycle assertion in moco_sram_512x32 sees it. A copy of
+                                           the RTL with this change failed that assertion in the bist run, but
+                                           mutant runs simulate the RTL without its assertions.
+========================================== ======================================================================
 
 The four-state check passed on the RTL, with no unknown control output in
 4,689 checks and all 768 beats out, and with ``+no_reset`` it failed as it
@@ -295,7 +328,8 @@ Not covered
   value between updates, so the read data is not compared.
 - When bist_done falls after the memory test. The specification does not
   say, so it is not checked.
-- The reset bypass of test_mode, and capture mode. They are left to the scan
+- Capture mode beyond core resets with the clocks stopped and plain traffic,
+  and the APB reset bypass of test_mode. They are left to the scan
   simulation.
 - A failing bank in the memory test. The kit's SRAM model has no fault, so
   bist_fail high and the fail bits of BIST are never seen.

@@ -397,8 +397,37 @@ def settings_case():
     return case, moco, outputs
 
 
+def threshold_case():
+    case = Case("threshold", "a single bin whose squared magnitude meets the threshold exactly or misses it by one")
+    rng = random.Random(7)
+
+    # Each later element lies on an axis, pair 1's on Q and pair 2's on I, with pair angles of 40 and -60 degrees.
+    edges = [(32767, 0), (32766, 1), (32766, 0), (32767, 1), (-32768, 1), (-32768, 0)]
+    for cycle, (value, above) in enumerate(edges):
+        grid = echo_grid(rng, [], 0, 0, 300)
+        bin_index = 37 + 40 * cycle
+        later1 = (0, value)
+        later2 = (value, 0)
+        angle1 = cmath.phase(complex(*later1)) - math.radians(40)
+        angle2 = cmath.phase(complex(*later2)) + math.radians(60)
+        grid[1][bin_index][0] = later1
+        grid[0][bin_index][3] = quantize(20000 * cmath.exp(1j * angle1))
+        grid[2][bin_index][0] = later2
+        grid[1][bin_index][3] = quantize(20000 * cmath.exp(1j * angle2))
+        case.write(model.THRESHOLD, value * value + above)
+        case.add(beats_of(grid))
+    moco, outputs = case.run()
+    for update, (value, above) in zip(moco.trace, edges):
+        counted = not above
+        assert update.pair1.count == int(counted) and update.pair2.count == int(counted)
+        assert update.pair1.measured == counted and update.pair2.measured == counted
+        if counted:
+            assert abs(model.degrees(model.wrap16(update.angle1 - update.angle2)) - 100) < 1
+    return case, moco, outputs
+
+
 def main():
-    builders = (workload_case, phase_case, empty_case, fullscale_case, tags_case, settings_case)
+    builders = (workload_case, phase_case, empty_case, fullscale_case, tags_case, settings_case, threshold_case)
     for builder in builders:
         case, moco, outputs = builder()
         print_trace(moco)

@@ -1,0 +1,208 @@
+Ilhabela-MOCO timing constraints
+================================
+
+Constraints
+-----------
+
+The block is timed in four modes, each with its own SDC in
+``flow/constraints``: ``func.sdc`` (the main mode), ``shift.sdc``,
+``capture.sdc`` and ``bist.sdc``. A mode file sets its case analysis and
+sources the shared files, which are arranged by clock and by interface. The
+sign-off configuration ``signoff/moco.toml`` names the four mode files, and the
+implementation flow reads ``flow.sdc``, which times all modes at once.
+
+================== ===========================================================
+file               contents
+================== ===========================================================
+core_clk.sdc       core_clk and its uncertainty
+apb_clk.sdc        apb_clk and its uncertainty
+test_clk.sdc       test_clk and the four shift clocks
+environment.sdc    drivers, loads and derates
+link_ports.sdc     input and output links against core_clk
+apb_ports.sdc      APB pins against apb_clk
+bist_ports.sdc     bist_done and bist_fail against core_clk
+bist_request.sdc   bound on the asynchronous bist_en
+scan_ports.sdc     scan_in and scan_out against their shift clocks, test_phase
+scan_idle.sdc      scan pins outside shift
+reset_ports.sdc    bounds on the asynchronous resets
+apb_handshake.sdc  bounds on the APB request and acknowledge crossings
+================== ===========================================================
+
+A mode file finds the shared files beside itself. When the flow reads a copy
+from its results folder, the files are taken from ``$MOCO_FLOW_DIR/constraints``
+instead, which ``flow/config.mk`` exports. The instance names are those of the
+flat netlist, so the files apply to the synthesized netlist and to every
+database after it.
+
+Clocks and uncertainty
+~~~~~~~~~~~~~~~~~~~~~~
+
+The setup uncertainty is 3% of each period and the hold uncertainty is 50 ps
+for every clock.
+
+============= ========= ============= ============ ===================
+clock         period    setup margin  hold margin  modes
+============= ========= ============= ============ ===================
+core_clk      8.333 ns  0.25 ns       0.05 ns      func, capture, bist
+apb_clk       20 ns     0.6 ns        0.05 ns      func, bist
+test_clk      10 ns     0.3 ns        0.05 ns      shift
+shift_clk0-3  40 ns     1.2 ns        0.05 ns      shift
+============= ========= ============= ============ ===================
+
+Each shift clock is a generated clock on the output pin of its clock gate in
+``moco_shift_clocks`` (``u_shift_clocks.g_gate[g].u_gate.u_gate/GCLK``).
+Group ``g`` takes the test_clk edges ``2g+1``, ``2g+2`` and ``2g+9``, so
+shift_clk0 rises at 0 ns and shift_clk3 at 30 ns, each with a 5 ns pulse every
+40 ns. The master is test_clk itself. The gate (sg13g2_slgcp_1) has no timing
+arc from its enable to ``GCLK``, only the clock arc from ``CLK``, so the
+latency of a shift clock cannot run through the ring register behind the
+enable. A ``-combinational`` copy of test_clk on the same pin was tried as the
+master, with its propagation stopped at the pin. The timer then reported 2,836
+registers with two clocks (test_clk's copy and the shift clock), so the copy
+was left out. The latencies of both forms were equal on a test netlist.
+
+The group clock multiplexers (``moco_clock_mux``) are resolved by case
+analysis on test_mode and scan_en in every mode, so exactly one clock passes
+each of them and no ``set_clock_sense`` is needed.
+
+Modes and case analysis
+~~~~~~~~~~~~~~~~~~~~~~~
+
+test_mode and scan_en are static pins, held by case analysis in every mode.
+The inputs that a mode does not use are held as well, because the test
+protocol holds them.
+
+======== ========= ======= ===================== ==============================================
+mode     test_mode scan_en bist_en               other pins held
+======== ========= ======= ===================== ==============================================
+func     0         0       0                     test_clk 0, scan_in 0, test_phase 1
+shift    1         1       0                     core_clk and apb_clk 0, resets 1, functional
+                                                 inputs 0
+capture  1         0       0                     test_clk and apb_clk 0, scan_in 0, test_phase 1
+bist     0         0       free, bounded         test_clk 0, scan_in 0, test_phase 1
+======== ========= ======= ===================== ==============================================
+
+The kit's scan registers check the setup of ``SCD`` whatever ``SCE`` is, so
+the scan inputs are held in the modes in which scan_en is low, and the
+functional inputs are held in shift. test_phase is held high outside shift,
+since scan_en holds the ring at 0001 through its asynchronous set and clears,
+which the timer does not follow through a register.
+
+bist_en is low in func, shift and capture. In bist mode it is left free and
+timed as an asynchronous input, since its fall ends the memory test and takes
+the same synchronizer as its rise. The specification holds bist_en by case
+analysis in every mode. This one exception keeps the synchronizer's input
+bounded and visible to the crossing check.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every budget counts from the mean clock arrival at the block's registers.
+The port files source ``/opt/signoff/sdc.tcl`` and give each delay the words
+that ``at_mean_arrival`` returns. That is ``-clock CLOCK`` before the tree, and
+it adds a ``-reference_pin`` on the register nearest the mean once the tree is
+built. Each input is driven by sg13g2_buf_4, each output drives 10 fF, and the
+minimum delays are 0 ns. The time left inside the block is the period less the
+outside budget and the setup uncertainty, counted from the launching edge.
+
+=============================== =========== ======== ================ =========
+ports                           clock       outside  modes            inside
+=============================== =========== ======== ================ =========
+in_* inputs and in_ready        core_clk    3.3 ns   func, capture,   4.78 ns
+                                                     bist
+out_* outputs and out_ready     core_clk    3.8 ns   func, capture,   4.28 ns
+                                                     bist
+apb_p* inputs and outputs       apb_clk     10 ns    func, bist       9.4 ns
+scan_in[2g], scan_in[2g+1]      shift_clk g 16 ns    shift            22.8 ns
+scan_out[2g], scan_out[2g+1]    shift_clk g 16 ns    shift            22.8 ns
+test_phase                      test_clk    5 ns     shift            4.7 ns
+=============================== =========== ======== ================ =========
+
+The limits leave the ports below to the constraints. Each takes a budget that
+the specification already uses for its clock, and ``signoff/moco.toml`` holds
+the SDC to it.
+
+=============================== =========== ======== ================ =========
+ports                           clock       outside  modes            inside
+=============================== =========== ======== ================ =========
+bist_done, bist_fail            core_clk    3.8 ns   func, capture,   4.28 ns
+                                                     bist
+apb_p* inputs                   core_clk    3.3 ns   capture          4.78 ns
+apb_p* outputs                  core_clk    3.8 ns   capture          4.28 ns
+scan_out                        core_clk    3.8 ns   func, capture,   4.28 ns
+                                                     bist
+functional outputs              test_clk    5 ns     shift            4.7 ns
+=============================== =========== ======== ================ =========
+
+bist_done and bist_fail are read on core_clk. In capture the APB registers run
+on core_clk, so the APB pins take the link budgets there. Outside shift a scan
+output carries its chain end's functional value on core_clk. In shift the
+tester masks the functional outputs and strobes against test_clk, as it does
+test_phase. Every chain should end near the west end of its group, because
+scan_out must reach the west edge within 4.28 ns in the functional modes.
+
+Derates of 5% apply early and late to cell and net delays. The macro has slow,
+typical and fast views, so no instance needs a larger derate. The fast corner
+takes the macro's view at -55 C, since the kit has none at -40 C.
+
+Crossings and asynchronous inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No clock pair is declared asynchronous and no crossing is cut. Each crossing
+and each asynchronous input keeps a bound, written as
+``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold`` on the
+same paths.
+
+======================================== ========= =======================================================
+paths                                    bound     reason
+======================================== ========= =======================================================
+req, req_write, req_addr, req_wdata      8.333 ns  the core's synchronizer shows req one full core_clk
+to core_clk                                        period after it can first sample it, so the held access
+                                                   settles before it is used
+ack, ack_rdata, ack_slverr to apb_clk    8.333 ns  the same rule, which is tighter than the APB period
+core_rst_n, apb_rst_n                    8.333 ns  a release reaches every stage it drives within one cycle
+                                                   of the fastest clock it meets
+bist_en (bist mode)                      8.333 ns  into the first stage of the synchronizer in moco_mbist
+======================================== ========= =======================================================
+
+The handshake bounds select the registers by name and count them (46 request
+and 34 answer registers). A netlist in which the names have changed stops the
+SDC with an error instead of dropping the bound. In shift the resets are held
+released by case analysis, since a reset would clear the chains. In capture
+test_mode bypasses both reset synchronizers, so each reset reaches every
+register directly under the same bound. The tester changes the resets only
+while the clocks are stopped.
+
+Flow constraints
+~~~~~~~~~~~~~~~~
+
+``flow.sdc`` times all modes at once for placement, clock tree and repair. It
+defines every clock and leaves test_mode and scan_en free, so that the group
+multiplexers pass the shift clocks as well as core_clk and the shift paths
+between groups get hold repair. These differences from the mode files follow:
+
+- The functional clocks and the test clocks are logically exclusive, since
+  they share the multiplexers but never run together.
+- The APB registers see apb_clk and core_clk. Paths that meet the two clocks
+  at those registers, or at the APB pins with the other clock's budget, are
+  false.
+- The handshake bounds apply only where apb_clk launches into core_clk or
+  back, so that the same registers keep their hold checks on core_clk in
+  capture.
+- scan_en and test_mode are bounded to one shift period (40 ns) with a
+  minimum of 0 ns, because the protocol waits a shift period after changing
+  them.
+
+Before the tree ``at_mean_arrival`` gives plain clock references. Source the
+file again after the tree is built, with ``::clock_tree_built`` set to 1, so
+that the port budgets take their reference pins.
+
+Checks run
+~~~~~~~~~~
+
+``signoff run signoff/moco.toml --early`` was run on the flow's synthesized
+netlist and on its floorplan database after scan replacement. Both passed lock,
+sdc (40 items), constrained (33 items) and exceptions (3 items), with the
+verdict SIGNOFF PARTIAL, which is the best that an early run gives. The chains
+were not yet stitched, so the scan outputs' delays were not judged. Crossings,
+slack, clocks and power need the routed database and have not been run.

@@ -1,0 +1,42 @@
+# Scan shift mode
+
+# Find the shared files beside this one, or in the flow folder when the flow
+# reads a copy from its results.
+set constraints [file dirname [file normalize [info script]]]
+if {![file exists [file join $constraints core_clk.sdc]]} {
+  set constraints [file join $::env(MOCO_FLOW_DIR) constraints]
+}
+
+# clocks
+source [file join $constraints test_clk.sdc]
+
+# Case analysis: test_mode and scan_en high select each group's shift clock
+# at its multiplexers and put every scan register on SCD.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# Case analysis: bist_en is held low through a scan test.
+set_case_analysis 0 [get_ports bist_en]
+
+# Case analysis: the resets stay released through a shift, or the chains
+# would be cleared.
+set_case_analysis 1 [get_ports {core_rst_n apb_rst_n}]
+
+# Case analysis: core_clk and apb_clk are stopped low in shift.
+set_case_analysis 0 [get_ports {core_clk apb_clk}]
+
+# Case analysis: the tester holds every functional input through a shift,
+# and with scan_en high no register loads D.
+set_case_analysis 0 [get_ports {in_valid in_data[*] in_slot[*] in_bin[*] in_last out_ready}]
+set_case_analysis 0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+
+source [file join $constraints environment.sdc]
+
+# ports
+source [file join $constraints scan_ports.sdc]
+
+# functional outputs against test_clk, with test_phase's budget
+set masked_outside [at_mean_arrival test_clk]
+set masked_outputs [get_ports {in_ready out_valid out_data[*] out_slot[*] out_bin[*] out_last apb_prdata[*] apb_pready apb_pslverr bist_done bist_fail}]
+set_output_delay -max 5.0 {*}$masked_outside $masked_outputs
+set_output_delay -min 0.0 {*}$masked_outside $masked_outputs

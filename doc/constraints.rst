@@ -90,8 +90,7 @@ which the timer does not follow through a register.
 
 bist_en is low in func, shift and capture. In bist mode it is left free and
 timed as an asynchronous input, since its fall ends the memory test and takes
-the same synchronizer as its rise. The specification holds bist_en by case
-analysis in every mode. This one exception keeps the synchronizer's input
+the same synchronizer as its rise. This keeps the synchronizer's input
 bounded and visible to the crossing check.
 
 Port budgets

@@ -264,6 +264,10 @@ capture  1         0       0       core_clk
 bist     0         0       1       core_clk, apb_clk
 ======== ========= ======= ======= =============================
 
+test_mode and scan_en are held by case analysis in every mode, and bist_en in
+func, shift and capture. In bist mode bist_en is the asynchronous request of
+the memory test, bounded into its synchronizer.
+
 The shift clock divider is a one-hot ring counter on test_clk. It is held at
 0001 while scan_en is low, so the first test_clk edge after scan_en rises gives
 the shift_clk0 pulse, then shift_clk1, 2 and 3, 10 ns apart. Each ring bit

@@ -36,9 +36,9 @@ module moco_readout #(
   // cycles from a rotator lane's input to its output
   localparam int LANE_LATENCY = 2;
 
-  // A credit comes back 6 + PERIOD + LANE_LATENCY cycles after its read
+  // A credit comes back 7 + PERIOD + LANE_LATENCY cycles after its read
   // decision, so this many keep one read in every period with the sink ready.
-  localparam int CREDITS = (2 * PERIOD + LANE_LATENCY + 5) / PERIOD;
+  localparam int CREDITS = (2 * PERIOD + LANE_LATENCY + 6) / PERIOD;
   localparam int CREDIT_BITS = $clog2(CREDITS + 1);
   localparam int DEPTH = CREDITS - 1;
   localparam int POINTER_BITS = $clog2(DEPTH);
@@ -54,9 +54,11 @@ module moco_readout #(
   logic [1:0]              set_clock;
   logic [16:0]             set_cos [2];
   logic [16:0]             set_sin [2];
-  logic [1:0]              request_valid;
-  logic [1:0]              request_slot [2];
-  logic [1:0]              request_half;
+  logic [2:0]              request_valid;
+  logic [1:0]              request_slot [3];
+  logic [2:0]              request_half;
+  logic [2:0]              transport_clock;
+  logic [383:0]            transport;
   logic                    feed_valid;
   logic [INDEX_BITS-1:0]   feed_index;
   logic [1:0]              feed_slot;
@@ -201,7 +203,7 @@ module moco_readout #(
     end else if (datapath_clear) begin
       request_valid <= '0;
     end else begin
-      request_valid <= {request_valid[0], rd_read};
+      request_valid <= {request_valid[1:0], rd_read};
     end
   end
 
@@ -210,6 +212,24 @@ module moco_readout #(
     request_half[0] <= rd_addr[8];
     request_slot[1] <= request_slot[0];
     request_half[1] <= request_half[0];
+    request_slot[2] <= request_slot[1];
+    request_half[2] <= request_half[1];
+  end
+
+  // Take the read registers of the slot in the only cycle in which they all
+  // hold the beat, next to the lanes. The banks lie up to half the strip away,
+  // so the slot and lane selection follows in the next cycle.
+  for (genvar s = 0; s < 3; s++) begin : g_transport
+    moco_clock_gate u_transport_gate (
+      .clock       (clock),
+      .enable      (request_valid[2] && (request_slot[2] == 2'(s))),
+      .scan_en     (scan_en),
+      .gated_clock (transport_clock[s])
+    );
+
+    always_ff @(posedge transport_clock[s]) begin
+      transport[128 * s +: 128] <= bank_rdata[128 * s +: 128];
+    end
   end
 
   // Feed one sample per lane and cycle while the read registers hold the beat
@@ -220,7 +240,7 @@ module moco_readout #(
     end else if (datapath_clear) begin
       feed_valid <= 1'b0;
       feed_index <= '0;
-    end else if (request_valid[1]) begin
+    end else if (request_valid[2]) begin
       feed_valid <= 1'b1;
       feed_index <= '0;
     end else if (feed_valid) begin
@@ -230,18 +250,18 @@ module moco_readout #(
   end
 
   always_ff @(posedge clock) begin
-    if (request_valid[1]) begin
-      feed_slot <= request_slot[1];
-      feed_half <= request_half[1];
+    if (request_valid[2]) begin
+      feed_slot <= request_slot[2];
+      feed_half <= request_half[2];
     end
   end
 
   // banks of the slot
   always_comb begin
     case (feed_slot)
-      2'd0: slot_data = bank_rdata[127:0];
-      2'd1: slot_data = bank_rdata[255:128];
-      default: slot_data = bank_rdata[383:256];
+      2'd0: slot_data = transport[127:0];
+      2'd1: slot_data = transport[255:128];
+      default: slot_data = transport[383:256];
     endcase
   end
 
@@ -289,9 +309,7 @@ module moco_readout #(
     end
   end
 
-  // Feed each lane its receive channels in descending order. The rx 3 read
-  // register is reloaded by the correlator's read-back one cycle after the
-  // readout's data arrives, so rx 3 must be taken first.
+  // feed each lane its receive channels, highest first
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic [31:0] sample;
 

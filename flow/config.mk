@@ -28,7 +28,7 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Sources and constraints
 export LANES ?= 2
-export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)) $(SCRATCH_VERILOG_FILES)
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export VERILOG_TOP_PARAMS = LANES $(LANES)
 export SDC_FILE ?= $(FLOW_DIR)/constraints/flow.sdc
 
@@ -41,7 +41,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 8333
 export SYNTH_ARGS = -noabc
 export REMOVE_ABC_BUFFERS = 1
 
-# Outline, fixed at RTL freeze from the measured cell area after the tree and repair
+# Outline, fixed at RTL freeze from the cell area measured after the tree
+# and repair
 export OUTLINE_CELL_AREA_UM2 = 750000
 export OUTLINE_UTILIZATION = 0.53
 export OUTLINE_ASPECT = 4.5

@@ -1,0 +1,51 @@
+# Placed layout picture
+
+import pya
+
+options = pya.LoadLayoutOptions()
+options.lefdef_config.lef_files = lefs.split()
+options.lefdef_config.read_lef_with_def = False
+options.lefdef_config.produce_cell_outlines = True
+options.lefdef_config.macro_resolution_mode = 1
+
+view = pya.LayoutView()
+view.load_layout(layout, options, True)
+cellview = view.cellview(0)
+top = cellview.layout().top_cell()
+
+# Draw the macros on a layer of their own, so they stand out from the cells
+macro_layer = cellview.layout().layer(pya.LayerInfo(1000, 0, "MACRO"))
+for instance in top.each_inst():
+    if instance.cell.name.startswith("RM_"):
+        top.shapes(macro_layer).insert(instance.bbox())
+print("picture: %d macros" % top.shapes(macro_layer).size())
+view.add_missing_layers()
+
+# layer and datatype: colour and fill pattern (0 solid, 1 hollow)
+styles = {
+    (1000, 0): (0x7fa7d9, 0),
+    (20, 0): (0x606060, 1),
+    (21, 0): (0xd06060, 5),
+    (17, 0): (0xe0a030, 1),
+    (15, 0): (0x40a040, 1),
+}
+layer = view.begin_layers()
+while not layer.at_end():
+    properties = layer.current()
+    style = styles.get((properties.source_layer, properties.source_datatype))
+    properties.visible = style is not None
+    if style:
+        properties.fill_color = style[0]
+        properties.frame_color = style[0]
+        properties.dither_pattern = style[1]
+    view.set_layer_properties(layer, properties)
+    layer.next()
+
+view.set_config("background-color", "#ffffff")
+view.set_config("text-visible", "false")
+view.set_config("cell-box-visible", "false")
+view.set_config("ghost-cells-visible", "false")
+view.max_hier()
+view.zoom_fit()
+view.save_image(picture, 2400, 560)
+print("picture: wrote %s" % picture)

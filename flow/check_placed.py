@@ -182,7 +182,8 @@ for bterm in block.getBTerms():
             layer = box.getTechLayer().getName()
             if side != want or layer not in ("Metal2", "Metal3", "Metal4", "Metal5"):
                 wrong.append("%s on %s %s" % (name, side, layer))
-            sides[side].append(name) if side in sides else None
+            if side in sides:
+                sides[side].append(name)
     if not bterm.getBPins():
         wrong.append("%s has no pin" % name)
 report("pin sides", not wrong, "%d north, %d south, %d west %s" %

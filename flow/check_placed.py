@@ -7,6 +7,7 @@ import sys
 import odb
 from openroad import Design, Tech
 
+sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "floorplan"))
 import outline  # noqa: E402
 

@@ -11,7 +11,7 @@ clocks and placement parasitics, func.sdc (``flow/scripts/report_placed.tcl``).
 run   WNS ns   TNS ns    endpoints    standard cells, um2   utilization  chains
 ===== ======== ========= ============ ===================== ============ ==============
 1     -4.164   -380.2    299          40,239 / 575,698      47.6%        8 x 474-475
-2     -4.384   -558.7    327          41,386 / 617,018      48.9%        8 x 474-475
+2     -4.384   -558.7    327          41,386 / 617,018      48.9%        8 x 538-540
 ===== ======== ========= ============ ===================== ============ ==============
 
 Run 1: 296 of the 299 failing endpoints were the lane input registers of

@@ -26,7 +26,7 @@ placement. Clock tree, routing, GDS and the whole sign-off run are still open
 | standard cells | about 32,000 | 32,124 (synthesis, no ABC buffers), 41,386 placed | runs/synth-lanes.rst, runs/place-1.rst |
 | slow-corner setup after placement | about -0.42 ns | -4.38 ns, **missed** | runs/place-1.rst, run 2 |
 | utilization after placement | | 48.9% of 3,803 x 847 um | runs/place-1.rst |
-| scan chains | 8, within 5% | 8 x 474 to 475 | runs/place-1.rst |
+| scan chains | 8, within 5% | 8 x 538 to 540 | runs/place-1.rst |
 | hold, IR drop, skew, DRC, LVS, GDS | specification's limits | not run | |
 
 ## Documents

@@ -17,26 +17,60 @@ RESULTS = $(WORK_HOME)/results/ihp-sg13g2/moco/$(FLOW_VARIANT)
 REPORTS = $(WORK_HOME)/reports/ihp-sg13g2/moco/$(FLOW_VARIANT)
 LOGS = $(WORK_HOME)/logs/ihp-sg13g2/moco/$(FLOW_VARIANT)
 
-RTL = $(wildcard $(PROJECT_DIR)/rtl/*.sv)
-CONSTRAINTS = $(wildcard $(FLOW_DIR)/constraints/*.sdc)
-SETTINGS = $(FLOW_DIR)/config.mk
+# Settings of every stage, read here for the stage stamps
+include $(FLOW_DIR)/config.mk
 
-.PHONY: synth floorplan gp place reports check ci-flow clean
+# Stage stamps. A stage reruns when the content of its scripts or the values
+# of its settings change, never for a file's date alone, so a fresh checkout
+# beside an old build/ rebuilds only what differs.
+STAMPS = $(WORK_HOME)/stamps/$(FLOW_VARIANT)
+stamp_text = $(foreach name,$(2),$(name)=$($(name))) $(shell cat $(1) /dev/null | sha1sum)
+
+define stamp_rule
+$(STAMPS)/$(1).stamp: force
+	@mkdir -p $(STAMPS)
+	@echo '$(call stamp_text,$(2),$(3))' | sha1sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: $(1) inputs changed"; fi
+endef
+
+.PHONY: force
+$(eval $(call stamp_rule,synth,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv $(FLOW_DIR)/constraints/*.sdc)) /opt/signoff/sdc.tcl,\
+  DESIGN_NAME PLATFORM LIB_FILES VERILOG_TOP_PARAMS SYNTH_HDL_FRONTEND ABC_AREA ABC_CLOCK_PERIOD_IN_PS SYNTH_ARGS REMOVE_ABC_BUFFERS))
+$(eval $(call stamp_rule,floorplan,$(addprefix $(FLOW_DIR)/,floorplan/floorplan.py floorplan/outline.py \
+  scripts/scan_replace.tcl scripts/tracks.tcl scripts/layers.tcl scripts/pdn.tcl scripts/supply_pins.tcl),\
+  CORE_AREA DIE_AREA MACRO_GAP_UM MACRO_HALO_UM MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+  GRID_METAL5_WIDTH_UM GRID_METAL5_ROWS GRID_TOPMETAL1_WIDTH_UM GRID_TOPMETAL1_PER_THIRD GRID_TAP_LENGTH_UM))
+$(eval $(call stamp_rule,gp,$(FLOW_DIR)/scripts/scan_stitch.tcl,\
+  PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN SCAN_CHAINS_PER_GROUP SCAN_GROUPS))
+$(eval $(call stamp_rule,place,$(FLOW_DIR)/scripts/place_repair.tcl $(FLOW_DIR)/scripts/supply_connect.tcl,\
+  SETUP_SLACK_MARGIN))
+$(eval $(call stamp_rule,cts,$(FLOW_DIR)/scripts/clock_place.tcl $(FLOW_DIR)/scripts/cts_repair.tcl,\
+  CTS_CLUSTER_SIZE CTS_BUF_DISTANCE SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN))
+$(eval $(call stamp_rule,grt,$(FLOW_DIR)/scripts/layers.tcl,\
+  HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN))
+$(eval $(call stamp_rule,route,,OR_SEED FILL_CELLS))
+$(eval $(call stamp_rule,eco,$(FLOW_DIR)/scripts/eco.tcl,HOLD_SLACK_MARGIN))
+
+.PHONY: synth floorplan gp place cts grt drt route final gds reports check ci-flow clean
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 gp: $(RESULTS)/3_3_place_gp.odb
 place: $(RESULTS)/3_place.odb
+cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
+drt: $(RESULTS)/5_2_drt.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.odb
+gds: $(RESULTS)/6_final.gds
 
 # Synthesis. Set LANES=1 with FLOW_VARIANT=lanes1 for the one-lane build.
-$(RESULTS)/1_synth.odb: $(RTL) $(CONSTRAINTS) $(SETTINGS)
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.stamp
 	$(ORFS) clean_synth
 	$(ORFS) synth
 
 # Floorplan. The macro rows, keep-outs and pins come from the floorplan
 # script in place of the stock macro placer.
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOW_DIR)/floorplan/floorplan.py \
-    $(FLOW_DIR)/scripts/scan_replace.tcl $(FLOW_DIR)/scripts/tracks.tcl $(FLOW_DIR)/scripts/layers.tcl \
-    $(FLOW_DIR)/scripts/pdn.tcl $(FLOW_DIR)/scripts/supply_pins.tcl
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.stamp
 	$(ORFS) do-2_1_floorplan
 	@# scan_replace rebuilds every register, and the SDC written after it loses
 	@# each exception on their pins. Restore the constraints as read, which
@@ -47,14 +81,42 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOW_DIR)/floorplan/floorpl
 
 # Global placement with the scan groups and chains. The pins are placed
 # already, so the stock pin placer is left out.
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(FLOW_DIR)/scripts/scan_stitch.tcl
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/gp.stamp
 	$(ORFS) do-3_1_place_gp_skip_io
 	cp $(RESULTS)/3_1_place_gp_skip_io.odb $(RESULTS)/3_2_place_iop.odb
 	$(ORFS) do-3_3_place_gp
 
-# Repair the nets and legalize
-$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
-	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+# Repair the nets, legalize and repair setup
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(STAMPS)/place.stamp
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/place_repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair_timing
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
+
+# Clock tree, with the group multiplexers at their groups' centroids, and
+# timing repair against the port budgets of the built tree
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.stamp
+	$(ORFS) do-4_1_cts do-4_cts
+
+# Global routing with repair
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.stamp
+	$(ORFS) do-5_1_grt
+
+# Detailed routing and antenna repair
+$(RESULTS)/5_2_drt.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.stamp
+	$(ORFS) do-5_2_route
+	cp $(RESULTS)/5_2_route.odb $@
+
+# ECO on the routed database, then fill cells
+$(RESULTS)/5_route.odb: $(RESULTS)/5_2_drt.odb $(STAMPS)/eco.stamp
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, reports and GDS
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+	$(ORFS) do-finish
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(ORFS) do-gds
 
 # Check the placed design against the floorplan and scan targets
 # and the constraints. Any STA warning, such as a name that matches nothing,

@@ -78,12 +78,24 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/supply_connect.tcl
+export SETUP_SLACK_MARGIN = 0.0
 export SCAN_CHAINS_PER_GROUP = 2
 export SCAN_GROUPS = 4
 
 # Clock tree, for the kit's fanout limit of 8
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/clock_place.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 
+# Repair after the tree from the constraints, read again once the tree
+# gives the port budgets
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_repair.tcl
+export MOCO_SDC = $(FLOW_DIR)/constraints/flow.sdc
+export HOLD_SLACK_MARGIN = 0.05
+
 # Routing
 export OR_SEED = 7
+
+# Fill without decap cells, which break Metal1 spacing beside some cells
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

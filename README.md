@@ -10,9 +10,9 @@ single-port SRAM macros and two rotator lanes.
 
 ![Placed layout](doc/placed.png)
 
-The block is **not signed off**. This release reaches global and detailed
-placement. Clock tree, routing, GDS and the whole sign-off run are still open
-(see Status).
+The block is **not signed off**. This release meets the placement target.
+Clock tree, routing, GDS and the whole sign-off run are still open (see
+Status).
 
 ## Targets and results
 
@@ -23,10 +23,10 @@ placement. Clock tree, routing, GDS and the whole sign-off run are still open
 | bench runs | all pass | 11 of 11 | bench, this commit |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff --only mutants, commit before the transport stage |
 | coverage | 90% lines and branches | 99.5% lines, 98.8% branches | bench author's run, commit a4f5893 |
-| standard cells | about 32,000 | 32,124 (synthesis, no ABC buffers), 41,386 placed | runs/synth-lanes.rst, runs/place-1.rst |
-| slow-corner setup after placement | about -0.42 ns | -4.38 ns, **missed** | runs/place-1.rst, run 2 |
-| utilization after placement | | 48.9% of 3,803 x 847 um | runs/place-1.rst |
-| scan chains | 8, within 5% | 8 x 538 to 540 | runs/place-1.rst |
+| standard cells | about 32,000 | 32,124 (synthesis, no ABC buffers), 41,392 placed | runs/synth-lanes.rst, runs/place-3.rst (commit 556f58b) |
+| slow-corner setup after placement | about -0.42 ns | -0.048 ns (5 endpoints) | runs/place-3.rst (commit 556f58b) |
+| utilization after placement | at most 53% | 48.9% of 3,803 x 847 um | runs/place-3.rst (commit 556f58b) |
+| scan chains | 8, within 5% | 8 x 538 to 540 (0.4%) | runs/place-3.rst (commit 556f58b) |
 | hold, IR drop, skew, DRC, LVS, GDS | specification's limits | not run | |
 
 ## Documents
@@ -73,10 +73,12 @@ LANES = 2 set from the first synthesis, the self-checking bench with mutants,
 the four-state check, the constraints of the four modes, and the flow through
 detailed placement on the designed floorplan with scan stitched by position.
 
-Open: the slow-corner setup after placement misses the target by about
-4 ns on the readout's slot and lane selection (runs/place-1.rst), a transport
-register stage did not cure it, and the next fix is a bounded select fan-out
-with timing repair at placement. The clock tree, routing, GDS, the whole
+The slow-corner setup after placement is -0.048 ns, within the target of
+about -0.42 ns, since the placement stage repairs setup (runs/place-3.rst).
+Runs 1 and 2 missed it by about 4 ns on the readout's slot and lane
+selection (runs/place-1.rst).
+
+Open: the clock tree, routing, GDS, the whole
 `signoff run` and the scan and memory-test simulations on the final netlist
 are not built yet. `signoff/pending` lists the open items. The figures come
 from the commit that adds this README, unless the table names another.

@@ -6,7 +6,7 @@ FLOW = $(MAKE) -f flow/Makefile NUM_CORES=$(JOBS)
 SIGNOFF = signoff run signoff/moco.toml -j $(JOBS)
 PLACED = build/flow/results/ihp-sg13g2/moco/base/3_3_place_gp.odb
 
-.PHONY: cases model-test bench mutants xcheck synth floorplan place reports ci-flow early ci signoff
+.PHONY: cases model-test bench mutants lanes xcheck synth floorplan place reports ci-flow early ci signoff
 
 # reference model and bench cases
 cases:
@@ -21,6 +21,10 @@ bench:
 
 mutants:
 	$(SIGNOFF) --only mutants --out build/signoff/mutants
+
+# one-lane workload run, for its latency
+lanes:
+	tests/lanes/run.sh
 
 # four-state check after reset
 xcheck:

@@ -41,7 +41,7 @@ the bench run or flow check that covers it. Bench runs are named by their
        the last beat of a cycle waits until the previous readout has at most
        96 cycles of beats left.
      - bench ``stall`` (latency back within 111 after the stall),
-       latency_cycles of the one-lane build (not run yet)
+       latency_cycles of the one-lane build: 63 (``make lanes``, tests/lanes/run.sh)
    * - DR-4
      - Mean of the pair angles folded at half a turn, and an empty sum taken as
        a measurement (threshold 0 with zero data).

@@ -127,6 +127,10 @@ memory test                   in_ready and out_valid stay low from 8 cycles afte
 APB during resets             apb_pready is low while apb_rst_n is low, and while core_rst_n is low from the fifth
                               apb_clk edge on (an access that the core finished before the reset may complete first)
 APB accesses                  every access completes within 200 apb_clk cycles, with the expected PSLVERR
+APB access length             an access takes 5 to 8 apb_clk cycles from its setup phase through its ready cycle.
+                              Accesses that a reset, a stopped core_clk or test_mode meets, or precedes by up to four
+                              apb_clk cycles, are not timed
+PRDATA                        apb_prdata is zero outside the ready cycle and in the ready cycle of a write
 latency                       with the sink always ready, every cycle's latency is at most 111 cycles
 final registers               after the last output beat, PHASE, STATUS & 0xFFFF0107, CYCLES and WINDOW equal
                               ``final.hex``
@@ -166,13 +170,17 @@ apb           ``+test=apb +apb_ns=19.9``        reset values of all nine registe
 phase         ``+test=phase``                   phase case, a core reset, then the empty case (DR-4).
 fullscale     ``+test=fullscale``               fullscale case (DR-7), a core reset, then the threshold case.
 bist          ``+test=bist``                    workload case, bist_en raised after 300 output beats, bist_done
-                                                awaited, bist_fail low, BIST reads 0 during the march and
+                                                awaited, which must rise exactly 10,250 core_clk edges after
+                                                bist_en, bist_fail low, BIST reads 0 during the march and
                                                 0x00010000 after it. After bist_en falls the workload is sent
                                                 again from its first beat and compared whole, and CYCLES must
-                                                have grown by the case's counts. Then two memory tests are left
-                                                early, 6 and 2,000 cycles after bist_en rises. bist_done stays low,
-                                                BIST reads 0 after the one left in mid-march, and the next cycle
-                                                of traffic is correct (DR-6).
+                                                have grown by the case's counts. Then three memory tests are
+                                                left early, 6, 2,000 and 10,245 cycles after bist_en rises, the
+                                                last 5 cycles before bist_done is due. bist_done must not rise
+                                                before 10,250 cycles.
+                                                BIST must read 0x00010000 if bist_done rose and 0 if it did not
+                                                (either value after the one left during the entry steps), and
+                                                the next cycle of traffic is correct (DR-6).
 reset_core    ``+test=reset_core``              core reset in mid-traffic with a read in its setup phase (the read
                                                 completes after the reset with the reset value), a short core
                                                 reset in mid-traffic followed by a read and an input beat in the
@@ -222,14 +230,28 @@ Running the bench
 
 Run ``signoff run signoff/moco.toml --only design,bench`` from the project's
 root. To run it by hand, build it with Verilator from the root with the kit's
-SRAM model and the cell models, and give each run its plusargs::
+cell and SRAM models, and give each run its plusargs::
 
-  verilator --binary --timing -j 4 -Wno-fatal -DFUNCTIONAL --timescale 1ns/1ps \
-    --top-module moco_tb <cell models> \
+  verilator --binary --timing --assert -j 3 -Wno-fatal -DFUNCTIONAL --timescale 1ns/1ps \
+    --top-module moco_tb \
+    $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+    $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
     $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
     $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     <files of design.json> tb/moco_tb.sv
   obj_dir/Vmoco_tb +test=stall +seed=2 +period_ns=8.333
+
+One-lane build
+~~~~~~~~~~~~~~
+
+``tests/lanes/run.sh`` builds the bench in the same way, with the top's LANES
+default set to 1 in a copy of ``rtl/moco.sv`` under ``build/lanes/``, because
+the bench never overrides a parameter. It runs the workload run and prints
+``FIGURE latency_cycles``. It exits non-zero if the build fails, if the run
+does not end with ``BENCH PASS``, if it measures other than one lane, or if
+the latency figure is missing. The case files serve both lane counts, since
+the model has no clock. ``LANES_CASES`` names another cases folder and
+``LANES_BUILD`` another build folder.
 
 Four-state check
 ~~~~~~~~~~~~~~~~
@@ -252,39 +274,60 @@ Results
 ~~~~~~~
 
 The bench was run on the RTL with ``signoff run signoff/moco.toml --only
-lock,design,bench`` and then ``--only coverage`` and ``--only mutants``. The
-design check passed all 14 items, and all eleven runs passed, in 13.0 s of
-simulation together. The times below are those of the sign-off run.
+design,bench --out build/signoff/verif-bench``. The design check passed all 14
+items, and all eleven runs passed, in 12.8 s of simulation together. The
+times below are those of that run.
 
 ============= ======== ======= ====================================================================
 run           result   time    note
 ============= ======== ======= ====================================================================
-workload      pass     0.5 s   4,608 beats, cycles_per_beat 2.0000, lanes 2, latency 60
-stall         pass     0.7 s   latency 104 for each cycle after the last pause, about 400 for the
+workload      pass     0.7 s   4,608 beats, cycles_per_beat 2.0000, lanes 2, latency 61
+stall         pass     0.6 s   latency 105 for each cycle after the last pause, 405 for the
                                cycle held by the pause of DR-2
-tags          pass     0.7 s   3,840 beats, latency 60
-apb           pass     0.6 s   latency 60
-phase         pass     1.3 s   phase and empty cases, latency 60
-fullscale     pass     1.1 s   fullscale and threshold cases, latency 60
-bist          pass     1.3 s   bist_done about 10,240 cycles after bist_en, latency 60
-reset_core    pass     0.8 s   latency 60
-reset_apb     pass     0.6 s   latency 60
-reset_min     pass     4.7 s   the resets swept over 26 core cycles of a write, latency 60
-modes         pass     0.6 s   first in_ready 4 edges after a core reset with test_mode low and 2
-                               with it high, latency 60
+tags          pass     0.7 s   3,840 beats out, latency 61
+apb           pass     0.4 s   474 accesses timed at 5 to 8 apb_clk cycles, latency 61
+phase         pass     1.2 s   phase and empty cases, latency 61
+fullscale     pass     1.5 s   fullscale and threshold cases, latency 61
+bist          pass     2.2 s   bist_done 10,250 cycles after bist_en, BIST 0 after each of the
+                               three tests left early, latency 61
+reset_core    pass     0.6 s   latency 61
+reset_apb     pass     0.7 s   latency 61
+reset_min     pass     3.5 s   the resets swept over 26 core cycles of a write, latency 61
+modes         pass     0.8 s   first in_ready 4 edges after a core reset with test_mode low and 2
+                               with it high, latency 61
 ============= ======== ======= ====================================================================
 
-The figures are cycles_per_beat 2.0, lanes 2 and latency_cycles 60 against
-the limit of 111. After a sink pause the latency settles at 104, since the
+The figures are cycles_per_beat 2.0, lanes 2 and latency_cycles 61 against
+the limit of 111. After a sink pause the latency settles at 105, since the
 last-beat rule then keeps up to 96 cycles of the previous cycle ahead of the
-first beat. A copy of the RTL with LANES = 1, built outside the project, also
-passed every run, with cycles_per_beat 4.0, lanes 1 and latency_cycles 62
-(106 after a sink pause). The bench itself never overrides LANES.
+first beat.
 
-The runs cover 99.5% of the RTL's lines and 98.8% of its branches, and they
-caught 29 of 30 mutants over all modules (4 more proved equivalent and 1 set
-aside) and 19 of 20 in control logic. The table lists every mutant that
-survived a mutant run, with its verdict.
+``tests/lanes/run.sh`` gave cycles_per_beat 4.0, lanes 1 and latency_cycles 63
+in the one-lane build. The other ten runs were also started by hand on that
+build and passed, and the stall run settled at 107 after a sink pause, 4
+cycles inside the limit. With one flipped data digit in a copy of the
+workload's ``out.hex`` (``LANES_CASES``), the script reported the beat and
+exited with 1.
+
+``signoff run signoff/moco.toml --only gatesim --out
+build/signoff/verif-gatesim`` passed all eleven runs on the synthesized
+netlist from three random starts and from all ones. The final netlist is not
+built yet, so that half of the check fails as it must.
+
+The runs cover 99.7% of the RTL's lines and 99.1% of its branches
+(``--only coverage --out build/signoff/verif-coverage``). The three points
+left are the default arms of the bridge's and the memory test controller's
+state decoders and of the register read decoder. No input reaches them,
+because the state codes that they catch are never loaded outside scan, and
+every word that passes the address decode has its own item. They are not
+excluded.
+
+The mutant run (``--only mutants --out build/signoff/verif-mutants``) caught
+29 of 30 mutants over all modules (4 more proved equivalent and 1 set aside)
+and 19 of 20 in control logic, before and after the bench changes that
+added the timed march, the late exit from the memory test, the APB access
+length and the PRDATA check. The table lists every mutant that survived a
+mutant run, with its verdict.
 
 ========================================== ======================================================================
 mutant                                     verdict
@@ -306,9 +349,17 @@ exit state of the memory test controller   survives, not visible at the ports. A
 lost from the A_BIST_EN request            exit, when the functional port and the test port of the macro are both
                                            idle, and the macro model does nothing in that cycle on either port.
                                            Only the idle-cycle assertion in moco_sram_512x32 sees it. A copy of
-                                           the RTL with this change failed that assertion in the bist run, but
-                                           mutant runs simulate the RTL without its assertions.
+                                           the RTL with this change, built with ``--assert``, failed that
+                                           assertion in the bist run, but mutant runs simulate the RTL without
+                                           its assertions.
 ========================================== ======================================================================
+
+Each check added to the bench was seen to fail on a copy of the RTL with one
+fault. PRDATA held after the ready cycle failed the PRDATA check in the apb
+run, a memory test drain one step shorter gave bist_done after 10,249 cycles,
+and DONE kept at the entry of a memory test failed the BIST value after the
+tests left early. The apb run with apb_clk at 8 ns, outside the handshake's
+margins, failed the access length with 10 cycles.
 
 The four-state check passed on the RTL, with no unknown control output in
 4,689 checks and all 768 beats out, and with ``+no_reset`` it failed as it
@@ -333,3 +384,11 @@ Not covered
   simulation.
 - A failing bank in the memory test. The kit's SRAM model has no fault, so
   bist_fail high and the fail bits of BIST are never seen.
+- The last core_clk edge at which a fall of bist_en still stops the memory
+  test. The specification does not fix it, so after the exit 5 cycles before
+  bist_done is due the bench takes either outcome, provided BIST agrees with
+  bist_done.
+- The length of an APB access that a reset, a stopped core_clk or test_mode
+  meets or closely precedes. Only the 200-cycle limit applies there.
+- The one-lane build beyond the workload run. ``tests/lanes/run.sh`` runs only
+  that one, and the other runs were started by hand.

@@ -2,11 +2,14 @@
 
 export TMPDIR := /tmp
 JOBS ?= 8
-FLOW = $(MAKE) -f flow/Makefile NUM_CORES=$(JOBS)
+FLOW = $(MAKE) -f flow/Makefile NUM_CORES=$(JOBS) FLOW_VARIANT=$(VARIANT)
 SIGNOFF = signoff run signoff/moco.toml -j $(JOBS)
-PLACED = build/flow/results/ihp-sg13g2/moco/base/3_3_place_gp.odb
+VARIANT ?= base
+RESULTS = build/flow/results/ihp-sg13g2/moco/$(VARIANT)
+PLACED = $(RESULTS)/3_3_place_gp.odb
+FINAL = $(RESULTS)/6_final.odb
 
-.PHONY: cases model-test bench mutants lanes xcheck synth floorplan place reports ci-flow early ci signoff
+.PHONY: cases model-test bench mutants lanes xcheck synth floorplan place cts route gds reports ci-flow early ci checks signoff
 
 # reference model and bench cases
 cases:
@@ -31,7 +34,7 @@ xcheck:
 	tests/xcheck/run.sh
 
 # physical flow
-synth floorplan place reports ci-flow:
+synth floorplan place cts route gds reports ci-flow:
 	$(FLOW) $@
 
 early: ci-flow
@@ -39,11 +42,26 @@ early: ci-flow
 
 # CI: function, flow through global placement, constraints and floorplan checks
 ci: model-test xcheck
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
 	$(FLOW) ci-flow
 	$(SIGNOFF) --early $(PLACED) --out build/signoff/early
 
-# whole sign-off from a clean checkout
+# own checks on the final database and netlist
+checks:
+	flow/checks/utilization.tcl $(FINAL)
+	flow/checks/hold_buffers.tcl $(FINAL)
+	flow/checks/skew.tcl $(FINAL)
+	tests/scan/run.sh $(FINAL)
+	tests/mbist/run.sh $(FINAL)
+	flow/checks/shift_ir.tcl $(FINAL) -activity build/gate/scan/shift.vcd -maps build/checks/maps
+	flow/checks/func_activity.sh $(FINAL) build/checks/func
+	flow/checks/shift_ir.tcl $(FINAL) -mode func -activity build/checks/func/func.vcd -maps build/checks/maps
+
+# Whole flow to GDS from a clean checkout, the sign-off command and the own
+# checks. Both verdicts are reported before the target fails.
 signoff:
-	$(FLOW) place reports
-	$(SIGNOFF)
+	$(FLOW) gds
+	status=0; \
+	$(SIGNOFF) -D variant=$(VARIANT) --out build/signoff/full || status=1; \
+	$(MAKE) -k checks VARIANT=$(VARIANT) || status=1; \
+	exit $$status

@@ -76,15 +76,17 @@ protocol holds them.
 mode     test_mode scan_en bist_en               other pins held
 ======== ========= ======= ===================== ==============================================
 func     0         0       0                     test_clk 0, scan_in 0, test_phase 1
-shift    1         1       0                     core_clk and apb_clk 0, resets 1, functional
-                                                 inputs 0
+shift    1         1       0                     core_clk and apb_clk 0, resets 1
 capture  1         0       0                     test_clk and apb_clk 0, scan_in 0, test_phase 1
 bist     0         0       free, bounded         test_clk 0, scan_in 0, test_phase 1
 ======== ========= ======= ===================== ==============================================
 
 The kit's scan registers check the setup of ``SCD`` whatever ``SCE`` is, so
-the scan inputs are held in the modes in which scan_en is low, and the
-functional inputs are held in shift. test_phase is held high outside shift,
+the scan inputs are held in the modes in which scan_en is low. The functional
+inputs are not held in shift but timed against test_clk with a 5 ns budget.
+Held at 0, they would give the clock gates a constant enable, and the timer
+then stops the clock at the gate although its scan enable passes it in shift,
+which left 139 writer registers without a shift clock. test_phase is held high outside shift,
 since scan_en holds the ring at 0001 through its asynchronous set and clears,
 which the timer does not follow through a register.
 
@@ -131,6 +133,7 @@ apb_p* outputs                  core_clk    3.8 ns   capture          4.28 ns
 scan_out                        core_clk    3.8 ns   func, capture,   4.28 ns
                                                      bist
 functional outputs              test_clk    5 ns     shift            4.7 ns
+functional inputs               test_clk    5 ns     shift            4.7 ns
 =============================== =========== ======== ================ =========
 
 bist_done and bist_fail are read on core_clk. In capture the APB registers run

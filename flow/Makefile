@@ -44,8 +44,8 @@ $(eval $(call stamp_rule,gp,$(FLOW_DIR)/scripts/scan_stitch.tcl,\
   PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN SCAN_CHAINS_PER_GROUP SCAN_GROUPS))
 $(eval $(call stamp_rule,place,$(FLOW_DIR)/scripts/place_repair.tcl $(FLOW_DIR)/scripts/supply_connect.tcl,\
   SETUP_SLACK_MARGIN))
-$(eval $(call stamp_rule,cts,$(FLOW_DIR)/scripts/clock_place.tcl $(FLOW_DIR)/scripts/cts_repair.tcl,\
-  CTS_CLUSTER_SIZE CTS_BUF_DISTANCE SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN))
+$(eval $(call stamp_rule,cts,$(FLOW_DIR)/scripts/clock_place.tcl $(FLOW_DIR)/scripts/cts_repair.tcl $(FLOW_DIR)/scripts/macro_clock.tcl,\
+  MACRO_CLOCK_LEAD_NS CTS_CLUSTER_SIZE CTS_BUF_DISTANCE SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN))
 $(eval $(call stamp_rule,grt,$(FLOW_DIR)/scripts/layers.tcl,\
   HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN))
 $(eval $(call stamp_rule,route,,OR_SEED FILL_CELLS))

@@ -93,6 +93,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_repair.tcl
 export MOCO_SDC = $(FLOW_DIR)/constraints/flow.sdc
 export HOLD_SLACK_MARGIN = 0.05
+export MACRO_CLOCK_LEAD_NS = 0.2
 
 # Routing
 export OR_SEED = 7

@@ -3,10 +3,14 @@
 include = "signoff/moco.limits.toml"
 design = "design.json"
 
+# The flow variant whose results are judged: signoff run ... -D variant=NAME
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/moco/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/moco/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/moco/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/moco/$variant/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/moco/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/moco/$variant/6_final.gds"
 
 # Modes, the main one first
 [[mode]]
@@ -114,16 +118,19 @@ output_ns = [0.0, 5.0]
 [[timing.port]]
 name = "in_*"
 modes = ["shift"]
+input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = "out_*"
 modes = ["shift"]
+input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = "apb_p*"
 modes = ["shift"]
+input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
 [[timing.port]]

@@ -25,12 +25,15 @@ set_case_analysis 1 [get_ports {core_rst_n apb_rst_n}]
 # Case analysis: core_clk and apb_clk are stopped low in shift.
 set_case_analysis 0 [get_ports {core_clk apb_clk}]
 
-# Case analysis: the tester holds every functional input through a shift,
-# and with scan_en high no register loads D.
-set_case_analysis 0 [get_ports {in_valid in_data[*] in_slot[*] in_bin[*] in_last out_ready}]
-set_case_analysis 0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-
 source [file join $constraints environment.sdc]
+
+# Functional inputs against test_clk, with test_phase's budget. They stay
+# free rather than held by case analysis: a constant enable would stop the
+# timer's clock at the clock gates, whose scan enable passes it in shift.
+set masked_inside [at_mean_arrival test_clk]
+set masked_inputs [get_ports {in_valid in_data[*] in_slot[*] in_bin[*] in_last out_ready apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay -max 5.0 {*}$masked_inside $masked_inputs
+set_input_delay -min 0.0 {*}$masked_inside $masked_inputs
 
 # ports
 source [file join $constraints scan_ports.sdc]

@@ -8,6 +8,12 @@ source $::env(MOCO_SDC)
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+
+# clock the macros ahead of their read registers
+source $::env(MOCO_FLOW_DIR)/scripts/macro_clock.tcl
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 repair_timing_helper
 
 # legalize and connect the new buffers

@@ -24,8 +24,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair hold, then setup, with the routes of untouched nets kept
-global_route -start_incremental
+# Repair hold, then setup
 repair_timing_helper -hold
 repair_timing_helper -setup
 
@@ -52,39 +51,41 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 global_connect
 
-# Reroute every net whose pins were added, resized or moved
-set nets [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
+# Route again around the changed cells. The detailed router cannot read
+# back its own routes to the off-grid macro and port pins (DRT-1010), and an
+# incremental route beside the old wires did not converge (323,000
+# violations after two passes), so every signal route is rebuilt from a new
+# global route.
+if {[llength $changed] > 0} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
-}
-foreach net [dict values $nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $nets] nets to reroute"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  source $::env(FASTROUTE_TCL)
+  global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt -verbose
 
-if {[dict size $nets] > 0} {
   set arguments {}
   append_env_var arguments OR_SEED -or_seed 1
   append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 {*}$arguments
+  set route_args [concat -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1 $arguments]
+  detailed_route {*}$route_args
+
+  # repair antennas as the routing stage does
+  set rounds 0
+  while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr rounds
+  }
   check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 }
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
 }
+
+# connect the supplies of the antenna diodes
+global_connect
 
 # Time the result again
 extract_parasitics -ext_model_file $::env(RCX_RULES)

@@ -270,6 +270,49 @@ Note that Icarus skips the concurrent assertions of the RTL
 tests for unknown bits by the parity of the outputs, since the ``$isunknown``
 of Icarus 13 is true for a known concatenation.
 
+Scan and memory test on the netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two checks run on a netlist written from a database of the flow, by default
+the final one (``6_final.odb``). Both build the netlist in Verilator with cell
+models taken from the kit's Liberty functions, the two clock gate cells
+written by hand, and the kit's SRAM model. Each exits non-zero on a mismatch,
+a missing database or a netlist line that it cannot parse.
+
+``tests/scan/run.sh [DB]`` traces the eight chains from scan_in to scan_out
+through buffers and inverters, and fails on a cut or forked link, a register
+on no chain, a chain that crosses groups, lengths more than 5% apart, or a
+scan enable or clock that does not come from scan_en, the group's shift clock
+in shift and core_clk in capture. It then follows the test protocol, with
+scan_en changed only while test_clk and core_clk are stopped low: a flush of
+twice the chain length, and 16 rounds of shift, capture and shift (DR-5).
+scan_out is compared with a copy of every chain, every register with that copy
+after each load, and the clock edges of every register are counted, so that a
+shift edge reaches only its own group and no register sees an edge while
+scan_en changes. The value captured is predicted from the register's D pin and
+its clock gates just before the capture edge, so the check tests loading,
+unloading and the clocking of capture, not the logic functions, which the
+equivalence check covers. It also records 1,100 random shifts into
+``build/gate/scan/shift.vcd`` for the shift-mode drop.
+
+``tests/mbist/run.sh [DB]`` runs the memory test in mid-traffic four times: on
+good macros, with one A_DOUT bit of bank 7 stuck, with one cell of bank 11
+stuck, and on good macros again. It checks bist_done at 10,250 cycles, bist_fail
+and the bank bits of BIST over APB, and at every macro that A_MEN and
+A_BIST_MEN are low in the cycles before and after each change of A_BIST_EN
+(DR-6).
+
+Each check was seen to fail on a broken copy of a placed netlist: a chain cut
+at register 270, the enables of shift clocks 1 and 2 swapped (scan_out alone
+still matched), a read register bit tied to 0, A_MEN tied high at bank 4, and a
+fail bit that cannot set.
+
+Note that both run with zero delay, from a random start state, since Verilator
+has no X. Timing between the staggered groups is left to static timing. In
+the placed run, 608 registers behind clock gates that stayed closed were never
+clocked in a capture (``uncaptured.txt``), so their capture path is untested.
+Only two memory fault kinds are injected.
+
 Results
 ~~~~~~~
 

@@ -92,3 +92,10 @@ To shift:
 To capture, stop test_clk low, lower scan_en, wait one shift period, and give
 core_clk pulses with test_mode still high. The reset synchronizers are
 bypassed in test mode, so core_rst_n and apb_rst_n act directly.
+
+scan_en holds A_MEN and A_BIST_MEN of every macro low, so a shift neither
+reads nor writes the arrays. A capture pulse uses the enables, address and
+data that the chains hold, so the snapshot contents are undefined after a
+capture. Load patterns whose collar registers keep A_BIST_EN unchanged from
+the last shift edge, or idle the macro ports in the capture cycle, because the
+macro needs an idle cycle on both ports after each change of A_BIST_EN.

@@ -331,7 +331,8 @@ Units
 Every core unit runs on the core clock of its scan group and the synchronized
 core reset, and gates its enabled registers through moco_clock_gate with
 scan_en as the test enable. The request to a bank is registered in the bank's
-collar.
+collar. The macro wrapper holds A_MEN and A_BIST_MEN low while scan_en is
+high, so a scan shift leaves the arrays untouched.
 
 =============================== ============================================================
 unit                            job

@@ -43,7 +43,7 @@ export REMOVE_ABC_BUFFERS = 1
 
 # Outline, fixed at RTL freeze from the cell area measured after the tree
 # and repair
-export OUTLINE_CELL_AREA_UM2 = 750000
+export OUTLINE_CELL_AREA_UM2 = 747018
 export OUTLINE_UTILIZATION = 0.53
 export OUTLINE_ASPECT = 4.5
 export OUTLINE_MARGIN_UM = 3.78
@@ -97,6 +97,9 @@ export MACRO_CLOCK_LEAD_NS = 0.2
 
 # Routing
 export OR_SEED = 7
+
+# Final report without the stock pictures
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_exit.tcl
 
 # Fill without decap cells, which break Metal1 spacing beside some cells
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

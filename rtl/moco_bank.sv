@@ -80,6 +80,7 @@ module moco_bank (
   moco_sram_512x32 u_sram (
     .clock    (clock),
     .reset_n  (reset_n),
+    .scan_en  (scan_en),
     .men      (macro_enable),
     .wen      (macro_write),
     .ren      (macro_read),

@@ -3,6 +3,7 @@
 module moco_sram_512x32 (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        scan_en,
   input  logic        men,
   input  logic        wen,
   input  logic        ren,
@@ -17,9 +18,18 @@ module moco_sram_512x32 (
   input  logic [31:0] bist_din
 );
 
+  logic macro_men;
+  logic macro_bist_men;
+
+  // Keep both ports idle through a scan shift. Shift loads the enables with
+  // chain data, which would access the array at random and break the idle
+  // cycle around A_BIST_EN.
+  assign macro_men = men && !scan_en;
+  assign macro_bist_men = bist_men && !scan_en;
+
   RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
     .A_CLK       (clock),
-    .A_MEN       (men),
+    .A_MEN       (macro_men),
     .A_WEN       (wen),
     .A_REN       (ren),
     .A_ADDR      (addr),
@@ -29,7 +39,7 @@ module moco_sram_512x32 (
     .A_BM        ({32{1'b1}}),
     .A_BIST_CLK  (clock),
     .A_BIST_EN   (bist_en),
-    .A_BIST_MEN  (bist_men),
+    .A_BIST_MEN  (macro_bist_men),
     .A_BIST_WEN  (bist_wen),
     .A_BIST_REN  (bist_ren),
     .A_BIST_ADDR (bist_addr),
@@ -50,6 +60,7 @@ module moco_sram_512x32 (
   // The macro needs an idle cycle on both ports before and after each change
   // of A_BIST_EN, so check the last cycle with the old and the first with the new value.
   assert property (@(posedge clock) disable iff (!reset_n || !reset_seen)
-                   (bist_en == $past(bist_en)) || (!men && !bist_men && !$past(men) && !$past(bist_men)));
+                   (bist_en == $past(bist_en))
+                   || (!macro_men && !macro_bist_men && !$past(macro_men) && !$past(macro_bist_men)));
 
 endmodule

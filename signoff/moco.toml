@@ -87,11 +87,11 @@ reason = "the flow swaps in scan registers and stitches the chains after placeme
 # Supply taps: the TopMetal1 pins of flow/scripts/supply_pins.tcl, on the
 # straps of a pair centred at one sixth, one half and five sixths of the die,
 # VDD 5 um west and VSS 5 um east of each point, 5 um inside the north and
-# south edges. The die is 3810.72 x 854.28 um; these points move with it.
+# south edges. The die is 3804.00 x 854.28 um; these points move with it.
 [power]
 mode = "func"
-sources.VDD = [["TopMetal1", 630.12, 5.00], ["TopMetal1", 630.12, 849.28], ["TopMetal1", 1900.36, 5.00], ["TopMetal1", 1900.36, 849.28], ["TopMetal1", 3170.60, 5.00], ["TopMetal1", 3170.60, 849.28]]
-sources.VSS = [["TopMetal1", 640.12, 5.00], ["TopMetal1", 640.12, 849.28], ["TopMetal1", 1910.36, 5.00], ["TopMetal1", 1910.36, 849.28], ["TopMetal1", 3180.60, 5.00], ["TopMetal1", 3180.60, 849.28]]
+sources.VDD = [["TopMetal1", 629.00, 5.00], ["TopMetal1", 629.00, 849.28], ["TopMetal1", 1897.00, 5.00], ["TopMetal1", 1897.00, 849.28], ["TopMetal1", 3165.00, 5.00], ["TopMetal1", 3165.00, 849.28]]
+sources.VSS = [["TopMetal1", 639.00, 5.00], ["TopMetal1", 639.00, 849.28], ["TopMetal1", 1907.00, 5.00], ["TopMetal1", 1907.00, 849.28], ["TopMetal1", 3175.00, 5.00], ["TopMetal1", 3175.00, 849.28]]
 
 # Port budgets that the specification's limits leave to the constraints
 [[timing.port]]

@@ -112,6 +112,9 @@ TAG_ERROR write-1 against a new tag error   the flag stays set
 The handshake's margins assume apb_clk no faster than 50 MHz and core_clk at
 120 MHz. PRDATA is zero for writes and outside the ready cycle. An access
 starts in the APB setup phase and completes after 5 to 8 apb_clk cycles.
+The bridge takes the setup phase from PSEL in its idle state and follows the
+access phase by its own state, so PENABLE is not read. The master must keep
+to the APB protocol, with PENABLE low in each setup phase.
 
 Resets
 ------

@@ -34,7 +34,11 @@ $(STAMPS)/$(1).stamp: force
 endef
 
 .PHONY: force
-$(eval $(call stamp_rule,synth,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv $(FLOW_DIR)/constraints/*.sdc)) /opt/signoff/sdc.tcl,\
+# the flow's constraints and the files that they source; the mode files are
+# sign-off's alone
+FLOW_SDC = $(addprefix $(FLOW_DIR)/constraints/,flow.sdc core_clk.sdc apb_clk.sdc test_clk.sdc environment.sdc \
+  link_ports.sdc apb_ports.sdc bist_ports.sdc scan_ports.sdc reset_ports.sdc bist_request.sdc)
+$(eval $(call stamp_rule,synth,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)) $(FLOW_SDC) /opt/signoff/sdc.tcl,\
   DESIGN_NAME PLATFORM LIB_FILES VERILOG_TOP_PARAMS SYNTH_HDL_FRONTEND ABC_AREA ABC_CLOCK_PERIOD_IN_PS SYNTH_ARGS REMOVE_ABC_BUFFERS))
 $(eval $(call stamp_rule,floorplan,$(addprefix $(FLOW_DIR)/,floorplan/floorplan.py floorplan/outline.py \
   scripts/scan_replace.tcl scripts/tracks.tcl scripts/layers.tcl scripts/pdn.tcl scripts/supply_pins.tcl),\
@@ -43,13 +47,13 @@ $(eval $(call stamp_rule,floorplan,$(addprefix $(FLOW_DIR)/,floorplan/floorplan.
 $(eval $(call stamp_rule,gp,$(FLOW_DIR)/scripts/scan_stitch.tcl,\
   PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN SCAN_CHAINS_PER_GROUP SCAN_GROUPS))
 $(eval $(call stamp_rule,place,$(FLOW_DIR)/scripts/place_repair.tcl $(FLOW_DIR)/scripts/supply_connect.tcl,\
-  SETUP_SLACK_MARGIN))
-$(eval $(call stamp_rule,cts,$(FLOW_DIR)/scripts/clock_place.tcl $(FLOW_DIR)/scripts/cts_repair.tcl $(FLOW_DIR)/scripts/macro_clock.tcl,\
-  MACRO_CLOCK_LEAD_NS CTS_CLUSTER_SIZE CTS_BUF_DISTANCE SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN))
+  SETUP_SLACK_MARGIN CAP_MARGIN SLEW_MARGIN))
+$(eval $(call stamp_rule,cts,$(addprefix $(FLOW_DIR)/scripts/,clock_place.tcl cts_finish.tcl clock_balance.tcl cts_repair.tcl macro_clock.tcl),\
+  MACRO_CLOCK_LEAD_NS CTS_ARGS CLOCK_BALANCE_TOLERANCE_NS SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN))
 $(eval $(call stamp_rule,grt,$(FLOW_DIR)/scripts/layers.tcl,\
-  HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN))
+  HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN CAP_MARGIN SLEW_MARGIN))
 $(eval $(call stamp_rule,route,,OR_SEED FILL_CELLS))
-$(eval $(call stamp_rule,eco,$(FLOW_DIR)/scripts/eco.tcl,HOLD_SLACK_MARGIN))
+$(eval $(call stamp_rule,eco,$(FLOW_DIR)/scripts/eco.tcl,HOLD_SLACK_MARGIN CAP_MARGIN SLEW_MARGIN CLOCK_MAX_FANOUT))
 
 .PHONY: synth floorplan gp place cts grt drt route final gds reports check ci-flow clean
 synth: $(RESULTS)/1_synth.odb

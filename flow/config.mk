@@ -79,21 +79,31 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/supply_connect.tcl
 export SETUP_SLACK_MARGIN = 0.0
+
+# Leave room below the slew and capacitance limits for the slow corner's
+# maximum RC, 1.12 times the nominal capacitance that the flow extracts
+export CAP_MARGIN = 15
+export SLEW_MARGIN = 15
 export SCAN_CHAINS_PER_GROUP = 2
 export SCAN_GROUPS = 4
 
-# Clock tree, for the kit's fanout limit of 8
+# Clock tree, for the kit's fanout limit of 8. The stock latency balancer
+# counts the registers it finds no path to as clocked at 0 and pads the wrong
+# branches, so clock_balance.tcl balances the tree instead.
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/clock_place.tcl
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 -sink_clustering_size 8 -no_insertion_delay
+export CLOCK_BALANCE_TOLERANCE_NS = 0.25
 
 # Repair after the tree from the constraints, read again once the tree
 # gives the port budgets
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_repair.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_finish.tcl
 export MOCO_SDC = $(FLOW_DIR)/constraints/flow.sdc
 export HOLD_SLACK_MARGIN = 0.05
 export MACRO_CLOCK_LEAD_NS = 0.2
+
+# the kit's fanout limit, which the ECO stage holds on the clock tree too
+export CLOCK_MAX_FANOUT = 8
 
 # Routing
 export OR_SEED = 7

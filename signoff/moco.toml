@@ -76,6 +76,12 @@ from = ["bist_en"]
 modes = ["bist"]
 reason = "outside pin, synchronized by moco_sync in moco_mbist"
 
+# Inputs that the netlist does not read
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the bridge opens a request on PSEL in its idle state and follows the access phase by its own state, which a compliant master's PENABLE always matches"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -115,25 +121,3 @@ name = "test_phase"
 modes = ["shift"]
 output_ns = [0.0, 5.0]
 
-[[timing.port]]
-name = "in_*"
-modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
-
-[[timing.port]]
-name = "out_*"
-modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
-
-[[timing.port]]
-name = "apb_p*"
-modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
-
-[[timing.port]]
-name = "bist_*"
-modes = ["shift"]
-output_ns = [0.0, 5.0]

@@ -27,19 +27,17 @@ set_case_analysis 0 [get_ports {core_clk apb_clk}]
 
 source [file join $constraints environment.sdc]
 
-# Functional inputs against test_clk, with test_phase's budget. They stay
-# free rather than held by case analysis: a constant enable would stop the
-# timer's clock at the clock gates, whose scan enable passes it in shift.
-set masked_inside [at_mean_arrival test_clk]
-set masked_inputs [get_ports {in_valid in_data[*] in_slot[*] in_bin[*] in_last out_ready apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_input_delay -max 5.0 {*}$masked_inside $masked_inputs
-set_input_delay -min 0.0 {*}$masked_inside $masked_inputs
+# Bound the functional pins to one shift period, as the static test pins.
+# The tester holds the inputs and masks the outputs through a shift, and with
+# scan_en high no register loads D. The inputs stay free rather than held by
+# case analysis: a constant enable would stop the timer's clock at the clock
+# gates, whose scan enable passes it in shift.
+set held_inputs [get_ports {in_valid in_data[*] in_slot[*] in_bin[*] in_last out_ready apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set masked_outputs [get_ports {in_ready out_valid out_data[*] out_slot[*] out_bin[*] out_last apb_prdata[*] apb_pready apb_pslverr bist_done bist_fail}]
+set_max_delay 40.0 -ignore_clock_latency -from $held_inputs
+set_min_delay 0.0 -ignore_clock_latency -from $held_inputs
+set_max_delay 40.0 -ignore_clock_latency -to $masked_outputs
+set_min_delay 0.0 -ignore_clock_latency -to $masked_outputs
 
 # ports
 source [file join $constraints scan_ports.sdc]
-
-# functional outputs against test_clk, with test_phase's budget
-set masked_outside [at_mean_arrival test_clk]
-set masked_outputs [get_ports {in_ready out_valid out_data[*] out_slot[*] out_bin[*] out_last apb_prdata[*] apb_pready apb_pslverr bist_done bist_fail}]
-set_output_delay -max 5.0 {*}$masked_outside $masked_outputs
-set_output_delay -min 0.0 {*}$masked_outside $masked_outputs

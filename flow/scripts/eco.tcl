@@ -5,14 +5,22 @@ load_design 5_2_drt.odb 5_1_grt.sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
-# Time both corners on extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_2_drt.spef
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+# Extract and scale the capacitance to the corner's RC, as sign-off does:
+# the kit's extraction rules are nominal, and sign-off times the slow corner
+# at 1.12 and the fast one at 0.88 times their capacitance.
+proc read_corner_parasitics {stem} {
+  foreach {corner factor} {slow 1.12 fast 0.88} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    adjust_rc -cc_factor $factor -gndc_factor $factor
+    write_spef $::env(RESULTS_DIR)/${stem}_$corner.spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/${stem}_$corner.spef
+  }
 }
+
+define_process_corner -ext_model_index 0 X
+read_corner_parasitics 5_2_drt
 puts "eco: before"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -24,9 +32,57 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair hold, then setup
+# Repair slew and capacitance, then hold, then setup
+repair_design_helper
 repair_timing_helper -hold
 repair_timing_helper -setup
+
+# Split clock buffers that drive more than the kit's fanout limit. Copies of
+# the buffer, fed from the same net, take the further sinks in groups, so
+# the latency to every sink stays as the tree builder made it.
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {![string match "sg13g2_antenna*" [$master getName]]} {
+      lappend sinks [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+    }
+  }
+  if {$driver eq "" || [llength $sinks] <= $::env(CLOCK_MAX_FANOUT)} {
+    continue
+  }
+  set buffer [$driver getInst]
+  if {![string match "sg13g2_buf_*" [[$buffer getMaster] getName]]} {
+    continue
+  }
+  set sinks [lsort -integer -index 0 $sinks]
+  set input [[$buffer findITerm A] getNet]
+  lassign [$buffer getLocation] x y
+  for {set first $::env(CLOCK_MAX_FANOUT); set copy 1} {$first < [llength $sinks]} {incr first $::env(CLOCK_MAX_FANOUT); incr copy} {
+    set name "[$buffer getName]_split$copy"
+    set twin [odb::dbInst_create $block [$buffer getMaster] $name]
+    $twin setLocation $x $y
+    $twin setPlacementStatus PLACED
+    [$twin findITerm A] connect $input
+    set twin_net [odb::dbNet_create $block "[$net getName]_split$copy"]
+    $twin_net setSigType CLOCK
+    [$twin findITerm X] connect $twin_net
+    foreach entry [lrange $sinks $first [expr {$first + $::env(CLOCK_MAX_FANOUT) - 1}]] {
+      set sink [lindex $entry 1]
+      $sink disconnect
+      $sink connect $twin_net
+    }
+    incr split
+  }
+}
+puts "eco: $split clock buffer copies for the fanout limit"
 
 # Legalize only the new and resized cells
 set changed {}
@@ -84,17 +140,18 @@ if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
 }
 
-# connect the supplies of the antenna diodes
+# Connect the supplies of the antenna diodes and write the database now.
+# Extraction drops the router's patches, which the minimum area rules need.
 global_connect
+if {[llength $changed] > 0} {
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+} else {
+  file copy -force $::env(RESULTS_DIR)/5_2_drt.odb $::env(RESULTS_DIR)/5_2_route.odb
+}
 
 # Time the result again
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_2_route.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route.spef
-}
+read_corner_parasitics 5_2_route
 puts "eco: after"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

@@ -361,10 +361,27 @@ Floorplan
 ---------
 
 The core is ``(cell area + macro area) / 0.53`` with an aspect of 4.5. Before
-RTL freeze the outline is estimated from 32,000 cells at about 0.75 mm^2 after
+RTL freeze the outline was estimated from 32,000 cells at about 0.75 mm^2 after
 the tree and repair, and 0.957 mm^2 of macros (12 x 416.64 x 191.34 um), which
-gives about 3,800 x 845 um. The outline is fixed at RTL freeze from the
-measured cell area.
+gave 3,803.04 x 846.72 um.
+
+The outline is fixed at RTL freeze from the standard-cell area of the final
+database of full pass 2 (``runs/full-2.rst``), 747,018 um^2 with the tree,
+repair and ECO buffers and without fill:
+
+=============================== ==========================================
+quantity                        value
+=============================== ==========================================
+cell area + macro area          747,018 + 956,639 = 1,703,657 um^2
+core area at 53%                3,214,447 um^2
+core height, sqrt(area / 4.5)   845.2 um, 846.72 um on the 3.78 um rows
+core width, area / height       3,796.32 um on the 0.48 um sites
+core                            3,796.32 x 846.72 um, at (3.84, 3.78)
+die, one row and 8 sites around 3,804.00 x 854.28 um
+=============================== ==========================================
+
+``flow/floorplan/outline.py`` computes it from ``OUTLINE_CELL_AREA_UM2`` in
+``flow/config.mk``.
 
 The banks form four groups of three, one for each receive channel, so each
 32-bit lane of the input and output buses goes to one group only. The macro's

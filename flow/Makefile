@@ -55,7 +55,7 @@ $(eval $(call stamp_rule,grt,$(FLOW_DIR)/scripts/layers.tcl,\
 $(eval $(call stamp_rule,route,,OR_SEED FILL_CELLS))
 $(eval $(call stamp_rule,eco,$(FLOW_DIR)/scripts/eco.tcl,HOLD_SLACK_MARGIN CAP_MARGIN SLEW_MARGIN CLOCK_MAX_FANOUT))
 
-.PHONY: synth floorplan gp place cts grt drt route final gds reports check ci-flow clean
+.PHONY: synth floorplan gp place cts grt drt route final gds reports routed-picture check ci-flow clean
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 gp: $(RESULTS)/3_3_place_gp.odb
@@ -141,6 +141,13 @@ reports: $(RESULTS)/3_place.odb
 	  CHECK_ODB=$(RESULTS)/3_place.odb REPORT_DIR=$(WORK_HOME)/reports REPORT_SDC=$(FLOW_DIR)/constraints/func.sdc
 	QT_QPA_PLATFORM=offscreen klayout -zz -r $(FLOW_DIR)/scripts/picture.py \
 	  -rd layout=$(WORK_HOME)/reports/placed.def -rd picture=$(WORK_HOME)/reports/placed.png \
+	  -rd lefs="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef"
+
+# Picture of the routed block
+routed-picture: $(RESULTS)/6_final.odb
+	mkdir -p $(WORK_HOME)/reports
+	QT_QPA_PLATFORM=offscreen klayout -zz -r $(FLOW_DIR)/scripts/picture.py \
+	  -rd layout=$(RESULTS)/6_final.def -rd picture=$(WORK_HOME)/reports/routed.png -rd routed=1 \
 	  -rd lefs="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef"
 
 # CI: through global placement, then the checks

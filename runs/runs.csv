@@ -3,3 +3,6 @@ synth-lanes,a4f5893,synthesis,,,,,,1546882 (LANES=2),synth-lanes.rst
 place-1,a4f5893,detailed placement,-4.164,-380.2,not run,not run,not run,575698 std cells,place-1.rst
 place-2,readout transport stage,detailed placement,-4.384,-558.7,not run,not run,not run,617018 std cells,place-1.rst
 place-3,556f58b,detailed placement,-0.048,-0.144,not run,not run,not run,617585 std cells,place-3.rst
+full-1,556f58b,detailed route (ECO failed),-0.294,-4.157,-0.131,0,0 (router),not measured,full-1.rst
+full-2,a960be5,GDS and sign-off,-0.372 (sign-off),-11.05,-0.079,0,9836 routing + 278 deck,747018 std cells,full-2.rst
+full-3,2104088,GDS and sign-off,-0.438 (sign-off),-21.11,-0.033,0,300 deck (TopVia1),722275 std cells,full-3.rst

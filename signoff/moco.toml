@@ -76,6 +76,12 @@ from = ["bist_en"]
 modes = ["bist"]
 reason = "outside pin, synchronized by moco_sync in moco_mbist"
 
+# The kit's extra rules are left out, as a release leaves them out over
+# 10,000 cells. Two of their five decks had not finished after 90 minutes on
+# this die; the other three found nothing (runs/full-2.rst).
+[decks]
+extra_rules = false
+
 # Inputs that the netlist does not read
 [[allow]]
 what = "unread_input"

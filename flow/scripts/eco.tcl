@@ -25,6 +25,8 @@ puts "eco: before"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
+set setup_before [sta::worst_slack_cmd max]
+set hold_before [sta::worst_slack_cmd min]
 
 # Note each cell's master and place, to find what the repair touches
 set before [dict create]
@@ -155,3 +157,16 @@ puts "eco: after"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
+
+# Keep the routed database as it was if the ECO made the worst slacks
+# worse. A rebuilt route can lengthen the nets that the repair sized for
+# (full pass 3: -0.438 ns before and -1.631 ns after).
+set setup_after [sta::worst_slack_cmd max]
+set hold_after [sta::worst_slack_cmd min]
+set loss_before [expr {min(0.0, $setup_before) + min(0.0, $hold_before)}]
+set loss_after [expr {min(0.0, $setup_after) + min(0.0, $hold_after)}]
+if {$loss_after < $loss_before} {
+  puts [format "eco: worse than before (%.3f against %.3f ns of negative slack), keeping the database as routed" \
+    [expr {$loss_after * 1e9}] [expr {$loss_before * 1e9}]]
+  file copy -force $::env(RESULTS_DIR)/5_2_drt.odb $::env(RESULTS_DIR)/5_2_route.odb
+}

@@ -29,10 +29,21 @@ styles = {
     (17, 0): (0xe0a030, 1),
     (15, 0): (0x40a040, 1),
 }
+# routing layers by name, drawn faintly under the cells for a routed layout
+wires = {
+    "Metal2": (0x3050c0, 0),
+    "Metal3": (0xc03030, 0),
+    "Metal4": (0x30a030, 0),
+    "Metal5": (0xd0a020, 1),
+}
+routed = globals().get("routed", "0") == "1"
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
     style = styles.get((properties.source_layer, properties.source_datatype))
+    name = properties.source_name or cellview.layout().get_info(properties.layer_index()).name
+    if routed:
+        style = wires.get(name, style if properties.source_layer == 1000 else None)
     properties.visible = style is not None
     if style:
         properties.fill_color = style[0]

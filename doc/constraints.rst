@@ -206,5 +206,10 @@ Checks run
 netlist and on its floorplan database after scan replacement. Both passed lock,
 sdc (40 items), constrained (33 items) and exceptions (3 items), with the
 verdict SIGNOFF PARTIAL, which is the best that an early run gives. The chains
-were not yet stitched, so the scan outputs' delays were not judged. Crossings,
-slack, clocks and power need the routed database and have not been run.
+were not yet stitched, so the scan outputs' delays were not judged.
+
+The whole ``signoff run`` on full pass 3 (``runs/full-3.rst``) passed sdc,
+constrained, exceptions, clocks and crossings in all four modes. Shift mode
+met setup and hold at every corner. The func, capture and bist modes miss
+setup at the slow corner with maximum RC (-0.438 ns) and hold by up to
+-0.033 ns, as ``signoff/pending`` lists.

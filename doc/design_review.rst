@@ -59,7 +59,8 @@ the bench run or flow check that covers it. Bench runs are named by their
        a clock gate on test_clk enabled by a ring counter, so all four rest
        low.
      - shift and capture modes at sign-off, and the scan shift simulation on
-       the final netlist (not built yet)
+       the final netlist (``tests/scan/run.sh``, 16 rounds of shift, capture
+       and shift, passed on full pass 3)
    * - DR-6
      - bist_en switches A_BIST_EN while the writer or readout accesses the
        macro, against the datasheet's idle-cycle rule, and March data leaves
@@ -68,7 +69,10 @@ the bench run or flow check that covers it. Bench runs are named by their
      - bist_en is synchronized, the datapath stops, A_MEN stays low a cycle,
        A_BIST_EN rises from a register and A_BIST_MEN stays low one more
        cycle. Exit reverses this and restarts the datapath.
-     - assertion in moco_sram_512x32, bench ``bist`` in mid-traffic
+     - assertion in moco_sram_512x32, bench ``bist`` in mid-traffic, and the
+       memory-test simulation on the final netlist (``tests/mbist/run.sh``),
+       which checks the idle cycles at every macro and finds two injected
+       faults. In scan shift, scan_en holds A_MEN and A_BIST_MEN low.
    * - DR-7
      - 40-bit pair sums overflow at full scale and read 180 degrees instead
        of 0.
@@ -108,7 +112,8 @@ the bench run or flow check that covers it. Bench runs are named by their
        edge of a shift gives shift_clk0, and the output ``test_phase`` shows
        ring bit 0 with a budget against test_clk.
      - bench ``reset_min`` (test_phase sequence), shift mode at sign-off, the
-       scan shift simulation (not built yet)
+       scan shift simulation (``tests/scan/run.sh``, which checks test_phase
+       before each shift_clk0 edge)
    * - DR-12
      - An APB reset alone while a request sits in the core's synchronizer
        clears the held address and data, so the core writes a wrong value;

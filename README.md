@@ -40,7 +40,8 @@ Unless the run column says otherwise, a figure comes from full pass 3
 | hold buffer area | at most 8% | 2.20% | `flow/checks/hold_buffers.tcl` |
 | power, workload | | 43.5 mW | sign-off power |
 | static IR drop, workload | at most 1.6% | 0.38% | sign-off ir |
-| static IR drop, shift at 1.25 x power | at most 2% | 0.27% VDD, 0.28% VSS | `flow/checks/shift_ir.tcl` |
+| static IR drop, shift at 1.25 x power | at most 2% | 0.27% VDD, 0.28% VSS | `flow/checks/shift_ir.tcl`, maps in doc/ir |
+| static IR drop, workload at 1.25 x power | at most 2% | 0.45% VDD, 0.48% VSS | `flow/checks/shift_ir.tcl -mode func`, maps in doc/ir |
 | routing, antenna, LVS | clean | 0 router faults, passed, passed | sign-off |
 | DRC | clean | **300 TopVia1 faults** | sign-off drc |
 | scan chains | 8, within 5% | 8 x 538 to 540, shift and capture pass | `tests/scan/run.sh` |

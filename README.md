@@ -11,10 +11,10 @@ single-port SRAM macros and two rotator lanes.
 ![Routed layout](doc/routed.png)
 
 The block is **not signed off**. Full pass 3, after RTL freeze, reaches GDS
-through every stage, and `signoff run signoff/moco.toml` ends in SIGNOFF FAIL
-on slow-corner setup and hold, slew and capacitance, unbuffered scan ports,
-TopVia1 rules in the grid, and the record file, each listed in
-`signoff/pending` (see Status).
+through every stage, and `signoff run signoff/moco.toml` ends in SIGNOFF OPEN:
+27 checks pass, and drc, slack and electrical miss on slow-corner setup and
+hold, slew and capacitance, unbuffered scan ports and TopVia1 rules in the
+grid, each listed in `signoff/pending` (see Status).
 
 ## Targets and results
 
@@ -109,7 +109,7 @@ and the flow to GDS with clock balancing, macro clock taps, antenna repair
 and an ECO stage. Sign-off passes lock, design, size, structure, equiv, rtl,
 crossings, placement, macros, grid, routing, antenna, power, IR, LVS,
 parasitics, corners, clocks, constrained, exceptions, sdc, gatesim, bench,
-coverage, mutants and goals. The own checks pass.
+coverage, mutants, goals and record (runs/signoff.csv). The own checks pass.
 
 Open, each in `signoff/pending`:
 

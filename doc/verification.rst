@@ -285,15 +285,67 @@ on no chain, a chain that crosses groups, lengths more than 5% apart, or a
 scan enable or clock that does not come from scan_en, the group's shift clock
 in shift and core_clk in capture. It then follows the test protocol, with
 scan_en changed only while test_clk and core_clk are stopped low: a flush of
-twice the chain length, and 16 rounds of shift, capture and shift (DR-5).
-scan_out is compared with a copy of every chain, every register with that copy
-after each load, and the clock edges of every register are counted, so that a
-shift edge reaches only its own group and no register sees an edge while
-scan_en changes. The value captured is predicted from the register's D pin and
-its clock gates just before the capture edge, so the check tests loading,
-unloading and the clocking of capture, not the logic functions, which the
-equivalence check covers. It also records 1,100 random shifts into
-``build/gate/scan/shift.vcd`` for the shift-mode drop.
+twice the chain length, 16 rounds of shift, capture and shift with random loads
+(DR-5), and then rounds whose loads open every clock gate. scan_out is
+compared with a copy of every chain, every register with that copy after each
+load, and the clock edges of every register are counted, so that a shift edge
+reaches only its own group and no register sees an edge while scan_en changes.
+The value captured is predicted from the register's D pin and its clock gates
+just before the capture edge, so the check tests loading, unloading and the
+clocking of capture, not the logic functions, which the equivalence check
+covers. It also records 1,100 random shifts into ``build/gate/scan/shift.vcd``
+for the shift-mode drop.
+
+Random loads leave many clock gates closed in capture, because their enables
+decode an APB address, a buffer pointer or a bank slot. The loads that open
+them come from ``tests/scan/enables.py``. It follows the GATE pin of every
+clock gate in front of a scan register back through the combinational cells
+to scan registers and input ports, with test_mode, scan_en, bist_en and both
+resets at their capture values, and asks z3 for register and port values that
+raise the enable. As many gates as fit together share one load. An enable that
+also depends on a clock, a register outside the chains or a macro output must
+hold for every value of that source, and a gate that no load opens is printed
+and listed in ``gates.txt`` with the reason. Each load is checked against the
+cell functions without the solver before it is written to ``patterns.svh``.
+The testbench runs the loads eight times after the random rounds, with fresh
+random bits in the other registers, and drives the port values that a load
+needs (in_valid high for the writer, out_ready low for the readout buffer). It
+fails when a gate that a load should open is closed before the capture edge,
+and the script fails when a scan register took no capture edge in any round.
+``gate_captures.txt`` gives, for each gate, the registers behind it that took
+a capture edge and those that took a new value.
+
+The scan run on ``6_final.odb`` of full pass 3 gives these figures.
+
+============================================= ================ ===================
+figure                                        random rounds    with the loads
+============================================= ================ ===================
+captures                                      16               64
+clock gates opened (of 85)                    72               85
+registers that took a capture edge (of 4,313) 3,449            4,313
+registers that took a new value               3,191            4,288
+scan_out bits compared                        73,447           280,807
+============================================= ================ ===================
+
+z3 fits the 85 gates into six loads. The write enables of the register file
+come from the request synchronizer ``u_regs.u_req_sync``, whose registers are
+on a chain, so they are loaded like any other. No gate stays closed. These 13
+gates open only with the loads.
+
+============================================= =========
+gate                                          registers
+============================================= =========
+``g_bank[4]`` to ``g_bank[7]`` data gates     32 each
+``u_readout.g_entry[1]``, ``[2]``, ``[4]``    128 each
+``u_readout.g_transport[0]`` and ``[1]``      128 each
+``u_regs.u_gain_gate``                        32
+``u_regs.u_threshold_gate``                   32
+``u_regs.u_window_gate``                      16
+``u_regs.u_lock_tol_gate``                    16
+============================================= =========
+
+The script took 388 s in that run, 374 s of it in the Verilator build with
+two jobs.
 
 ``tests/mbist/run.sh [DB]`` runs the memory test in mid-traffic four times: on
 good macros, with one A_DOUT bit of bank 7 stuck, with one cell of bank 11
@@ -305,13 +357,19 @@ A_BIST_MEN are low in the cycles before and after each change of A_BIST_EN
 Each check was seen to fail on a broken copy of a placed netlist: a chain cut
 at register 270, the enables of shift clocks 1 and 2 swapped (scan_out alone
 still matched), a read register bit tied to 0, A_MEN tied high at bank 4, and a
-fail bit that cannot set.
+fail bit that cannot set. The gate-opening rounds were seen to fail on a copy
+of the final netlist of full pass 3 with the enable of ``u_regs.u_window_gate``
+tied low, which the random rounds alone pass, and with the write bit of the
+APB request (``u_apb_bridge.req_write``) flipped in the load that opens that
+gate.
 
 Note that both run with zero delay, from a random start state, since Verilator
-has no X. Timing between the staggered groups is left to static timing. In
-the placed run, 608 registers behind clock gates that stayed closed were never
-clocked in a capture (``uncaptured.txt``), so their capture path is untested.
-Only two memory fault kinds are injected.
+has no X. Timing between the staggered groups is left to static timing. Of the
+registers that took a capture edge, 25 never took a value other than the one
+they held, mostly the upper bits of the update and abandoned-cycle counters
+behind ``u_regs.u_updates_gate`` and ``u_regs.u_abandoned_gate``, so a missing
+capture edge there shows in the edge count of the simulation but not at
+scan_out. Only two memory fault kinds are injected.
 
 Results
 ~~~~~~~

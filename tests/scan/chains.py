@@ -398,12 +398,18 @@ def write_table(path, chains, group, lengths, plain, link_invert):
             table.write(f"  {name}\n")
 
 
-def write_include(path, netlist, chains, group, gates, link_invert):
-    order = [name for entry in chains for name in entry["order"]]
+def gate_numbers(order, gates):
+    """Clock gates numbered in chain order of their registers"""
     gate_index = {}
     for name in order:
         for gate in gates[name]:
             gate_index.setdefault(gate, len(gate_index))
+    return gate_index
+
+
+def write_include(path, netlist, chains, group, gates, link_invert):
+    order = [name for entry in chains for name in entry["order"]]
+    gate_index = gate_numbers(order, gates)
     starts = []
     total = 0
     for entry in chains:
@@ -421,7 +427,8 @@ def write_include(path, netlist, chains, group, gates, link_invert):
         out.write(f"localparam int CHAIN_START [8] = {array(starts)};\n")
         out.write(f"localparam bit CHAIN_OUT_INVERT [8] = {array([entry['out_invert'] for entry in chains])};\n")
         out.write(f"localparam bit LINK_INVERT [FLOPS] = {array([link_invert[name] for name in order])};\n")
-        out.write(f"localparam int FLOP_GROUP [FLOPS] = {array([group[name] for name in order])};\n\n")
+        out.write(f"localparam int FLOP_GROUP [FLOPS] = {array([group[name] for name in order])};\n")
+        out.write(f"localparam int FLOP_GATE [FLOPS] = {array([gate_index[gates[name][0]] if gates[name] else -1 for name in order])};\n\n")
         out.write("logic [FLOPS-1:0] flop_q;\nlogic [FLOPS-1:0] flop_d;\nlogic [FLOPS-1:0] flop_sce;\n")
         out.write("logic [FLOPS-1:0] flop_reset;\nlogic [FLOPS-1:0] flop_clock;\nlogic [FLOPS-1:0] flop_enable;\n")
         out.write("logic [GATES-1:0] gate_open;\nstring flop_name [FLOPS];\n\n")

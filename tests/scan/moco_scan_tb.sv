@@ -82,10 +82,17 @@ module moco_scan_tb;
   // registers in chain order, traced from the netlist
   `include "chains.svh"
 
+  // scan loads that open the clock gates
+  `include "patterns.svh"
+
   int          longest;
   bit          model [FLOPS];
   bit          known [FLOPS];
   bit          captured [FLOPS];
+  bit          toggled [FLOPS];
+  bit          fill_care [FLOPS];
+  bit          fill_value [FLOPS];
+  bit          link_parity [FLOPS];
   int unsigned edges [FLOPS];
   int          edge_group = -1;
   int          errors = 0;
@@ -118,7 +125,7 @@ module moco_scan_tb;
 
     edges_before = edges;
     mismatches = 0;
-    repeat (count) begin
+    for (int step = 0; step < count; step++) begin
       for (int g = 0; g < 4; g++) begin
         if (g == 0 && test_phase !== 1'b1) begin
           fail("test_phase low in the period before the shift_clk0 edge");
@@ -142,6 +149,9 @@ module moco_scan_tb;
             known[p] = known[p - 1];
           end
           value = 1'($urandom);
+          if (count - 1 - step < CHAIN_LENGTH[c] && fill_care[first + count - 1 - step]) begin
+            value = fill_value[first + count - 1 - step] ^ link_parity[first + count - 1 - step];
+          end
           model[first] = value ^ LINK_INVERT[first];
           known[first] = 1'b1;
           scan_in[c] = value;
@@ -157,8 +167,40 @@ module moco_scan_tb;
       if (edges[k] - edges_before[k] != count) begin
         fail($sformatf("%s took %0d shift edges in %0d shifts", flop_name[k], edges[k] - edges_before[k], count));
       end
+      if (fill_care[k] && model[k] != fill_value[k]) begin
+        fail($sformatf("%s loaded with %b, the load asks for %b", flop_name[k], model[k], fill_value[k]));
+      end
     end
     $display("scan: shifted %0d bits into every chain, %0d scan_out mismatches", count, mismatches);
+  endtask
+
+  // set the bits that the next shift loads, or none for a load below zero
+  task automatic set_load(input int load);
+    for (int k = 0; k < FLOPS; k++) begin
+      fill_care[k] = 1'b0;
+      fill_value[k] = 1'b0;
+    end
+    if (load >= 0) begin
+      for (int i = CARE_START[load]; i < CARE_START[load + 1]; i++) begin
+        fill_care[CARE_FLOP[i]] = 1'b1;
+        fill_value[CARE_FLOP[i]] = CARE_VALUE[i];
+      end
+    end
+  endtask
+
+  // count the registers that took a capture edge and a new value
+  task automatic report_captures(input string rounds);
+    int clocked;
+    int changed;
+
+    clocked = 0;
+    changed = 0;
+    for (int k = 0; k < FLOPS; k++) begin
+      clocked += captured[k] ? 1 : 0;
+      changed += toggled[k] ? 1 : 0;
+    end
+    $display("scan: after %s, %0d of %0d registers took a capture edge, %0d of them a value other than the one they held",
+             rounds, clocked, FLOPS, changed);
   endtask
 
   // compare every register with the model
@@ -200,7 +242,7 @@ module moco_scan_tb;
 
   // Pulse core_clk once. A register whose clock gates were open before
   // the edge must take its D pin, and every other register must hold.
-  task automatic capture(input int pattern);
+  task automatic capture(input int pattern, input int load);
     bit          d_before [FLOPS];
     bit          q_before [FLOPS];
     bit          open_before [FLOPS];
@@ -220,7 +262,19 @@ module moco_scan_tb;
     apb_pwrite = 1'($urandom);
     apb_paddr = 12'($urandom);
     apb_pwdata = $urandom;
+    if (load >= 0) begin
+      drive_load_ports(load);
+    end
     #(TEST_HALF);
+
+    // The load must open every gate that the solver gave it.
+    if (load >= 0) begin
+      for (int i = TARGET_START[load]; i < TARGET_START[load + 1]; i++) begin
+        if (gate_open[TARGET_GATE[i]] !== 1'b1) begin
+          fail($sformatf("load %0d leaves %s closed", load, gate_name[TARGET_GATE[i]]));
+        end
+      end
+    end
 
     for (int k = 0; k < FLOPS; k++) begin
       d_before[k] = flop_d[k];
@@ -253,21 +307,24 @@ module moco_scan_tb;
       end
       clocked += (pulses != 0) ? 1 : 0;
       captured[k] |= (pulses != 0);
+      toggled[k] |= (pulses != 0) && (expected != q_before[k]);
       changed += (expected != q_before[k]) ? 1 : 0;
       model[k] = expected;
     end
-    $display("scan: capture %0d, %0d registers clocked, %0d held by their clock gates, %0d changed, %0d mismatches",
-             pattern, clocked, FLOPS - clocked, changed, mismatches);
+    $display("scan: capture %0d%s, %0d registers clocked, %0d held by their clock gates, %0d changed, %0d mismatches",
+             pattern, (load >= 0) ? $sformatf(" (load %0d)", load) : "", clocked, FLOPS - clocked, changed, mismatches);
   endtask
 
   initial begin
     int    seed;
     int    patterns;
+    int    passes;
     int    record;
     string vcd;
 
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("patterns=%d", patterns)) patterns = 16;
+    if (!$value$plusargs("passes=%d", passes)) passes = 8;
     if (!$value$plusargs("record=%d", record)) record = 0;
     if (!$value$plusargs("vcd=%s", vcd)) vcd = "shift.vcd";
     void'($urandom(seed));
@@ -279,7 +336,19 @@ module moco_scan_tb;
       model[k] = 1'b0;
       known[k] = 1'b0;
       captured[k] = 1'b0;
+      toggled[k] = 1'b0;
+      fill_care[k] = 1'b0;
+      fill_value[k] = 1'b0;
       edges[k] = 0;
+    end
+    for (int c = 0; c < 8; c++) begin
+      bit parity;
+
+      parity = 1'b0;
+      for (int k = CHAIN_START[c]; k < CHAIN_START[c] + CHAIN_LENGTH[c]; k++) begin
+        parity ^= LINK_INVERT[k];
+        link_parity[k] = parity;
+      end
     end
     $display("scan: %0d registers in 8 chains, longest %0d, seed %0d", FLOPS, longest, seed);
 
@@ -313,10 +382,60 @@ module moco_scan_tb;
       // shift, capture and shift
       for (int pattern = 1; pattern <= patterns; pattern++) begin
         set_scan_en(1'b0);
-        capture(pattern);
+        capture(pattern, -1);
         set_scan_en(1'b1);
+        set_load((pattern == patterns && passes > 0) ? 0 : -1);
         shift(longest);
         check_state($sformatf("the unload of capture %0d", pattern));
+      end
+      report_captures($sformatf("%0d random captures", patterns));
+
+      // Repeat the gate-opening loads with fresh random bits elsewhere, so
+      // that more of the registers behind each gate take a new value.
+      for (int pass = 0; pass < passes; pass++) begin
+        for (int load = 0; load < LOADS; load++) begin
+          int pattern;
+          int next;
+
+          pattern = patterns + pass * LOADS + load + 1;
+          next = (load + 1 < LOADS) ? load + 1 : (pass + 1 < passes) ? 0 : -1;
+          set_scan_en(1'b0);
+          capture(pattern, load);
+          set_scan_en(1'b1);
+          set_load(next);
+          shift(longest);
+          check_state($sformatf("the unload of capture %0d", pattern));
+        end
+      end
+      report_captures($sformatf("%0d passes of %0d gate-opening loads", passes, LOADS));
+
+      // count the registers behind each gate that took a capture edge
+      begin
+        int    registers [GATES];
+        int    clocked [GATES];
+        int    changed [GATES];
+        int    file;
+        string path;
+
+        for (int g = 0; g < GATES; g++) begin
+          registers[g] = 0;
+          clocked[g] = 0;
+          changed[g] = 0;
+        end
+        for (int k = 0; k < FLOPS; k++) begin
+          if (FLOP_GATE[k] >= 0) begin
+            registers[FLOP_GATE[k]]++;
+            clocked[FLOP_GATE[k]] += captured[k] ? 1 : 0;
+            changed[FLOP_GATE[k]] += toggled[k] ? 1 : 0;
+          end
+        end
+        if (!$value$plusargs("gates=%s", path)) path = "gate_captures.txt";
+        file = $fopen(path, "w");
+        $fdisplay(file, "# gate registers clocked changed, over all captures");
+        for (int g = 0; g < GATES; g++) begin
+          $fdisplay(file, "%s %0d %0d %0d", gate_name[g], registers[g], clocked[g], changed[g]);
+        end
+        $fclose(file);
       end
 
       // list the registers that no capture clocked
@@ -336,7 +455,7 @@ module moco_scan_tb;
         end
         $fclose(file);
         $display("scan: %0d of %0d registers took a capture edge in at least one of %0d captures, the others are listed in %s",
-                 total, FLOPS, patterns, path);
+                 total, FLOPS, patterns + passes * LOADS, path);
       end
     end
 

@@ -7,7 +7,8 @@ input=${1:-build/flow/results/ihp-sg13g2/moco/base/6_final.odb}
 out=${2:-build/gate/scan}
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 start=$SECONDS
-rm -rf "$out/obj" "$out/shift.vcd" "$out/scan.log" "$out/record.log" "$out/uncaptured.txt" "$out/chains.svh" "$out/chains.txt"
+rm -rf "$out/obj" "$out/shift.vcd" "$out/scan.log" "$out/record.log" "$out/uncaptured.txt" "$out/chains.svh" "$out/chains.txt" \
+  "$out/patterns.svh" "$out/gates.txt" "$out/gate_captures.txt"
 
 # write the netlist and the cell models
 tests/scan/netlist.sh "$input" "$out"
@@ -16,6 +17,11 @@ tests/scan/netlist.sh "$input" "$out"
 python3 tests/scan/chains.py "$out/moco.v" \
   --models "$out/cells.v" "$srams/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \
   --table "$out/chains.txt" --include "$out/chains.svh"
+
+# solve the scan loads that open the clock gates
+python3 tests/scan/enables.py "$out/moco.v" \
+  --models "$out/cells.v" "$srams/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \
+  --table "$out/gates.txt" --include "$out/patterns.svh"
 
 # build the testbench
 echo "scan: compiling with Verilator, 2 jobs"
@@ -29,9 +35,9 @@ verilator --binary --timing --trace --trace-underscore -DFUNCTIONAL -j 2 --threa
 echo "scan: compiled in $((SECONDS - start)) s"
 
 # run the checks from a random register state
-echo "scan: flush, then shift, capture and shift"
+echo "scan: flush, shift, capture and shift, then the gate-opening loads"
 status=0
-timeout 1800 "$out/obj/Vmoco_scan_tb" "${@:3}" +verilator+rand+reset+2 +verilator+seed+7 +seed=7 "+uncaptured=$out/uncaptured.txt" 2>&1 | tee "$out/scan.log" || status=$?
+timeout 1800 "$out/obj/Vmoco_scan_tb" "${@:3}" +verilator+rand+reset+2 +verilator+seed+7 +seed=7 "+uncaptured=$out/uncaptured.txt" "+gates=$out/gate_captures.txt" 2>&1 | tee "$out/scan.log" || status=$?
 if [ "$status" -ne 0 ] || ! grep -q '^SCAN PASS' "$out/scan.log" || grep -q 'SCAN FAIL\|ERROR' "$out/scan.log"; then
   echo "scan: FAIL after $((SECONDS - start)) s"
   exit 1
@@ -39,6 +45,13 @@ fi
 
 # count the registers that no capture clocked, by unit
 sed 's/\..*//' "$out/uncaptured.txt" | sort | uniq -c | sort -rn | awk '{ printf "scan: %5d not captured in %s\n", $1, $2 }'
+awk '!/^#/ { gates++; registers += $2; clocked += $3; changed += $4; if ($3 < $2) incomplete++ }
+  END { printf "scan: %d gates, %d registers behind them, %d clocked in capture, %d took a new value, %d gates with a register never clocked\n",
+        gates, registers, clocked, changed, incomplete }' "$out/gate_captures.txt"
+if [ -s "$out/uncaptured.txt" ]; then
+  echo "scan: FAIL, $(wc -l < "$out/uncaptured.txt") registers took no capture edge, listed in $out/uncaptured.txt"
+  exit 1
+fi
 
 # record a long random shift
 echo "scan: recording the shift-mode VCD"

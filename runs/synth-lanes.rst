@@ -6,7 +6,7 @@ The whole RTL was synthesized with the flow's Yosys script (slang front end,
 of commit a4f5893.
 Command, from the project root::
 
-    make -C $FLOW_HOME DESIGN_CONFIG=$PWD/flow/config.mk WORK_HOME=build/lead/lN \
+    make -C $FLOW_HOME DESIGN_CONFIG=$PWD/flow/config.mk WORK_HOME=build/synth-lanes/lN \
          FLOW_VARIANT=lN LANES=N NUM_CORES=4 synth
 
 Cell counts from ``synth_stat.txt``. Buffers are the ones that ABC inserts,

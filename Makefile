@@ -65,3 +65,4 @@ signoff:
 	$(SIGNOFF) -D variant=$(VARIANT) --out build/signoff/full || status=1; \
 	$(MAKE) -k checks VARIANT=$(VARIANT) || status=1; \
 	exit $$status
+include flow/handoff/handoff.mk

@@ -1,57 +1,216 @@
 Integration notes
 =================
 
-Ilhabela-MOCO is delivered as one hardened block, ``moco``, to be placed
-between range processing on the north and the angle FFT on the south. This
-page tells you how to connect, power, program and test it. The ports and
-registers are given in the interface specification, and the function in the
-block specification.
+Ilhabela-MOCO is delivered as one hardened block, ``moco``, placed between
+range processing on the north and the angle FFT on the south. This page tells
+you how to connect, power, time, program and test it. The ports and registers
+are given in the interface specification, and the function in the block
+specification.
+
+The block is not signed off. The open items that reach you are listed at the
+end. Every figure on this page comes from full pass 3 (variant base) and the
+hand-off views built from it, as recorded in the run record *Hand-off views,
+development build*. These are development figures, and the release run will
+replace them.
 
 Views
 -----
 
-``make handoff`` builds the views from a checkout into ``build/handoff``:
+You build the views from a checkout, once the flow has made the final
+database of a variant and ``make checks`` has drawn its drop maps::
 
-========================= ==========================================================
-view                      content
-========================= ==========================================================
-moco.gds                  the layout, with the SRAM macros as the kit's cells
-moco.lef                  the abstract, pins on Metal2 to Metal4 at the edges, TopMetal1 supply taps
-moco_slow.lib, _typ, _fast timing models written one corner at a time
-moco.v                    the final netlist
-moco.spef                 parasitics at each corner
-func.sdc, shift.sdc,      constraints of each mode
-capture.sdc, bist.sdc
-scan_chains.txt           chain order, group and shift clock of each chain
-ir_func.png, ir_shift.png static IR maps of both workloads
-========================= ==========================================================
+    make handoff VARIANT=base -j 4
 
-Note that the views of the current release are not signed off. The README says
-which items are still open.
+The target writes the views into ``build/handoff/base`` and then reads each
+one back with the tool that will use it (``tests/handoff/run.sh``). Every
+OpenROAD session uses one thread, so ``-j 4`` runs four at a time. It takes
+about 3.5 minutes.
 
-Placement and supply
---------------------
+============================== ==================================================================
+view                           content
+============================== ==================================================================
+moco.gds                       the layout, with the 12 SRAM macros as the kit's cells
+moco.lef                       the abstract: outline, pins as placed, supply taps, obstructions
+moco_MODE_CORNER.lib           timing model of each mode (func, shift, capture, bist) at each
+                               corner (slow, typ, fast), 12 in all
+moco.v                         the final netlist, without supply pins, for timing and simulation
+moco_supply.v                  the same netlist with VDD and VSS, for LVS and physical tools
+moco_slow.spef                 parasitics at maximum RC, for the slow corner
+moco_typ.spef                  parasitics at nominal RC, for the typical corner
+moco_fast.spef                 parasitics at minimum RC, for the fast corner
+MODE_CORNER.sdc                constraints of each mode, resolved at each corner, 12 in all
+scan_chains.txt                test protocol, and group, shift clock, ports, length and register
+                               order of each of the 8 chains
+ir_func_VDD.png, ...VSS.png    static drop maps of the functional workload
+ir_shift_VDD.png, ...VSS.png   static drop maps of random data shifted through all chains
+============================== ==================================================================
 
-The input pins lie on the north edge and the output pins on the south edge in
-bus order, so the neighbours can abut with straight routing. All other pins are
-on the west edge. Keep the strip's long edges free of your own routing below
-TopMetal1, since the block uses Metal1 to Metal5 up to its edge.
+The corners are those of sign-off: slow (1.08 V, 125 C, maximum RC), typical
+(1.2 V, 25 C) and fast (1.32 V, -40 C, minimum RC). The kit has no SRAM view at
+-40 C, so the fast views use the macro's -55 C view. The parasitics are
+extracted with the kit's OpenRCX rules, and the maximum and minimum RC corners
+scale the capacitance by 1.12 and 0.88 with the resistance unchanged. The
+scale is carried in each file's header (``*C_UNIT 1.12 PF``), as in sign-off,
+so your reader must apply the header's unit. The files are the same as
+sign-off's own extraction apart from the date.
 
-The block's grid ends on TopMetal1. Join each of its six VDD and six VSS taps
-(three on each long edge, at one sixth, one half and five sixths of the
-length) from your TopMetal2 straps. The block's own static drop is held to
-1.6% of the supply at its sign-off power, which is 2% at 1.25 times that
-power. In your chip the drop of your grid adds to it, so share out your own
-limit with that in mind.
+Each SDC carries resolved numbers and sources nothing. It names registers
+inside the block, because the port budgets count from the mean clock arrival
+at the block's registers and the constraints give that as a ``-reference_pin``.
+The register nearest the mean differs from corner to corner, so there is one
+SDC for each corner, and the files differ in nothing else. Read an SDC with
+``moco.v`` and the SPEF of its corner when you time the block flat.
+
+The timing models are written with ``write_timing_model``, one corner in each
+session, from the hand-off SDC without its input drivers. Keep in mind what a
+model leaves out:
+
+- The arcs carry no on-chip variation. On the ports compared in the run
+  record, the block's own timing with 5% variation asks 0.05 to 0.26 ns more
+  than the model on every arc: a higher setup and hold requirement, a later
+  latest and an earlier earliest clock to output. Time the boundary flat at
+  sign-off, or derate the model's arcs.
+- A model has one clock-to-output table, the latest. Its earliest clock to
+  output is therefore up to 8 ps late on the compared ports, which makes hold
+  at your registers look better than it is.
+- Read each model in a session of its own. With two models in one session,
+  OpenSTA took the second cell ``moco`` as another corner of the first and
+  warned where the arcs of the two modes differ.
+- The shift models time the scan registers against every rising edge of
+  test_clk. The block divides test_clk into four shift clocks, which a model
+  cannot express, so a scan path through a model sees a 10 ns cycle where the
+  chains allow 40 ns (see Scan test).
+
+``moco_supply.v`` links against the cells' LEF with every supply pin on VDD or
+VSS. The standard-cell Liberty has no supply pins, so a timer that reads it
+drops those connections. Use ``moco.v`` for timing. Both netlists hold the 127
+antenna diodes of the layout and leave out the fill cells.
+
+Placement and pins
+------------------
+
+The outline is 3,804.00 x 854.28 um. Place the block at R0, so that its input
+pins face range processing on the north and its output pins face the angle FFT
+on the south. Every pin is a 0.2 x 1.0 um rectangle at the edge, on the layers
+below.
+
+===================================== ============ ========= ===== =========================
+pins                                  edge         layer     count span along the edge
+===================================== ============ ========= ===== =========================
+input link and in_ready               north        Metal2    141   x = 1,318.0 to 2,486.0 um
+output link and out_ready             south        Metal2    141   x = 1,318.0 to 2,486.0 um
+clocks, resets, APB, scan, test, BIST west         Metal3    108   y = 236.8 to 617.5 um
+VDD and VSS taps                      north, south TopMetal1 6 + 6 see Supply
+===================================== ============ ========= ===== =========================
+
+From west to east the link pins run in 32-bit lanes, rx 0 (bits 0 to 31),
+rx 2, the tags and handshake, rx 3 and rx 1, each lane in bit order. Every
+input pin lies exactly above its output counterpart (in_data[i] above
+out_data[i], in_valid above out_valid), so the neighbours can abut with
+straight routing. On the west edge, from south to north, come the scan pins,
+the test and BIST pins, the APB read data and status, the clocks and resets,
+and the APB select, address and write data.
+
+The pin centres lie on a grid of 0.48 um in x (Metal2) and 0.42 um in y
+(Metal3) from the block's origin. Give your Metal1 to Metal5 tracks the same
+pitches (``flow/scripts/tracks.tcl`` does this) and put the block's origin on
+that grid. With the block so placed in a test top, OpenROAD's pin access found
+an access point on every one of the 390 signal pins.
+
+The abstract obstructs Metal1 to TopMetal1 over the whole outline, except one
+routing pitch around each pin on its own layer, so your router reaches a pin
+from outside the block only. Nothing of the block uses TopMetal2 or TopVia2,
+and you may route TopMetal2 anywhere above it. Keep your own wiring below
+TopMetal2 off the outline.
+
+Each signal pin carries the antenna gate and diffusion area of the cells on its
+net. The metal area of the block's own wire to the pin is not given, so your
+antenna check counts less metal than is there.
+
+Supply
+------
+
+The block's grid ends on TopMetal1 straps that run north to south. Its supply
+pins are six 6 x 10 um TopMetal1 taps on each rail, three at the south edge
+(y = 0 to 10 um) and three at the north edge (y = 844.28 to 854.28 um):
+
+====== ===================== ===================== =====================
+rail   near one sixth        near one half         near five sixths
+====== ===================== ===================== =====================
+VDD    x = 626 to 632 um     x = 1,894 to 1,900 um x = 3,162 to 3,168 um
+VSS    x = 636 to 642 um     x = 1,904 to 1,910 um x = 3,172 to 3,178 um
+====== ===================== ===================== =====================
+
+Join every tap from your TopMetal2 straps through TopVia2. The block's own
+static drop is held to 1.6% of the supply at its sign-off power, which is 2%
+at 1.25 times that power. In full pass 3 it was 0.38% at sign-off power, and
+at 1.25 times the power 0.45% (VDD) and 0.48% (VSS) for the functional
+workload and 0.27% and 0.28% for shift. The maps show where it falls. The
+drop of your grid adds to the block's, so share out your own limit with that
+in mind.
 
 Clocks and resets
 -----------------
 
 Drive core_clk at 120 MHz and apb_clk at up to 50 MHz from independent
-sources. Both resets can be asserted at any time without a clock. Hold each
-low for at least two cycles of its own clock. in_ready and out_valid stay low
-until two core_clk edges after core_rst_n rises. An APB access issued during a
-core reset waits in PREADY low and completes after it.
+sources, and test_clk at up to 100 MHz in shift only. The insertion delay
+below runs from the clock pin to the block's register clock pins, as the
+models give it (full pass 3). The port budgets count from the mean arrival at
+the registers, which is given with sg13g2_buf_4 driving the clock pin, as the
+constraints assume.
+
+========== ============================ ============================ ============================
+clock      slow: insertion, mean        typical: insertion, mean     fast: insertion, mean
+========== ============================ ============================ ============================
+core_clk   2.75 to 3.81 ns, 3.59 ns     1.77 to 2.45 ns, 2.27 ns     1.22 to 1.65 ns, 1.54 ns
+apb_clk    2.56 to 2.81 ns, 2.61 ns     1.61 to 1.77 ns, 1.64 ns     1.08 to 1.17 ns, 1.10 ns
+test_clk   0.21 to 4.02 ns              0.14 to 2.49 ns              0.10 to 1.66 ns
+shift_clk  3.10, 3.62, 3.96, 3.69 ns    1.96, 2.27, 2.47, 2.33 ns    1.34, 1.52, 1.64, 1.57 ns
+========== ============================ ============================ ============================
+
+The earliest test_clk arrival is at the shift clock divider. The shift_clk
+row gives the mean arrival of groups 0 to 3 from the test_clk edge that
+starts each shift clock.
+
+Both resets are asserted asynchronously and can be asserted at any time
+without a clock. Hold each low for at least two cycles of its own clock
+(16.7 ns for core_rst_n and 40 ns for apb_rst_n at the nominal clocks).
+in_ready and out_valid stay low until two core_clk edges after core_rst_n
+rises. An APB access issued during a core reset waits in PREADY low and
+completes after it. In test mode the reset synchronizers are bypassed, so
+both resets act directly.
+
+Port timing
+-----------
+
+The external budgets are 3.3 ns for the input link, 3.8 ns for the output
+link, 10 ns for APB and 16 ns of the 40 ns shift period for the scan ports,
+each counted from the mean clock arrival. The models give the block's side of
+them against the clock edge at the clock pin, with 10 fF on each output and
+without on-chip variation. The table gives the worst bit of each group in
+functional mode, and in shift mode for the scan ports (full pass 3).
+
+==================== ============ ============ ============ ============
+pins                 arc          slow ns      typical ns   fast ns
+==================== ============ ============ ============ ============
+input link           setup, hold  -0.47, 2.64  -0.44, 1.73  -0.39, 1.21
+out_ready            setup, hold  0.38, 2.29   0.13, 1.50   -0.03, 1.06
+APB inputs           setup, hold  0.51, 1.78   0.20, 1.14   0.05, 0.79
+in_ready             clock to out 4.13 to 4.16 2.64 to 2.66 1.80 to 1.81
+output link          clock to out 3.86 to 4.20 2.47 to 2.66 1.68 to 1.79
+APB outputs          clock to out 3.04 to 3.43 1.91 to 2.13 1.28 to 1.40
+bist_done, bist_fail clock to out 4.00 to 4.55 2.55 to 2.86 1.74 to 1.91
+scan_in (shift)      setup, hold  -1.96, 3.44  -1.26, 2.13  -0.88, 1.40
+scan_out (shift)     clock to out 3.30 to 5.24 2.09 to 3.25 1.43 to 2.13
+test_phase (shift)   clock to out 0.97 to 1.02 0.58 to 0.62 0.38 to 0.40
+==================== ============ ============ ============ ============
+
+A negative setup means that the data may arrive after the clock edge at the
+pin, because the clock reaches the registers some nanoseconds later. The hold
+figures are large for the same reason, so data from a register near the block
+must be delayed to meet them, or the clock at the block must be advanced by
+your tree. Balance your tree to the insertion delays above, and check the
+boundary flat at sign-off, since the models leave out on-chip variation.
 
 Software
 --------
@@ -76,22 +235,27 @@ Scan test
 ---------
 
 Full scan runs in eight chains, two for each of four shift groups along the
-strip. Chains 2g and 2g+1 run on shift clock g. The block divides test_clk by
-four into shift_clk0 to shift_clk3, whose rising edges come 10 ns apart.
+strip, with 4,313 scan registers in chains of 538 to 540. Chains 2g and 2g+1
+run on shift clock g. The block divides test_clk by four into shift_clk0 to
+shift_clk3, whose rising edges come 10 ns apart. ``scan_chains.txt`` lists
+each chain's ports and registers from scan_in to scan_out, and the four ring
+counter registers of the divider, which are on no chain.
 
 To shift:
 
-1. Stop test_clk and core_clk low, set test_mode high and scan_en high, and
-   wait one shift period (40 ns).
-2. Start test_clk. The first test_clk edge gives shift_clk0, the next
+1. Stop test_clk and core_clk low, hold core_rst_n and apb_rst_n high and
+   bist_en low, set test_mode high and scan_en high, and wait one shift period
+   (40 ns).
+2. Start test_clk. The first test_clk rising edge gives shift_clk0, the next
    shift_clk1, and so on. test_phase is high in the test_clk period that ends
    with each shift_clk0 edge, so you can check the phase at any time.
 3. Apply scan_in[2g] and scan_in[2g+1] and read scan_out of group g within the
    16 ns budget after shift_clk g.
 
-To capture, stop test_clk low, lower scan_en, wait one shift period, and give
-core_clk pulses with test_mode still high. The reset synchronizers are
-bypassed in test mode, so core_rst_n and apb_rst_n act directly.
+The four shift clocks rest low whenever test_clk is stopped low. To capture,
+stop test_clk low, lower scan_en, wait one shift period, and give core_clk
+pulses with test_mode still high. A register behind a clock gate captures only
+when its enable is high.
 
 scan_en holds A_MEN and A_BIST_MEN of every macro low, so a shift neither
 reads nor writes the arrays. A capture pulse uses the enables, address and
@@ -99,3 +263,26 @@ data that the chains hold, so the snapshot contents are undefined after a
 capture. Load patterns whose collar registers keep A_BIST_EN unchanged from
 the last shift edge, or idle the macro ports in the capture cycle, because the
 macro needs an idle cycle on both ports after each change of A_BIST_EN.
+
+If you time the scan ports through ``moco_shift_CORNER.lib``, give them a
+multicycle path of 4 for setup and 3 for hold, because the model times every
+test_clk rising edge as a shift edge. The shift SDC with ``moco.v`` times each group
+against its own shift clock.
+
+Open items
+----------
+
+- The block is not signed off. At the slow corner with maximum RC, setup is
+  -0.438 ns on 97 endpoints, and hold is -0.033 ns at the fast corner. Slew
+  and capacitance miss on the writer's data registers, eight scan ports reach
+  a register without a buffer, and the grid has 300 TopVia1 faults near the
+  east end. The kit's extra DRC rules are left out of sign-off.
+- These views come from full pass 3 and will be rebuilt from the release
+  database.
+- The timing models carry no on-chip variation, and their earliest clock to
+  output equals the latest (see Views).
+- The shift models fold the four shift clocks into test_clk (see Scan test).
+- The abstract gives no antenna metal area inside the block.
+- The drop maps are copied from the own checks (``make checks``), which must
+  have run on the same database. ``make handoff`` refuses maps older than the
+  database.

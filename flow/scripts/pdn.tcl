@@ -37,19 +37,25 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # Metal5 straps, east to west across the core. They form a grid of their own
 # because pdngen otherwise takes Metal5 as the layer that must reach the
-# rails between the macro rows and stops on channels it cannot repair. Each
-# strap sits on a rail of its own net, so the rail stacks under TopMetal1
-# never meet a strap of the other net. The pitch stays below the 38.8 um of
-# each macro's periphery supply pins, so every macro gets a VDD strap there.
+# rails between the macro rows and stops on channels it cannot repair. The
+# pitch stays below the 38.8 um of each macro's periphery supply pins, so
+# every macro gets a VDD strap there.
+#
+# Each strap is centred between two rails, never on one. A strap over a rail
+# gets a second TopVia1 array from the rail's stack under each TopMetal1
+# strap, and where the rail ends under a TopMetal1 strap (the channels and
+# macro edges) the two arrays are offset and merge into cuts that break the
+# TopVia1 width and space rules.
 set metal5_width $::env(GRID_METAL5_WIDTH_UM)
 set metal5_rows $::env(GRID_METAL5_ROWS)
 set metal5_pitch [expr {$metal5_rows * $row_height}]
-set vss_rows [expr {$metal5_rows / 2}]
-if {$vss_rows % 2 == 0} {
-  incr vss_rows -1
+set metal5_offset [expr {1.5 * $row_height}]
+set metal5_spacing [expr {$metal5_rows / 2 * $row_height - $metal5_width}]
+
+# Keep Metal5 spacing (0.24 um) to the rail stacks' 0.62 um Metal5 pads
+if {$metal5_width > $row_height - 0.62 - 2 * 0.24} {
+  utl::error FLW 902 "Metal5 straps of $metal5_width um would meet the rail stacks"
 }
-set metal5_offset $row_height
-set metal5_spacing [expr {$vss_rows * $row_height - $metal5_width}]
 define_pdn_grid -name metal5 -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid metal5 -layer Metal5 -width $metal5_width -pitch $metal5_pitch \
   -offset $metal5_offset -spacing $metal5_spacing

@@ -23,6 +23,11 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
 export FAST_LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
 
+# Corner RC as sign-off extracts it, capacitance scaled from nominal
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/corner_rc.tcl
+export RC_CAP_FACTOR_SLOW = 1.12
+export RC_CAP_FACTOR_FAST = 0.88
+
 # Map against the slow corner, where the block has to close.
 export LIB_FILES = $(SLOW_LIB_FILES)
 
@@ -74,14 +79,18 @@ export GRID_TAP_LENGTH_UM = 10.0
 
 # Placement
 export PLACE_DENSITY = 0.60
-export GPL_TIMING_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_place_finish.tcl
+export SCAN_PORT_BUFFER = sg13g2_buf_1
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/supply_connect.tcl
-export SETUP_SLACK_MARGIN = 0.0
 
-# Leave room below the slew and capacitance limits for the slow corner's
-# maximum RC, 1.12 times the nominal capacitance that the flow extracts
+# Repair setup to 0.1 ns, about the spread between the global route's
+# estimate and the extracted routes at the worst endpoints (runs/corners.rst)
+export SETUP_SLACK_MARGIN = 0.1
+
+# Leave room below the slew and capacitance limits for the detours of
+# detailed routing beyond the estimate
 export CAP_MARGIN = 15
 export SLEW_MARGIN = 15
 export SCAN_CHAINS_PER_GROUP = 2
@@ -92,7 +101,7 @@ export SCAN_GROUPS = 4
 # branches, so clock_balance.tcl balances the tree instead.
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/clock_place.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 -sink_clustering_size 8 -no_insertion_delay
-export CLOCK_BALANCE_TOLERANCE_NS = 0.25
+export CLOCK_BALANCE_TOLERANCE_NS = 0.15
 
 # Repair after the tree from the constraints, read again once the tree
 # gives the port budgets

@@ -11,6 +11,7 @@ report_worst_slack -min -digits 3
 
 # clock the macros ahead of their read registers
 source $::env(MOCO_FLOW_DIR)/scripts/macro_clock.tcl
+source $::env(MOCO_FLOW_DIR)/scripts/clock_fanout.tcl
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

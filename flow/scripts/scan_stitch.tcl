@@ -33,6 +33,23 @@ proc clock_source {net} {
   }
 }
 
+# New buffer inside the core beside a port
+proc port_buffer {bterm name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+  if {$master eq "NULL"} {
+    utl::error FLW 915 "No master $::env(SCAN_PORT_BUFFER) for the scan port buffers"
+  }
+  set buffer [odb::dbInst_create $block $master $name]
+  set core [$block getCoreArea]
+  set pin [$bterm getBBox]
+  set x [expr {max([$core xMin], min([$pin xMin], [$core xMax] - [$master getWidth]))}]
+  set y [expr {max([$core yMin], min([$pin yMin], [$core yMax] - [$master getHeight]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 proc center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -300,6 +317,22 @@ for {set g 0} {$g < $group_count} {incr g} {
       odb::dbNet_destroy $tie_net
     }
     $scan_out connect $net
+
+    # Buffer both ports. buffer_ports ran while scan_in was unread and
+    # scan_out tied, and left them out.
+    set first_data [[lindex $order 0] findITerm SCD]
+    set buffer [port_buffer $scan_in "scan_in_buffer_$chain_index"]
+    [$buffer findITerm A] connect [$scan_in getNet]
+    set buffered [odb::dbNet_create $block "scan_in_buffered_$chain_index"]
+    [$buffer findITerm X] connect $buffered
+    $first_data disconnect
+    $first_data connect $buffered
+    set buffer [port_buffer $scan_out "scan_out_buffer_$chain_index"]
+    [$buffer findITerm A] connect $net
+    set buffered [odb::dbNet_create $block "scan_out_buffered_$chain_index"]
+    $scan_out disconnect
+    $scan_out connect $buffered
+    [$buffer findITerm X] connect $buffered
 
     puts $report "chain $chain_index group $g clock shift_clk$g length [llength $order] in scan_in\[$chain_index\] out scan_out\[$chain_index\]"
     foreach inst $order {

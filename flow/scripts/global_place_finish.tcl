@@ -1,0 +1,4 @@
+# After global placement
+
+source $::env(MOCO_FLOW_DIR)/scripts/read_registers.tcl
+source $::env(MOCO_FLOW_DIR)/scripts/scan_stitch.tcl

@@ -9,7 +9,7 @@ RESULTS = build/flow/results/ihp-sg13g2/moco/$(VARIANT)
 PLACED = $(RESULTS)/3_3_place_gp.odb
 FINAL = $(RESULTS)/6_final.odb
 
-.PHONY: cases model-test bench mutants lanes xcheck synth floorplan place cts route gds reports ci-flow early ci checks signoff
+.PHONY: cases model-test bench mutants lanes xcheck synth floorplan place cts route gds reports ci-flow early ci checks signoff release
 
 # reference model and bench cases
 cases:
@@ -58,11 +58,20 @@ checks:
 	flow/checks/shift_ir.tcl $(FINAL) -mode func -activity build/checks/func/func.vcd -maps build/checks/maps
 
 # Whole flow to GDS from a clean checkout, the sign-off command and the own
-# checks. Both verdicts are reported before the target fails.
+# checks. Both verdicts are reported before the target fails. RELEASE=1
+# holds the run to the release bars.
 signoff:
 	$(FLOW) gds
 	status=0; \
-	$(SIGNOFF) -D variant=$(VARIANT) --out build/signoff/full || status=1; \
+	$(SIGNOFF) $(if $(RELEASE),--release) -D variant=$(VARIANT) --out build/signoff/full || status=1; \
 	$(MAKE) -k checks VARIANT=$(VARIANT) || status=1; \
+	exit $$status
+
+# Release: the whole sign-off run with the release bars, then the hand-off
+# views from the same database
+release:
+	status=0; \
+	$(MAKE) signoff RELEASE=1 VARIANT=$(VARIANT) || status=1; \
+	$(MAKE) -j 4 handoff VARIANT=$(VARIANT) || status=1; \
 	exit $$status
 include flow/handoff/handoff.mk

@@ -1,102 +1,101 @@
 # ECO on the routed database
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_drt.odb 5_1_grt.sdc
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_2_drt"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_2_route"}]
+load_design $eco_input.odb 5_1_grt.sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
-# Extract and scale the capacitance to the corner's RC, as sign-off does:
-# the kit's extraction rules are nominal, and sign-off times the slow corner
-# at 1.12 and the fast one at 0.88 times their capacitance.
-proc read_corner_parasitics {stem} {
-  foreach {corner factor} {slow 1.12 fast 0.88} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    adjust_rc -cc_factor $factor -gndc_factor $factor
-    write_spef $::env(RESULTS_DIR)/${stem}_$corner.spef
-  }
-  foreach corner {slow fast} {
+# Extract each corner in a child session and read the result here.
+# Extraction re-encodes every wire of the database it runs on as one chain
+# per net and drops the router's patches. The detailed router then reads a
+# turn that ends on an extended point (the pin stub of an off-grid macro or
+# port pin) as a diagonal wire and stops with DRT-1010, so the wires that
+# are routed again in this session must never be extracted here.
+proc read_corner_parasitics {database stem} {
+  set ::env(ECO_PARASITICS_DB) $database
+  set ::env(ECO_PARASITICS_STEM) $::env(RESULTS_DIR)/$stem
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit \
+    $::env(MOCO_FLOW_DIR)/scripts/eco_parasitics.tcl >@ stdout 2>@ stderr
+  foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/${stem}_$corner.spef
   }
 }
 
-define_process_corner -ext_model_index 0 X
-read_corner_parasitics 5_2_drt
-puts "eco: before"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
-set setup_before [sta::worst_slack_cmd max]
-set hold_before [sta::worst_slack_cmd min]
-
-# Note each cell's master and place, to find what the repair touches
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+proc report_eco_timing {label} {
+  set slow [sta::find_scene slow]
+  set fast [sta::find_scene fast]
+  puts [format "eco: %s, setup %.3f ns, TNS %.3f ns, %d endpoints; hold %.3f ns, TNS %.3f ns, %d endpoints" $label \
+    [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
+    [sta::endpoint_violation_count max] \
+    [expr {[sta::worst_slack_cmd min] * 1e9}] [expr {[sta::total_negative_slack_cmd min] * 1e9}] \
+    [sta::endpoint_violation_count min]]
+  puts [format "eco: %s, slow corner setup %.3f ns hold %.3f ns, fast corner setup %.3f ns hold %.3f ns" $label \
+    [expr {[sta::worst_slack_scene $slow max] * 1e9}] [expr {[sta::worst_slack_scene $slow min] * 1e9}] \
+    [expr {[sta::worst_slack_scene $fast max] * 1e9}] [expr {[sta::worst_slack_scene $fast min] * 1e9}]]
+  puts "eco: $label, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+  return [list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min]]
 }
+
+proc cell_places {block} {
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# Time the routed database at the corners' RC
+read_corner_parasitics $::env(RESULTS_DIR)/$eco_input.odb $eco_input
+lassign [report_eco_timing before] setup_before hold_before
+set cells_before [cell_places $block]
+set nets_before [net_pins $block]
+
+# Track the changes for an incremental global route. Old guides stay with
+# every net whose pins keep their places.
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
 
 # Repair slew and capacitance, then hold, then setup
 repair_design_helper
 repair_timing_helper -hold
 repair_timing_helper -setup
 
-# Split clock buffers that drive more than the kit's fanout limit. Copies of
-# the buffer, fed from the same net, take the further sinks in groups, so
-# the latency to every sink stays as the tree builder made it.
-set split 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set driver ""
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } elseif {![string match "sg13g2_antenna*" [$master getName]]} {
-      lappend sinks [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
-    }
-  }
-  if {$driver eq "" || [llength $sinks] <= $::env(CLOCK_MAX_FANOUT)} {
-    continue
-  }
-  set buffer [$driver getInst]
-  if {![string match "sg13g2_buf_*" [[$buffer getMaster] getName]]} {
-    continue
-  }
-  set sinks [lsort -integer -index 0 $sinks]
-  set input [[$buffer findITerm A] getNet]
-  lassign [$buffer getLocation] x y
-  for {set first $::env(CLOCK_MAX_FANOUT); set copy 1} {$first < [llength $sinks]} {incr first $::env(CLOCK_MAX_FANOUT); incr copy} {
-    set name "[$buffer getName]_split$copy"
-    set twin [odb::dbInst_create $block [$buffer getMaster] $name]
-    $twin setLocation $x $y
-    $twin setPlacementStatus PLACED
-    [$twin findITerm A] connect $input
-    set twin_net [odb::dbNet_create $block "[$net getName]_split$copy"]
-    $twin_net setSigType CLOCK
-    [$twin findITerm X] connect $twin_net
-    foreach entry [lrange $sinks $first [expr {$first + $::env(CLOCK_MAX_FANOUT) - 1}]] {
-      set sink [lindex $entry 1]
-      $sink disconnect
-      $sink connect $twin_net
-    }
-    incr split
-  }
-}
-puts "eco: $split clock buffer copies for the fanout limit"
+# Repair slew, capacitance and fanout once more, since removing buffers for
+# setup merges their loads (fanout up to 12 on the routed database of the
+# first closing run)
+repair_design_helper
+source $::env(MOCO_FLOW_DIR)/scripts/clock_fanout.tcl
 
 # Legalize only the new and resized cells
-set changed {}
+set edited {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
+  if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend edited $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
-puts "eco: [llength $changed] cells added or resized"
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -109,64 +108,137 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 global_connect
 
-# Route again around the changed cells. The detailed router cannot read
-# back its own routes to the off-grid macro and port pins (DRT-1010), and an
-# incremental route beside the old wires did not converge (323,000
-# violations after two passes), so every signal route is rebuilt from a new
-# global route.
-if {[llength $changed] > 0} {
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+# Find the nets to route again: new nets, nets whose pins changed, and every
+# net of a cell that was added, resized or moved
+set cells_after [cell_places $block]
+set nets_after [net_pins $block]
+set added 0
+set resized 0
+set moved 0
+set placed {}
+dict for {name place} $cells_after {
+  if {![dict exists $cells_before $name]} {
+    incr added
+  } elseif {[lindex [dict get $cells_before $name] 0] ne [lindex $place 0]} {
+    incr resized
+  } elseif {[dict get $cells_before $name] ne $place} {
+    incr moved
+  } else {
+    continue
+  }
+  lappend placed $name
+}
+set removed 0
+foreach name [dict keys $cells_before] {
+  if {![dict exists $cells_after $name]} {
+    incr removed
+  }
+}
+puts "eco: $added cells added, $resized resized, $moved moved, $removed removed"
+set reroute [dict create]
+dict for {name pins} $nets_after {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+    dict set reroute $name 1
+  }
+}
+foreach name $placed {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set reroute [$net getName] 1
     }
   }
-  source $::env(FASTROUTE_TCL)
-  global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt -verbose
+}
 
+# Route again any net whose wire is no longer as the router wrote it
+set reencoded 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL" && [$net isWireOrdered]} {
+    dict set reroute [$net getName] 1
+    incr reencoded
+  }
+}
+puts "eco: [dict size $reroute] nets to route again, $reencoded of them for their wire encoding"
+
+# Stop the stage when the router leaves a violation or an open net
+proc check_route {report} {
+  set stream [open $report]
+  set violations [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  if {$violations > 0} {
+    error "eco: detailed_route left $violations violations ($report)"
+  }
+  if {![design_is_routed]} {
+    error "eco: the design has unrouted nets"
+  }
+}
+
+# Destroy their wires and give them new guides
+dict for {name flag} $reroute {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Count the nets left without a wire. The global router also drops the
+# wires of nets that the repair changed and then restored.
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getTermCount] > 1 && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+puts "eco: $unrouted nets without a wire go to the detailed router"
+if {[dict size $reroute] > 0} {
+  set unguided {}
+  dict for {name flag} $reroute {
+    set net [$block findNet $name]
+    if {[$net getTermCount] > 1 && [llength [$net getGuides]] == 0} {
+      lappend unguided $name
+    }
+  }
+  if {[llength $unguided] > 0} {
+    error "eco: [llength $unguided] nets to route have no guide, for example [lindex $unguided 0]"
+  }
+
+  # Route the changed nets beside the kept wires
+  set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
   set arguments {}
   append_env_var arguments OR_SEED -or_seed 1
   append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-  set route_args [concat -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1 $arguments]
+  set route_args [concat -output_drc $drc_report -verbose 1 $arguments]
   detailed_route {*}$route_args
+  check_route $drc_report
 
-  # repair antennas as the routing stage does
+  # Repair antennas as the routing stage does
   set rounds 0
   while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
     repair_antennas
     detailed_route {*}$route_args
+    check_route $drc_report
     incr rounds
   }
   check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 }
-if {![design_is_routed]} {
-  error "eco: the design has unrouted nets"
-}
 
-# Connect the supplies of the antenna diodes and write the database now.
-# Extraction drops the router's patches, which the minimum area rules need.
+# Connect the supplies of the antenna diodes and write the database before
+# any extraction, which would drop the router's patches
 global_connect
-if {[llength $changed] > 0} {
-  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
-} else {
-  file copy -force $::env(RESULTS_DIR)/5_2_drt.odb $::env(RESULTS_DIR)/5_2_route.odb
-}
+orfs_write_db $::env(RESULTS_DIR)/$eco_output.odb
 
 # Time the result again
-read_corner_parasitics 5_2_route
-puts "eco: after"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
+read_corner_parasitics $::env(RESULTS_DIR)/$eco_output.odb $eco_output
+lassign [report_eco_timing after] setup_after hold_after
 
 # Keep the routed database as it was if the ECO made the worst slacks
 # worse. A rebuilt route can lengthen the nets that the repair sized for
 # (full pass 3: -0.438 ns before and -1.631 ns after).
-set setup_after [sta::worst_slack_cmd max]
-set hold_after [sta::worst_slack_cmd min]
 set loss_before [expr {min(0.0, $setup_before) + min(0.0, $hold_before)}]
 set loss_after [expr {min(0.0, $setup_after) + min(0.0, $hold_after)}]
 if {$loss_after < $loss_before} {
   puts [format "eco: worse than before (%.3f against %.3f ns of negative slack), keeping the database as routed" \
     [expr {$loss_after * 1e9}] [expr {$loss_before * 1e9}]]
-  file copy -force $::env(RESULTS_DIR)/5_2_drt.odb $::env(RESULTS_DIR)/5_2_route.odb
+  file copy -force $::env(RESULTS_DIR)/$eco_input.odb $::env(RESULTS_DIR)/$eco_output.odb
 }

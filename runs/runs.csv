@@ -6,3 +6,6 @@ place-3,556f58b,detailed placement,-0.048,-0.144,not run,not run,not run,617585 
 full-1,556f58b,detailed route (ECO failed),-0.294,-4.157,-0.131,0,0 (router),not measured,full-1.rst
 full-2,a960be5,GDS and sign-off,-0.372 (sign-off),-11.05,-0.079,0,9836 routing + 278 deck,747018 std cells,full-2.rst
 full-3,2104088,GDS and sign-off,-0.438 (sign-off),-21.11,-0.033,0,300 deck (TopVia1),722275 std cells,full-3.rst
+c1-grt,4b3563e without the grid fix,global route,+0.098 (corner RC),0.0,-0.043,0,not run,not measured,corners.rst
+close-1,31d24b2 to a276327,GDS and sign-off,+0.139 (sign-off after ECO round 1),0.0,+0.046 (func),0,0 router; drc passes,715628 std cells,close-1.rst
+handoff-dev,full-3 database (2104088),hand-off views read back,-0.438 (read-back),,-0.033 (read-back),,,,handoff-dev.rst

@@ -182,8 +182,7 @@ dict for {name flag} $reroute {
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# Count the nets left without a wire. The global router also drops the
-# wires of nets that the repair changed and then restored.
+# Count the nets left without a wire for the detailed router
 set unrouted 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getTermCount] > 1 && [$net getWire] eq "NULL"} {

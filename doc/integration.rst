@@ -7,11 +7,12 @@ you how to connect, power, time, program and test it. The ports and registers
 are given in the interface specification, and the function in the block
 specification.
 
-The block is not signed off. The open items that reach you are listed at the
-end. Every figure on this page comes from full pass 3 (variant base) and the
-hand-off views built from it, as recorded in the run record *Hand-off views,
-development build*. These are development figures, and the release run will
-replace them.
+The block is signed off. Every figure on this page comes from closing run 1
+(variant c1), whose sign-off run ended in SIGNOFF PASS with 29 checks, and
+from the hand-off views built from its database and read back. The run is
+recorded in the run record *Closing run 1*. A release run from a clean
+checkout is expected to reproduce these figures. The items that remain open
+for you are listed at the end.
 
 Views
 -----
@@ -19,12 +20,12 @@ Views
 You build the views from a checkout, once the flow has made the final
 database of a variant and ``make checks`` has drawn its drop maps::
 
-    make handoff VARIANT=base -j 4
+    make handoff VARIANT=c1 -j 4
 
-The target writes the views into ``build/handoff/base`` and then reads each
+The target writes the views into ``build/handoff/c1`` and then reads each
 one back with the tool that will use it (``tests/handoff/run.sh``). Every
-OpenROAD session uses one thread, so ``-j 4`` runs four at a time. It takes
-about 3.5 minutes.
+OpenROAD session uses one thread, so ``-j 4`` runs four at a time. For
+closing run 1 (variant c1) it took about 4 minutes.
 
 ============================== ==================================================================
 view                           content
@@ -65,13 +66,14 @@ The timing models are written with ``write_timing_model``, one corner in each
 session, from the hand-off SDC without its input drivers. Keep in mind what a
 model leaves out:
 
-- The arcs carry no on-chip variation. On the ports compared in the run
-  record, the block's own timing with 5% variation asks 0.05 to 0.26 ns more
-  than the model on every arc: a higher setup and hold requirement, a later
-  latest and an earlier earliest clock to output. Time the boundary flat at
+- The arcs carry no on-chip variation. On the ports that the read-back of
+  closing run 1 (variant c1) compared, the block's own timing with 5%
+  variation asks 0.06 to 0.31 ns more than the model on every arc: a higher
+  setup and hold requirement, a later latest and an earlier earliest clock to
+  output. Time the boundary flat at
   sign-off, or derate the model's arcs.
 - A model has one clock-to-output table, the latest. Its earliest clock to
-  output is therefore up to 8 ps late on the compared ports, which makes hold
+  output is therefore up to 6 ps late on the compared ports, which makes hold
   at your registers look better than it is.
 - Read each model in a session of its own. With two models in one session,
   OpenSTA took the second cell ``moco`` as another corner of the first and
@@ -83,7 +85,7 @@ model leaves out:
 
 ``moco_supply.v`` links against the cells' LEF with every supply pin on VDD or
 VSS. The standard-cell Liberty has no supply pins, so a timer that reads it
-drops those connections. Use ``moco.v`` for timing. Both netlists hold the 127
+drops those connections. Use ``moco.v`` for timing. Both netlists hold the 117
 antenna diodes of the layout and leave out the fill cells.
 
 Placement and pins
@@ -115,7 +117,8 @@ The pin centres lie on a grid of 0.48 um in x (Metal2) and 0.42 um in y
 (Metal3) from the block's origin. Give your Metal1 to Metal5 tracks the same
 pitches (``flow/scripts/tracks.tcl`` does this) and put the block's origin on
 that grid. With the block so placed in a test top, OpenROAD's pin access found
-an access point on every one of the 390 signal pins.
+an access point on every one of the 390 signal pins in the read-back of
+closing run 1 (variant c1).
 
 The abstract obstructs Metal1 to TopMetal1 over the whole outline, except one
 routing pitch around each pin on its own layer, so your router reaches a pin
@@ -143,11 +146,14 @@ VSS    x = 636 to 642 um     x = 1,904 to 1,910 um x = 3,172 to 3,178 um
 
 Join every tap from your TopMetal2 straps through TopVia2. The block's own
 static drop is held to 1.6% of the supply at its sign-off power, which is 2%
-at 1.25 times that power. In full pass 3 it was 0.38% at sign-off power, and
-at 1.25 times the power 0.45% (VDD) and 0.48% (VSS) for the functional
-workload and 0.27% and 0.28% for shift. The maps show where it falls. The
-drop of your grid adds to the block's, so share out your own limit with that
-in mind.
+at 1.25 times that power. In closing run 1 (variant c1) sign-off found
+43.87 mW on the sustained workload at the typical corner, and a drop of
+0.36% (VDD) and 0.37% (VSS) at that power. The block's own checks at the slow
+corner found 35.32 mW for the functional workload and 21.95 mW for random data
+shifted through all chains. At 1.25 times those powers the drop was 0.45%
+(VDD) and 0.47% (VSS) in functional mode and 0.27% and 0.28% in shift. The
+maps show where it falls. The drop of your grid adds to the block's, so share
+out your own limit with that in mind.
 
 Clocks and resets
 -----------------
@@ -155,17 +161,17 @@ Clocks and resets
 Drive core_clk at 120 MHz and apb_clk at up to 50 MHz from independent
 sources, and test_clk at up to 100 MHz in shift only. The insertion delay
 below runs from the clock pin to the block's register clock pins, as the
-models give it (full pass 3). The port budgets count from the mean arrival at
-the registers, which is given with sg13g2_buf_4 driving the clock pin, as the
-constraints assume.
+models give it (closing run 1, variant c1). The port budgets count from the
+mean arrival at the registers, which is given with sg13g2_buf_4 driving the
+clock pin, as the constraints assume.
 
 ========== ============================ ============================ ============================
 clock      slow: insertion, mean        typical: insertion, mean     fast: insertion, mean
 ========== ============================ ============================ ============================
-core_clk   2.75 to 3.81 ns, 3.59 ns     1.77 to 2.45 ns, 2.27 ns     1.22 to 1.65 ns, 1.54 ns
-apb_clk    2.56 to 2.81 ns, 2.61 ns     1.61 to 1.77 ns, 1.64 ns     1.08 to 1.17 ns, 1.10 ns
-test_clk   0.21 to 4.02 ns              0.14 to 2.49 ns              0.10 to 1.66 ns
-shift_clk  3.10, 3.62, 3.96, 3.69 ns    1.96, 2.27, 2.47, 2.33 ns    1.34, 1.52, 1.64, 1.57 ns
+core_clk   3.69 to 4.58 ns, 4.32 ns     2.35 to 2.93 ns, 2.74 ns     1.62 to 1.98 ns, 1.87 ns
+apb_clk    3.24 to 3.52 ns, 3.28 ns     2.04 to 2.21 ns, 2.06 ns     1.38 to 1.47 ns, 1.39 ns
+test_clk   0.21 to 4.84 ns              0.14 to 3.03 ns              0.10 to 2.03 ns
+shift_clk  3.80, 4.46, 4.49, 4.84 ns    2.40, 2.77, 2.81, 3.03 ns    1.64, 1.83, 1.88, 2.01 ns
 ========== ============================ ============================ ============================
 
 The earliest test_clk arrival is at the shift clock divider. The shift_clk
@@ -188,21 +194,22 @@ link, 10 ns for APB and 16 ns of the 40 ns shift period for the scan ports,
 each counted from the mean clock arrival. The models give the block's side of
 them against the clock edge at the clock pin, with 10 fF on each output and
 without on-chip variation. The table gives the worst bit of each group in
-functional mode, and in shift mode for the scan ports (full pass 3).
+functional mode, and in shift mode for the scan ports (closing run 1, variant
+c1).
 
 ==================== ============ ============ ============ ============
 pins                 arc          slow ns      typical ns   fast ns
 ==================== ============ ============ ============ ============
-input link           setup, hold  -0.47, 2.64  -0.44, 1.73  -0.39, 1.21
-out_ready            setup, hold  0.38, 2.29   0.13, 1.50   -0.03, 1.06
-APB inputs           setup, hold  0.51, 1.78   0.20, 1.14   0.05, 0.79
-in_ready             clock to out 4.13 to 4.16 2.64 to 2.66 1.80 to 1.81
-output link          clock to out 3.86 to 4.20 2.47 to 2.66 1.68 to 1.79
-APB outputs          clock to out 3.04 to 3.43 1.91 to 2.13 1.28 to 1.40
-bist_done, bist_fail clock to out 4.00 to 4.55 2.55 to 2.86 1.74 to 1.91
-scan_in (shift)      setup, hold  -1.96, 3.44  -1.26, 2.13  -0.88, 1.40
-scan_out (shift)     clock to out 3.30 to 5.24 2.09 to 3.25 1.43 to 2.13
-test_phase (shift)   clock to out 0.97 to 1.02 0.58 to 0.62 0.38 to 0.40
+input link           setup, hold  -1.32, 3.29  -0.99, 2.14  -0.77, 1.50
+out_ready            setup, hold  -0.81, 3.27  -0.59, 2.11  -0.50, 1.48
+APB inputs           setup, hold  -0.28, 2.18  -0.20, 1.39  -0.14, 0.96
+in_ready             clock to out 4.98 to 5.03 3.14 to 3.18 2.14 to 2.16
+output link          clock to out 4.66 to 5.42 2.95 to 3.38 2.01 to 2.25
+APB outputs          clock to out 3.78 to 3.93 2.37 to 2.46 1.59 to 1.64
+bist_done, bist_fail clock to out 5.10 to 5.36 3.21 to 3.36 2.17 to 2.26
+scan_in (shift)      setup, hold  -2.50, 3.84  -1.61, 2.41  -1.13, 1.61
+scan_out (shift)     clock to out 4.40 to 6.15 2.77 to 3.84 1.87 to 2.55
+test_phase (shift)   clock to out 1.23 to 1.33 0.72 to 0.79 0.46 to 0.49
 ==================== ============ ============ ============ ============
 
 A negative setup means that the data may arrive after the clock edge at the
@@ -235,11 +242,12 @@ Scan test
 ---------
 
 Full scan runs in eight chains, two for each of four shift groups along the
-strip, with 4,313 scan registers in chains of 538 to 540. Chains 2g and 2g+1
-run on shift clock g. The block divides test_clk by four into shift_clk0 to
-shift_clk3, whose rising edges come 10 ns apart. ``scan_chains.txt`` lists
-each chain's ports and registers from scan_in to scan_out, and the four ring
-counter registers of the divider, which are on no chain.
+strip, with 4,313 scan registers in chains of 539 to 540 in closing run 1
+(variant c1). Chains 2g and 2g+1 run on shift clock g. The block divides
+test_clk by four into shift_clk0 to shift_clk3, whose rising edges come 10 ns
+apart. ``scan_chains.txt`` lists each chain's ports and registers from
+scan_in to scan_out, and the four ring counter registers of the divider, which
+are on no chain.
 
 To shift:
 
@@ -255,7 +263,10 @@ To shift:
 The four shift clocks rest low whenever test_clk is stopped low. To capture,
 stop test_clk low, lower scan_en, wait one shift period, and give core_clk
 pulses with test_mode still high. A register behind a clock gate captures only
-when its enable is high.
+when its enable is high. Some of those enables decode in_valid and out_ready.
+The loads with which the block's own scan test opened all 86 gates in closing
+run 1 (variant c1) drive in_valid high and out_ready low in capture, so your
+test access must be able to drive both ports in capture.
 
 scan_en holds A_MEN and A_BIST_MEN of every macro low, so a shift neither
 reads nor writes the arrays. A capture pulse uses the enables, address and
@@ -272,17 +283,19 @@ against its own shift clock.
 Open items
 ----------
 
-- The block is not signed off. At the slow corner with maximum RC, setup is
-  -0.438 ns on 97 endpoints, and hold is -0.033 ns at the fast corner. Slew
-  and capacitance miss on the writer's data registers, eight scan ports reach
-  a register without a buffer, and the grid has 300 TopVia1 faults near the
-  east end. The kit's extra DRC rules are left out of sign-off.
-- These views come from full pass 3 and will be rebuilt from the release
-  database.
 - The timing models carry no on-chip variation, and their earliest clock to
   output equals the latest (see Views).
-- The shift models fold the four shift clocks into test_clk (see Scan test).
+- The shift models fold the four shift clocks into test_clk, so a scan port
+  sees a 10 ns cycle there and needs the multicycle path given in Scan test.
+- In capture, the scan loads drive in_valid high and out_ready low (see Scan
+  test).
+- Sign-off left out the kit's extra DRC rules, as a release run does in a
+  design of over 10,000 cells, and density was not checked.
+- The hand-off test did not run LVS of ``moco.gds`` against
+  ``moco_supply.v``. Sign-off's LVS of the block passed.
 - The abstract gives no antenna metal area inside the block.
 - The drop maps are copied from the own checks (``make checks``), which must
   have run on the same database. ``make handoff`` refuses maps older than the
   database.
+- These views come from closing run 1 (variant c1). The release run from a
+  clean checkout will rebuild them and is expected to reproduce its figures.

@@ -5,14 +5,14 @@ Run handoff-dev built the hand-off views from the final database of full
 pass 3 (variant base) and read them back. The scripts were those of
 ``flow/handoff`` and ``tests/handoff`` on top of commit cd252da, not yet
 committed. The fragment ``flow/handoff/handoff.mk`` was read beside the root
-Makefile, which is the same as the one ``include`` line that it is waiting
+Makefile, which is the same as the one ``include`` line that it was waiting
 for::
 
     make -f Makefile -f flow/handoff/handoff.mk handoff VARIANT=base -j 4
 
 It took 3 minutes 30 seconds on four threads, 79 seconds of them for the
 read-back, and ended in ``handoff-test: PASS``. The figures are development
-figures and will be replaced by the release run.
+figures. The integration notes now give those of closing run 1 (variant c1).
 
 What the writers got wrong
 --------------------------
@@ -189,7 +189,8 @@ Not checked
   layout. LVS of ``moco.gds`` against ``moco_supply.v`` was not run; sign-off's
   LVS of the same database passed.
 - The layout was not run through DRC again. Sign-off's 300 TopVia1 faults
-  stand.
+  stood on that database. The grid change in *Grid TopVia1 faults* removed
+  them, and sign-off's drc passed in closing run 1 (variant c1).
 - The capture and bist models were read back and their pins checked, but no
   arc of theirs was compared with the flat block.
 - The scan description was checked against the chains traced in ``moco.v``

@@ -290,7 +290,11 @@ Open items
 - In capture, the scan loads drive in_valid high and out_ready low (see Scan
   test).
 - Sign-off left out the kit's extra DRC rules, as a release run does in a
-  design of over 10,000 cells, and density was not checked.
+  design of over 10,000 cells. The block carries no metal or Activ fill. The
+  kit's density rules, run apart on closing run 1's GDS, fail on global
+  Activ, Metal1 to Metal5 and TopMetal1 density and on the 800 um window
+  coverage of Metal1 to Metal5, so you must fill the block's area at chip
+  level (record *The kit's extra DRC rules*).
 - The hand-off test did not run LVS of ``moco.gds`` against
   ``moco_supply.v``. Sign-off's LVS of the block passed.
 - The abstract gives no antenna metal area inside the block.

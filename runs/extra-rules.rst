@@ -1,0 +1,48 @@
+The kit's extra DRC rules
+=========================
+
+Sign-off leaves the kit's extra rules out (``decks.extra_rules = false`` in
+signoff/moco.toml), as a release does for a design of over 10,000 cells. They
+were run apart from sign-off, with a copy of the configuration that differs
+only in ``extra_rules = true``, kept outside the repository::
+
+    signoff run signoff/extra_rules.toml --only drc -j 3 --out build/signoff/extra-full3
+
+The run read the GDS of full pass 3. The closing flow changed the grid
+(Metal5 straps between rails) and the routing since, so the same run was
+started on closing run 1's GDS (build/signoff/extra-c1), which the release
+run reproduces.
+
+Full pass 3
+-----------
+
+The extra rules ran as six KLayout decks, each on one thread.
+
+====== ============================ ========= ==========
+deck   first rules                  markers   time
+====== ============================ ========= ==========
+extra0 NW.a, NW.c and front end     0         8,730 s
+extra1 LU.a                         0         816 s
+extra2 LU.d                         0         632 s
+extra3 LU.d1                        0         641 s
+extra4 LU.c, LU.c1                  not done  over 3 h
+extra5 M1.c to metal rules          0         347 s
+====== ============================ ========= ==========
+
+Density
+-------
+
+Sign-off does not check density unless ``decks.density`` is set. A copy of
+the configuration with ``density = true`` ran the main decks and the density
+rules on closing run 1's GDS::
+
+    signoff run signoff/density.toml --only drc -D variant=c1 -j 2 --out build/signoff/density-c1
+    FAIL  drc          3 of 16 items passed, 1241 s
+            fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.'
+            fail rule/M1.j: 1 of '5.16. M1.j: Min. global Metal1 density [%]: 35.00.'
+            fail rule/M1Fil.h: 9 of '5.18. M1Fil.h: Min. Metal1 and Metal1:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00'
+            fail rule/M2.j ... M5.j, M2Fil.h ... M5Fil.h (18 windows each), TM1.c
+
+The block has no metal or Activ fill, and these are minimum density rules,
+so every layer misses them. The flow adds no fill, and the integration
+notes leave the fill of the block's area to the chip. This stays open.

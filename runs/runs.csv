@@ -10,3 +10,4 @@ c1-grt,4b3563e without the grid fix,global route,+0.098 (corner RC),0.0,-0.043,0
 close-1,31d24b2 to a276327,GDS and sign-off,+0.139 (sign-off after ECO round 1),0.0,+0.046 (func),0,0 router; drc passes,715628 std cells,close-1.rst
 handoff-dev,full-3 database (2104088),hand-off views read back,-0.438 (read-back),,-0.033 (read-back),,,,handoff-dev.rst
 eco-incremental,a276327,ECO on the routed database of full pass 3 (two rounds),+0.100 (ECO timing),0,+0.051,not run,0 router,,eco-incremental.rst
+release-1.0,c63aee5,make release from a clean checkout: GDS sign-off (--release) own checks and hand-off,+0.140 (sign-off),0.0,+0.046 (func) / +0.007 (shift),0,0,715628 std cells,release-1.0.rst

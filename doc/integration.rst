@@ -305,5 +305,6 @@ Open items
   database.
 - The figures on this page were measured on closing run 1 (variant c1).
   The release build repeated its sign-off figures and its timing models,
-  abstract, netlist, constraints and scan description file for file. Its
-  SPEF and GDS were not compared byte for byte.
+  abstract, netlist, constraints, scan description and SPEF file for file
+  (the SPEF apart from its date line). The two GDS files differ in 1,368
+  bytes within their first 0.85 MB, which were not examined further.

@@ -68,7 +68,9 @@ The release run repeated closing run 1 (runs/close-1.rst) exactly. Its
 sign-off figures equal the ones recorded from closing run 1 in
 runs/signoff.csv, the global route wrote the same guide file (13,395,340
 bytes), and the hand-off views ``moco.lef``, ``moco.v``, the func and shift
-models, the SDC and the scan chain description are the same files. The
+models, the SDC, the scan chain description and the three SPEF files (apart
+from their date lines) are the same files. The two hand-off GDS files differ
+in 1,368 bytes within their first 0.85 MB, which were not examined further. The
 layout picture (doc/routed.png) and the drop maps (doc/ir) come from the
 release database, drawn by ``flow/scripts/picture.py`` and the own checks.
 

@@ -209,7 +209,12 @@ verdict SIGNOFF PARTIAL, which is the best that an early run gives. The chains
 were not yet stitched, so the scan outputs' delays were not judged.
 
 The whole ``signoff run`` on full pass 3 (``runs/full-3.rst``) passed sdc,
-constrained, exceptions, clocks and crossings in all four modes. Shift mode
-met setup and hold at every corner. The func, capture and bist modes miss
+constrained, exceptions, clocks and crossings in all four modes, and missed
 setup at the slow corner with maximum RC (-0.438 ns) and hold by up to
--0.033 ns, as ``signoff/pending`` lists.
+-0.033 ns. The release run (``runs/release-1.0.rst``) passed every check in
+all four modes at the three corners: setup +0.140 ns at the slow corner and
+hold +0.046 ns at the fast corner in func, capture and bist. In shift mode
+hold reads +0.007 ns, and its worst endpoints are antenna diode pins on
+input ports under the bound of the held inputs above, so the figure is the
+wire delay from the pin to the diode. Its worst register path holds by
++0.046 ns.

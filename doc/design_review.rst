@@ -59,8 +59,9 @@ the bench run or flow check that covers it. Bench runs are named by their
        a clock gate on test_clk enabled by a ring counter, so all four rest
        low.
      - shift and capture modes at sign-off, and the scan shift simulation on
-       the final netlist (``tests/scan/run.sh``, 16 rounds of shift, capture
-       and shift, passed on full pass 3)
+       the final netlist (``tests/scan/run.sh``, 16 random rounds of shift,
+       capture and shift and 48 rounds whose loads open every clock gate,
+       passed in the release run)
    * - DR-6
      - bist_en switches A_BIST_EN while the writer or readout accesses the
        macro, against the datasheet's idle-cycle rule, and March data leaves

@@ -10,8 +10,10 @@ only in ``extra_rules = true``, kept outside the repository::
 
 The run read the GDS of full pass 3. The closing flow changed the grid
 (Metal5 straps between rails) and the routing since, so the same run was
-started on closing run 1's GDS (build/signoff/extra-c1), which the release
-run reproduces.
+started at 05:22 on closing run 1's GDS (build/signoff/extra-c1), whose
+layout the release run reproduces. There the extra rules ran as one KLayout
+job on the whole die, and it had not finished after two hours, when the
+work was handed in. That run has no result.
 
 Full pass 3
 -----------
@@ -25,9 +27,19 @@ extra0 NW.a, NW.c and front end     0         8,730 s
 extra1 LU.a                         0         816 s
 extra2 LU.d                         0         632 s
 extra3 LU.d1                        0         641 s
-extra4 LU.c, LU.c1                  not done  over 3 h
+extra4 LU.c, LU.c1                  not done  stopped at 180 min
 extra5 M1.c to metal rules          0         347 s
 ====== ============================ ========= ==========
+
+The run ended::
+
+    ERROR drc          2 of 3 items passed, 10976 s
+            error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out); see .../extra-full3/drc/extra4.log
+
+Five of the six decks found nothing. The latch-up deck with LU.c and LU.c1
+was stopped by the command's time-out after 180 minutes, so those two rules
+are unchecked. A longer run needs a larger ``patience`` in the copied
+configuration.
 
 Density
 -------

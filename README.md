@@ -127,9 +127,13 @@ Open and weak points, none of them a sign-off item:
 - Hold in shift mode reads +0.007 ns on antenna diode pins under the bound
   of the held inputs; on registers it is +0.046 ns.
 - The kit's extra DRC rules are left out of sign-off, as a release leaves
-  them out over 10,000 cells. Run apart, five of their six decks found
-  nothing on full pass 3's GDS and the latch-up deck LU.c had not finished
-  (runs/extra-rules.rst). Density was not checked by sign-off.
+  them out over 10,000 cells. Run apart on full pass 3's GDS, five of their
+  six decks found nothing and the latch-up deck (LU.c, LU.c1) was stopped
+  by the command's time-out after 180 minutes. The run on the release
+  layout had not finished (runs/extra-rules.rst).
+- The block carries no fill, so the kit's density rules, which sign-off does
+  not run, fail on every metal layer and Activ. The fill of the block's area
+  is left to the chip (doc/integration.rst).
 - The timing models carry no on-chip variation, and integration must time
   the boundary flat or derate them (doc/integration.rst).
 - The scan test's gate-opening loads drive in_valid high and out_ready low in

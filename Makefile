@@ -9,7 +9,7 @@ RESULTS = build/flow/results/ihp-sg13g2/moco/$(VARIANT)
 PLACED = $(RESULTS)/3_3_place_gp.odb
 FINAL = $(RESULTS)/6_final.odb
 
-.PHONY: cases model-test bench mutants lanes xcheck synth floorplan place cts route gds reports ci-flow early ci checks signoff release
+.PHONY: cases model-test bench mutants lanes xcheck synth floorplan place cts route gds reports ci-flow early ci checks signoff release layer-rc correlate
 
 # reference model and bench cases
 cases:
@@ -46,11 +46,30 @@ ci: model-test xcheck
 	$(FLOW) ci-flow
 	$(SIGNOFF) --early $(PLACED) --out build/signoff/early
 
+# Fit the flow's layer and wire RC (flow/scripts/layer_rc.tcl) to the kit's
+# extraction of a routed run: global-route lengths of 5_1_grt, routed lengths
+# of 5_2_drt and the ECO stage's slow-corner extraction of 5_2_drt
+RC_VARIANT ?= c1
+RC_RESULTS = build/flow/results/ihp-sg13g2/moco/$(RC_VARIANT)
+layer-rc:
+	mkdir -p build/layer_rc
+	GLOBAL_DB=$(RC_RESULTS)/5_1_grt.odb GLOBAL_GUIDES=$(RC_RESULTS)/route.guide GLOBAL_OUT=build/layer_rc/$(RC_VARIANT)_global.tsv \
+	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 openroad -exit -no_init flow/scripts/global_lengths.tcl
+	openroad -python -no_init flow/scripts/wire_lengths.py $(RC_RESULTS)/5_2_drt.odb build/layer_rc/$(RC_VARIANT)_routed.tsv
+	python3 flow/scripts/fit_layer_rc.py build/layer_rc/$(RC_VARIANT)_routed.tsv build/layer_rc/$(RC_VARIANT)_global.tsv \
+	  $(RC_RESULTS)/5_2_drt_slow.spef $$(sed -n 's/^export RC_CAP_FACTOR_SLOW = //p' flow/config.mk) flow/scripts/layer_rc.tcl \
+	  --source "flow variant $(RC_VARIANT): 5_1_grt.odb, 5_2_drt.odb and 5_2_drt_slow.spef"
+
+# Worst endpoints at global route against the sign-off run's slack
+correlate:
+	python3 flow/checks/correlate.py build/flow/reports/ihp-sg13g2/moco/$(VARIANT)/5_1_grt_endpoints.tsv build/signoff/full/timing
+
 # own checks on the final database and netlist
 checks:
 	flow/checks/utilization.tcl $(FINAL)
 	flow/checks/hold_buffers.tcl $(FINAL)
 	flow/checks/skew.tcl $(FINAL)
+	flow/checks/write_bus.tcl $(FINAL)
 	tests/scan/run.sh $(FINAL)
 	tests/mbist/run.sh $(FINAL)
 	flow/checks/shift_ir.tcl $(FINAL) -activity build/gate/scan/shift.vcd -maps build/checks/maps

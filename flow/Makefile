@@ -44,18 +44,19 @@ $(eval $(call stamp_rule,floorplan,$(addprefix $(FLOW_DIR)/,floorplan/floorplan.
   scripts/scan_replace.tcl scripts/tracks.tcl scripts/layers.tcl scripts/pdn.tcl scripts/supply_pins.tcl),\
   CORE_AREA DIE_AREA MACRO_GAP_UM MACRO_HALO_UM MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
   GRID_METAL5_WIDTH_UM GRID_METAL5_ROWS GRID_TOPMETAL1_WIDTH_UM GRID_TOPMETAL1_PER_THIRD GRID_TAP_LENGTH_UM))
-$(eval $(call stamp_rule,gp,$(addprefix $(FLOW_DIR)/scripts/,global_place_finish.tcl read_registers.tcl scan_stitch.tcl corner_rc.tcl),\
-  PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN SCAN_CHAINS_PER_GROUP SCAN_GROUPS SCAN_PORT_BUFFER MACRO_HALO_UM \
-  RC_CAP_FACTOR_SLOW RC_CAP_FACTOR_FAST))
+$(eval $(call stamp_rule,gp,$(addprefix $(FLOW_DIR)/scripts/,global_place_finish.tcl read_registers.tcl write_bus.tcl tie_cells.tcl scan_stitch.tcl corner_rc.tcl) $(LAYER_RC_FIT),\
+  PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN SCAN_CHAINS_PER_GROUP SCAN_GROUPS SCAN_PORT_BUFFER WRITE_BUS_BUFFER WRITE_BUS_STEP_UM MACRO_HALO_UM \
+  RC_CAP_FACTOR_SLOW RC_CAP_FACTOR_FAST LAYER_RC_FIT))
 $(eval $(call stamp_rule,place,$(FLOW_DIR)/scripts/place_repair.tcl $(FLOW_DIR)/scripts/supply_connect.tcl,\
   SETUP_SLACK_MARGIN CAP_MARGIN SLEW_MARGIN))
 $(eval $(call stamp_rule,cts,$(addprefix $(FLOW_DIR)/scripts/,clock_place.tcl cts_finish.tcl clock_balance.tcl cts_repair.tcl macro_clock.tcl clock_fanout.tcl),\
   CLOCK_MAX_FANOUT MACRO_CLOCK_LEAD_NS CTS_ARGS CLOCK_BALANCE_TOLERANCE_NS SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN))
-$(eval $(call stamp_rule,grt,$(FLOW_DIR)/scripts/layers.tcl,\
+$(eval $(call stamp_rule,grt,$(addprefix $(FLOW_DIR)/scripts/,layers.tcl global_route_finish.tcl report_endpoints.tcl),\
   HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN CAP_MARGIN SLEW_MARGIN))
 $(eval $(call stamp_rule,route,,OR_SEED FILL_CELLS))
 $(eval $(call stamp_rule,eco,$(addprefix $(FLOW_DIR)/scripts/,eco.tcl eco_parasitics.tcl clock_fanout.tcl),\
-  HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN CAP_MARGIN SLEW_MARGIN CLOCK_MAX_FANOUT RC_CAP_FACTOR_SLOW RC_CAP_FACTOR_FAST))
+  HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN CAP_MARGIN SLEW_MARGIN CLOCK_MAX_FANOUT RC_CAP_FACTOR_SLOW RC_CAP_FACTOR_FAST \
+  OR_SEED DETAILED_ROUTE_END_ITERATION))
 
 .PHONY: synth floorplan gp place cts grt drt route final gds reports routed-picture check ci-flow clean
 synth: $(RESULTS)/1_synth.odb

@@ -67,13 +67,109 @@ hold at global route, corner   -0.005       +0.045
 hold at sign-off, func         -0.033       +0.046
 ============================== ============ ============
 
-The global route now predicts the sign-off worst slack within 30 ps at both
-corners, which the repair needs. It does not predict single endpoints within
-0.1 ns: of the worst 20 at global route, 13 setup and 12 hold endpoints
-differ by more, and in every such case the global route is the pessimistic
-side (up to 0.9 ns on the correlator's product adders, whose fanout trees
-the detailed router made shorter than the guides). The check therefore
-still fails on its endpoint part, and that miss is listed in the README.
-The worst slack after detailed routing (+0.474 ns, before the ECO) lies
-0.36 ns above the global route's, so the margin of 0.1 ns is spent only
-where the two agree.
+In closing run 1 the global route's worst slack came within 30 ps of
+sign-off's, but single endpoints did not: of the worst 20 at global route,
+13 setup and 12 hold endpoints differed by more than 0.1 ns, and in every
+such case the global route was the pessimistic side (up to 0.9 ns on the
+correlator's product adders). The worst slack after detailed routing
+(+0.474 ns, before the ECO) lay 0.36 ns above the global route's, so the
+agreement of the worst slacks at sign-off was the ECO's hold repair
+spending setup slack, not a prediction. The next section finds the cause.
+
+Layer RC fitted to the kit's extraction
+---------------------------------------
+
+A sign-off run times the database after the ECO, whose repairs change the
+very endpoints that are compared. The estimate itself is therefore judged
+on one netlist: closing run 1's global-routed database (5_1_grt) with the
+flow's estimate against the detailed routes of the same netlist (5_2_drt),
+extracted by the ECO stage with the kit's rules as sign-off does and scaled
+to the corners. ``flow/checks/route_endpoints.tcl`` writes the worst 300
+endpoints of each, and ``flow/checks/compare_endpoints.py`` compares them.
+
+Cause. The platform's ``setRC.tcl``, whose header calls it a correlation
+result on five small designs, gives per micron:
+
+========= ================== ================== =====================
+layer     platform R, C      kit extraction, R  kit extraction, C
+          (ohm, fF)          (ohm, fitted)      (fF, fitted)
+========= ================== ================== =====================
+Metal2    2.54, 0.169        0.44               0.136
+Metal3    1.54, 0.183        0.44               0.158
+Metal4    0.63, 0.166        0.44               0.135
+Metal5    0.68, 0.086        0.44               0.167
+via       2 ohm              20 ohm             in the layers
+========= ================== ================== =====================
+
+(least squares of each net's extracted capacitance and summed resistance
+over its drawn length by layer, 44,519 nets of 5_2_route in closing run 1).
+Metal5 carries the block's long buses and has twice the capacitance that
+the platform gives it: a 1,508 um buffered net read 145 fF at global route
+and 443 fF extracted. Metal2 and Metal3 read too much. Against the
+extraction, by the net's extracted capacitance, the estimate gave 1.37
+times the capacitance on nets of 5 to 20 fF and 0.48 times on nets over
+300 fF.
+
+The second cause is the global route itself. It counts each net in 7.2 um
+cells: a two-pin net drawn 53 um on Metal3 reads 64.8 um, one of 42 um
+reads 57.6 um, and the whole block 3,484,490 um against 2,780,588 um drawn.
+On nets under 10 fF, 78% of all nets, the estimate gave 1.52 times the
+extracted capacitance and 1.41 times the resistance. Along lane 1's
+row_sum[0][41] path, the same 22 cells read 7.041 ns at global route and
+6.720 ns extracted, 15 ps a stage more, while the clock arrivals differed
+by 0.129 and 0.191 ns at launch and capture.
+
+Four attempts, each estimate against the extraction of the same netlist
+(closing run 1, worst 20 endpoints of the estimate)::
+
+    fit                              slow worst (est./extr.)  beyond 0.1 ns  mean    largest   fast worst        beyond  largest
+    platform RC x 1.12 / 0.88        +0.109 / +0.474          18 of 20       -0.438  0.872     +0.045 / -0.027   0       0.078
+    layers fitted to drawn lengths   +0.105 / +0.474          20 of 20       -0.379  0.502     -0.015 / -0.027   0       0.028
+    global-route lengths, 1/C weight +0.567 / +0.474          17 of 20       +0.300  0.453     -0.045 / -0.027   0       0.043
+    global-route lengths, unweighted +0.420 / +0.474           3 of 20       +0.029  0.154     -0.022 / -0.027   0       0.024
+
+The fit to drawn lengths is right for the wires but leaves the global
+route's longer counts in; weighting every net alike then tunes Metal2 to
+the short nets and reads the 40 to 60 fF fanout nets 30% low. The
+unweighted fit on the global route's own lengths, in which the nets that
+carry the most capacitance count most, meets the extraction at the
+endpoints. The flow now takes it: ``flow/scripts/layer_rc.tcl``, generated
+by ``make layer-rc`` (``global_lengths.tcl``, ``wire_lengths.py`` and
+``fit_layer_rc.py``) from closing run 1's 5_1_grt, 5_2_drt and its
+slow-corner extraction, which ``corner_rc.tcl`` lays over the platform's
+values and scales to each corner. Its layer values (Metal2 0.072, Metal3
+0.142, Metal4 0.116, Metal5 0.174 fF/um; 0.44 to 0.68 ohm/um; 26 ohm a via)
+hold for the global route's counts, not for drawn wire: on nets over 5 fF
+the estimate now reads 0.84 to 0.94 times the extracted capacitance, inside
+the repair's 15% capacitance margin, and the ECO repairs the design rules
+again on the extraction. The wire RC of the placement stages (2.53 ohm and
+0.160 fF per um for signals, vias included) is the extraction's total over
+the drawn length.
+
+These four figures were measured on the run that the fit was made from.
+
+Closing run 2 (variant c2) is the first run with the fit, and the first
+test of it on a netlist that it was not made from. There the estimate
+missed::
+
+    slow: worst slack 0.330 against -0.458 ns (+0.788)
+      worst 20 of the first: 18 beyond 0.1 ns, 0 not in the other list, mean difference +0.694, largest 0.971 ns
+      worst 20 of the second: 20 beyond 0.1 ns, 0 not in the other list, mean difference +0.888, largest 0.984 ns
+    fast: worst slack 0.043 against -0.002 ns (+0.045)
+      worst 20 of the first: 0 beyond 0.1 ns, 4 not in the other list, mean difference +0.040, largest 0.053 ns
+      worst 20 of the second: 0 beyond 0.1 ns, 0 not in the other list, mean difference +0.051, largest 0.065 ns
+
+Every one of the worst setup endpoints lies in lane 0's row adders, behind
+``u_readout.g_lane[0].sample[24]``: an ``sg13g2_sdfrbpq_1`` driving a net
+of 1,252 um at global route and 1,231 um drawn, 1,196 um of it on Metal5,
+among the lane's sample bus. It read 250 fF at global route and 332 fF
+extracted, 0.24 fF/um of Metal5 where the fit's mean is 0.174: beside its
+neighbours over a millimetre, coupling sets the capacitance, and no value
+per layer knows the neighbours. The register's output slew went from 1.57
+to 2.08 ns and the path lost 0.88 ns. The fit to drawn lengths, timed on
+the same global-routed database, missed it too (-0.058 against -0.458 ns,
+20 of 20 beyond). The ECO stage, which times the extraction, fixed it
+with one resize (-0.439 to +0.224 ns in its first setup iteration).
+
+Hold, timed at the fast corner, came within 0.1 ns at every compared
+endpoint in both runs and with every fit but the platform's.

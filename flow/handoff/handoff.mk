@@ -84,3 +84,15 @@ $(HANDOFF_DIR)/scan_chains.txt: $(HANDOFF_RESULTS)/scan_chains.txt $(HANDOFF_DIR
 $(HANDOFF_DIR)/ir_%.png: $(HANDOFF_MAPS)/ir_%.png $(HANDOFF_ODB) | $(HANDOFF_WORK)
 	@test $< -nt $(HANDOFF_ODB) || { echo "handoff: $< is older than $(HANDOFF_ODB), run make checks first"; exit 1; }
 	cp $< $@
+
+# Clock and port tables of the integration notes, from the func and shift
+# models and the mean clock arrivals (make handoff-tables after the views)
+.PHONY: handoff-tables
+HANDOFF_MEANS = $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/mean_$(mode)_$(corner).tsv))
+$(HANDOFF_WORK)/mean_%.tsv: $(HANDOFF_SPEF) $(HANDOFF_SCRIPTS)/mean_arrival.tcl | $(HANDOFF_WORK)
+	HANDOFF_DB=$(HANDOFF_ODB) HANDOFF_VIEWS=$(HANDOFF_DIR) HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/mean_arrival.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	grep '^MEAN' $@.log > $@
+handoff-tables: $(HANDOFF_MEANS) $(HANDOFF_LIB)
+	cat $(HANDOFF_MEANS) > $(HANDOFF_WORK)/means.tsv
+	python3 $(HANDOFF_SCRIPTS)/tables.py $(HANDOFF_DIR) $(HANDOFF_WORK)/means.tsv | tee $(HANDOFF_DIR)/tables.txt

@@ -1,15 +1,30 @@
 # Corner parasitics
 
-# Give each corner the platform's layer and wire RC with the capacitance
-# scaled as sign-off extracts it: the kit's extraction rules are nominal,
-# and sign-off times the slow corner at 1.12 and the fast corner at 0.88
-# times their capacitance, resistance unchanged. Repair at nominal RC closed
-# at -0.02 ns and signed off at -0.438 ns (full pass 3).
-set rc_stream [open $::env(PLATFORM_DIR)/setRC.tcl]
-set rc_lines [lsearch -all -inline -regexp [split [read $rc_stream] "\n"] {^\s*set_(layer|wire)_rc\s}]
-close $rc_stream
-if {[llength $rc_lines] == 0} {
-  utl::error FLW 940 "No set_layer_rc or set_wire_rc in the platform's setRC.tcl"
+# Give each corner the layer and wire RC with the capacitance scaled as
+# sign-off extracts it: the kit's extraction rules are nominal, and sign-off
+# times the slow corner at 1.12 and the fast corner at 0.88 times their
+# capacitance, resistance unchanged. Repair at nominal RC closed at -0.02 ns
+# and signed off at -0.438 ns (full pass 3).
+#
+# The nominal values are the platform's setRC.tcl, overridden layer by layer
+# by LAYER_RC_FIT, which fit_layer_rc.py fits to the kit's extraction of a
+# routed run of this block. The platform's values (Metal5 0.086 fF/um,
+# Metal2 2.5 ohm/um) left the global route's estimate up to 0.9 ns off at
+# single endpoints (runs/corners.rst).
+proc corner_rc_lines {file_name} {
+  set stream [open $file_name]
+  set lines [lsearch -all -inline -regexp [split [read $stream] "\n"] {^\s*set_(layer|wire)_rc\s}]
+  close $stream
+  if {[llength $lines] == 0} {
+    utl::error FLW 940 "No set_layer_rc or set_wire_rc in $file_name"
+  }
+  return $lines
+}
+
+set rc_lines [corner_rc_lines $::env(PLATFORM_DIR)/setRC.tcl]
+if {[info exists ::env(LAYER_RC_FIT)] && $::env(LAYER_RC_FIT) ne ""} {
+  set rc_lines [concat $rc_lines [corner_rc_lines $::env(LAYER_RC_FIT)]]
+  puts "corner_rc: layer RC of [file tail $::env(LAYER_RC_FIT)] over the platform's"
 }
 
 foreach corner $::env(CORNERS) {

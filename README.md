@@ -82,9 +82,9 @@ and `signoff run --early` on the placed database. It takes about 10 minutes.
 
 `make signoff` rebuilds the design from a clean checkout to GDS, runs
 `signoff run signoff/moco.toml` and then the project's own checks (`make
-checks`): utilization, hold buffer area, clock skew, the scan and memory-test
-simulations on the final netlist, and the static drop of the shift and
-functional workloads with their maps. `make release` runs the same with the
+checks`): utilization, hold buffer area, clock skew, the write-bus repeaters,
+the scan and memory-test simulations on the final netlist, and the static
+drop of the shift and functional workloads with their maps. `make release` runs the same with the
 release bars (`--release`) and then `make handoff`, which builds the views
 for chip integration into `build/handoff/VARIANT` and reads each one back
 (`tests/handoff/run.sh`). At 8 threads the flow takes about 80 minutes, the
@@ -95,8 +95,13 @@ Other targets: `make cases` regenerates the bench cases from the model,
 stages `make place`, `make cts`, `make route` and `make gds`. The flow stages
 rerun when the content of their scripts or settings changes
 (`flow/Makefile`), and `make -f flow/Makefile routed-picture` draws the
-layout above. `flow/checks/correlate.py` compares the flow's worst endpoints
-(`flow/scripts/report_endpoints.tcl`) with a sign-off run's.
+layout above. `make correlate` compares the global route's worst endpoints,
+which the flow writes at that stage, with the sign-off run's
+(`flow/checks/correlate.py`). `make layer-rc RC_VARIANT=NAME` fits the
+flow's layer and wire RC (`flow/scripts/layer_rc.tcl`, a generated file) to
+the kit's extraction of a routed run, and `flow/checks/route_endpoints.tcl`
+with `flow/checks/compare_endpoints.py` compares the global route's estimate
+with that extraction on one netlist (runs/corners.rst).
 
 ## Status
 

@@ -64,17 +64,22 @@ layer-rc:
 correlate:
 	python3 flow/checks/correlate.py build/flow/reports/ihp-sg13g2/moco/$(VARIANT)/5_1_grt_endpoints.tsv build/signoff/full/timing
 
-# own checks on the final database and netlist
+# own checks on the final database and netlist; each runs even when one
+# before it failed, and the target fails if any did (the drop checks need
+# the scan simulation's activity and the functional workload's)
 checks:
-	flow/checks/utilization.tcl $(FINAL)
-	flow/checks/hold_buffers.tcl $(FINAL)
-	flow/checks/skew.tcl $(FINAL)
-	flow/checks/write_bus.tcl $(FINAL)
-	tests/scan/run.sh $(FINAL)
-	tests/mbist/run.sh $(FINAL)
-	flow/checks/shift_ir.tcl $(FINAL) -activity build/gate/scan/shift.vcd -maps build/checks/maps
-	flow/checks/func_activity.sh $(FINAL) build/checks/func
-	flow/checks/shift_ir.tcl $(FINAL) -mode func -activity build/checks/func/func.vcd -maps build/checks/maps
+	@failed=""; \
+	run() { echo "checks: $$*"; "$$@" || failed="$$failed $$1"; }; \
+	run flow/checks/utilization.tcl $(FINAL); \
+	run flow/checks/hold_buffers.tcl $(FINAL); \
+	run flow/checks/skew.tcl $(FINAL); \
+	run flow/checks/write_bus.tcl $(FINAL); \
+	run tests/scan/run.sh $(FINAL); \
+	run tests/mbist/run.sh $(FINAL); \
+	run flow/checks/shift_ir.tcl $(FINAL) -activity build/gate/scan/shift.vcd -maps build/checks/maps; \
+	run flow/checks/func_activity.sh $(FINAL) build/checks/func; \
+	run flow/checks/shift_ir.tcl $(FINAL) -mode func -activity build/checks/func/func.vcd -maps build/checks/maps; \
+	if [ -n "$$failed" ]; then echo "checks: FAIL in$$failed"; exit 1; fi; echo "checks: PASS, every own check"
 
 # Whole flow to GDS from a clean checkout, the sign-off command and the own
 # checks. Both verdicts are reported before the target fails. RELEASE=1

@@ -171,5 +171,54 @@ the same global-routed database, missed it too (-0.058 against -0.458 ns,
 20 of 20 beyond). The ECO stage, which times the extraction, fixed it
 with one resize (-0.439 to +0.224 ns in its first setup iteration).
 
+Closing run 3 (variant c3, the flow of the release) showed the same::
+
+    slow: worst slack 0.316 against -0.366 ns (+0.682)
+      worst 20 of the first: 18 beyond 0.1 ns, 0 not in the other list, mean difference +0.583, largest 0.841 ns
+      worst 20 of the second: 20 beyond 0.1 ns, 0 not in the other list, mean difference +0.790, largest 0.874 ns
+    fast: worst slack 0.031 against -0.011 ns (+0.042)
+      worst 20 of the first: 0 beyond 0.1 ns, 1 not in the other list, mean difference +0.017, largest 0.062 ns
+      worst 20 of the second: 0 beyond 0.1 ns, 2 not in the other list, mean difference +0.063, largest 0.077 ns
+
+again behind ``u_readout.g_lane[0].sample[24]``, whose output drove 317 fF
+at a slew of 1.99 ns after detailed routing.
+
 Hold, timed at the fast corner, came within 0.1 ns at every compared
-endpoint in both runs and with every fit but the platform's.
+endpoint with the fitted RC, in closing runs 1, 2 and 3; with the
+platform's RC the largest difference was 0.101 ns.
+
+Against sign-off
+----------------
+
+``make correlate`` compares the global route's endpoints with the sign-off
+run, which times the database after the ECO. The ECO changes exactly the
+endpoints that are compared: in closing run 2 it upsized lane 0's sample
+path (row_sum[0][53]: +0.424 ns at global route, +1.356 ns at sign-off) and
+put hold buffers before the worst hold endpoints (entry_data[94]: +0.043 to
++0.306 ns), so every one of the 40 endpoints differs by more than 0.1 ns::
+
+    correlate: worst slack, flow 0.330 ns, sign-off 0.219 ns, difference +0.111 ns
+    correlate: slow corner, 20 of 20 endpoints beyond 0.1 ns
+    correlate: worst slack, flow 0.043 ns, sign-off 0.029 ns, difference +0.014 ns
+    correlate: fast corner, 20 of 20 endpoints beyond 0.1 ns
+    correlate: FAIL
+
+Outcome
+-------
+
+The aim of predicting sign-off's worst setup slack and worst 20 setup
+endpoints within about 0.1 ns at global route is missed. Three different
+fits of the estimate were tried against the extraction of the same netlist
+(above): the platform's RC at the corners' capacitance, layer values fitted
+to drawn lengths, and layer values fitted to the global route's lengths.
+The best, the last, met it on the run it was fitted to (3 of 20 endpoints
+beyond 0.1 ns, the worst slack within 0.054 ns) and missed it on the two
+runs after (worst slack 0.79 and 0.68 ns optimistic). The cause is known
+for those runs: one weak register driving 1.2 mm of Metal5 beside the lane's
+sample bus, whose coupling no per-layer value carries, and before that the
+global route's 7.2 um counting of short nets. Hold is predicted within
+0.1 ns. ``make correlate`` fails, and the miss is listed in the README. The
+flow does not depend on the prediction for closure: the ECO stage repairs
+on the extraction, and in closing runs 2 and 3 it recovered lane 0 with a
+resize. Buffering such nets at global route by a maximum wire length
+(repair_design -max_wire_length) was not tried.

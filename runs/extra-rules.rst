@@ -10,10 +10,32 @@ only in ``extra_rules = true``, kept outside the repository::
 
 The run read the GDS of full pass 3. The closing flow changed the grid
 (Metal5 straps between rails) and the routing since, so the same run was
-started at 05:22 on closing run 1's GDS (build/signoff/extra-c1), whose
-layout the release run reproduces. There the extra rules ran as one KLayout
-job on the whole die, and it had not finished after two hours, when the
-work was handed in. That run has no result.
+started on closing run 1's GDS, the layout of release 1.0. A first start at
+05:22 was ended with the session before it had a result. A second start,
+with ``patience = 6`` in the copy (a time-out of 360 minutes a deck), ran
+from 07:10::
+
+    signoff run signoff/extra_rules.toml --only drc -D variant=c1 --out build/signoff/extra-c1
+
+Release 1.0 (closing run 1)
+---------------------------
+
+====== ============================ ========= ==========
+deck   first rules                  markers   time
+====== ============================ ========= ==========
+extra0 NW.a, NW.c and front end     0         7,996 s
+extra1 LU.a                         0         730 s
+extra2 LU.d                         0         661 s
+extra3 LU.d1                        0         519 s
+extra4 LU.c, LU.c1                  not done  still running when the work was handed in
+extra5 M1.c to metal rules          0         281 s
+====== ============================ ========= ==========
+
+Five of the six decks found nothing on the release 1.0 layout, as on full
+pass 3. The latch-up deck had run for more than seven hours, on one thread,
+when the work was handed in (more than seven hours), and has no result. The GDS of release 1.1,
+whose grid and placement of the bank logic are those of release 1.0 but
+whose standard cells moved, was not run.
 
 Full pass 3
 -----------

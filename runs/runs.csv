@@ -11,3 +11,6 @@ close-1,31d24b2 to a276327,GDS and sign-off,+0.139 (sign-off after ECO round 1),
 handoff-dev,full-3 database (2104088),hand-off views read back,-0.438 (read-back),,-0.033 (read-back),,,,handoff-dev.rst
 eco-incremental,a276327,ECO on the routed database of full pass 3 (two rounds),+0.100 (ECO timing),0,+0.051,not run,0 router,,eco-incremental.rst
 release-1.0,c63aee5,make release from a clean checkout: GDS sign-off (--release) own checks and hand-off,+0.140 (sign-off),0.0,+0.046 (func) / +0.007 (shift),0,0,715628 std cells,release-1.0.rst
+close-2,ba9961b,GDS and sign-off,+0.219 (sign-off after ECO),0.0,+0.029 (func),0,0,713081 std cells,close-2.rst
+close-3,ae7a360,GDS and sign-off,+0.382 (sign-off after ECO),0.0,+0.033 (func),0,0,716124 std cells,close-2.rst
+release-1.1,ae7a360,make release from a clean checkout: GDS sign-off (--release) own checks and hand-off,+0.382 (sign-off),0.0,+0.033 (func) / +0.010 (shift),0,0,716124 std cells,release-1.1.rst

@@ -10,16 +10,19 @@ single-port SRAM macros and two rotator lanes.
 
 ![Routed layout](doc/routed.png)
 
-Release 1.0 is commit c63aee5. `make release` from a clean checkout of that
-commit, in one piece at 8 threads, ran the flow to GDS, `signoff run
-signoff/moco.toml --release`, the project's own checks and `make handoff`,
-and ended in **SIGNOFF PASS** with every own check and every hand-off view
-read back (runs/release-1.0.rst). `signoff/pending` is empty.
+Release 1.1 is commit ae7a360. `make release` from a clean checkout of that
+commit, in one piece at 8 threads (10:38 to 12:13 UTC), ran the flow to GDS,
+`signoff run signoff/moco.toml --release`, the project's own checks and `make
+handoff`, and ended in **SIGNOFF PASS** (29 checks, the record check
+included) with every hand-off view read back (runs/release-1.1.rst). One own
+check fails: the skew within core_clk is 0.603 ns against 0.6 ns (runs/close-2.rst).
+`signoff/pending` is empty. Release 1.0 (commit c63aee5, runs/release-1.0.rst)
+passed every own check but had an unbuffered write bus; release 1.1 replaces it.
 
 ## Targets and results
 
-Every figure comes from the release run (runs/release-1.0.rst) unless the
-run column names another.
+Every figure comes from the release 1.1 run (runs/release-1.1.rst), which
+repeated closing run 3 (runs/close-2.rst), unless the run column names another.
 
 | target | limit | result | run |
 |---|---|---|---|
@@ -28,24 +31,25 @@ run column names another.
 | bench, coverage | all pass, 90% | 16 of 16 items, 99.70% lines, 99.13% branches | sign-off bench, coverage |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off mutants |
 | gate-level bench | all pass | 22 of 22 on both netlists | sign-off gatesim |
-| cells | about 32,000 logic cells | 32,622 logic, 41,671 synthesized, 44,403 placed | sign-off size |
+| cells | about 32,000 logic cells | 32,622 logic, 41,671 synthesized, 44,524 placed | sign-off size |
 | outline | die at most 3,250,000 um2 | 3,804.00 x 854.28 um, 3,249,681 um2 | sign-off goals |
-| utilization | 53% | 52.02% of 3,796.32 x 846.72 um | `flow/checks/utilization.tcl` |
-| setup, slow corner, max RC | 0 ns | +0.140 ns | sign-off slack |
-| setup, typical and fast | 0 ns | +1.918 and +2.766 ns | sign-off slack |
-| hold, func, capture and bist | 0 ns | +0.046 ns (fast corner) | sign-off slack |
-| shift mode | 0 ns | setup +1.678 ns, hold +0.007 ns (+0.046 ns on registers) | sign-off slack |
+| utilization | 53% | 52.04% of 3,796.32 x 846.72 um | `flow/checks/utilization.tcl` |
+| setup, slow corner, max RC | 0 ns | +0.382 ns | sign-off slack |
+| setup, typical and fast | 0 ns | +1.957 and +2.797 ns | sign-off slack |
+| hold, func, capture and bist | 0 ns | +0.033 ns (fast corner) | sign-off slack |
+| shift mode | 0 ns | setup +2.239 ns, hold +0.010 ns on antenna-diode pins (+0.057 ns on registers) | sign-off slack |
 | slew, capacitance, fanout, port buffers | clean | clean | sign-off electrical |
-| skew within core_clk, each shift group | 0.6 ns | 0.419, 0.184 to 0.271 ns | `flow/checks/skew.tcl` |
-| port registers against mean clock arrival | 0.5 ns | passed, port skew 0.159 ns | sign-off clocks |
-| hold buffer area | at most 8% | 3.07% | `flow/checks/hold_buffers.tcl` |
-| power, workload | | 43.9 mW | sign-off power |
+| skew within core_clk, each shift group | 0.6 ns | **0.603 (fails)**, 0.246 to 0.349 ns | `flow/checks/skew.tcl` |
+| port registers against mean clock arrival | 0.5 ns | passed, port skew 0.249 ns | sign-off clocks |
+| hold buffer area | at most 8% | 2.72% | `flow/checks/hold_buffers.tcl` |
+| power, workload | | 43.8 mW | sign-off power |
 | static IR drop, workload | at most 1.6% | 0.37% | sign-off ir |
-| static IR drop, shift at 1.25 x power | at most 2% | 0.27% VDD, 0.28% VSS | `flow/checks/shift_ir.tcl`, maps in doc/ir |
-| static IR drop, workload at 1.25 x power | at most 2% | 0.45% VDD, 0.47% VSS | `flow/checks/shift_ir.tcl -mode func`, maps in doc/ir |
+| static IR drop, shift at 1.25 x power | at most 2% | 0.26% VDD, 0.28% VSS | `flow/checks/shift_ir.tcl`, maps in doc/ir |
+| static IR drop, workload at 1.25 x power | at most 2% | 0.45% VDD, 0.46% VSS | `flow/checks/shift_ir.tcl -mode func`, maps in doc/ir |
 | routing, antenna, LVS, DRC | clean | 0 router faults, passed, passed, 0 markers | sign-off |
-| scan chains | 8, within 5% | 8 x 539 to 540, shift and capture pass, all 86 clock gates opened, 4,313 of 4,313 registers captured | `tests/scan/run.sh` |
+| scan chains | 8, within 5% | 8 x 538 to 540, shift and capture pass, all 87 clock gates opened, 4,313 of 4,313 registers captured | `tests/scan/run.sh` |
 | memory test | passes, fault found | passes, both injected faults found | `tests/mbist/run.sh` |
+| write bus | repeaters at each bank and on the trunks | passed, longest hop 533 um | `flow/checks/write_bus.tcl` |
 | hand-off views | read back | every view read back, 64 port arcs within 10 ps | `make handoff` |
 
 ## Documents
@@ -119,23 +123,32 @@ Closure fixed each class of miss of full pass 3 at its cause:
 | fanout | tree root buffers of 16, buffer removal in repair | split in the tree stage, repair again in the ECO | runs/electrical.rst |
 | TopVia1 | rail stacks and Metal5 connects laid offset arrays over each other | Metal5 straps between rails | runs/grid-vias.rst |
 | ECO | in-session extraction re-encodes wires, the router reads them as diagonal (DRT-1010) | extraction in a child session, incremental route, two rounds | runs/eco-incremental.rst |
+| estimate at global route | platform layer RC (Metal5 capacitance half the kit's extraction), 7.2 um route cells | layer RC fitted to the kit's extraction (`make layer-rc`) | runs/corners.rst |
+| write bus | one net a bit across the strip and the group, up to 1,907 um | repeaters at each bank and on the trunks | runs/write-bus.rst |
+| tie cells | up to 835 um from their registers | moved to their loads | runs/write-bus.rst |
 
 Open and weak points, none of them a sign-off item:
 
-- The global route predicts the sign-off worst slack within 30 ps, but not
-  single endpoints: 13 of the worst 20 setup and 12 of the worst 20 hold
-  endpoints differ by more than 0.1 ns, the global route always on the
-  pessimistic side. `flow/checks/correlate.py` fails on that part
-  (runs/corners.rst).
-- The write bus is not buffered by bank group. It passes at maximum RC
-  because the repairs now see it, and it is the thinnest electrical margin.
-- Hold in shift mode reads +0.007 ns on antenna diode pins under the bound
-  of the held inputs; on registers it is +0.046 ns.
+- The skew within core_clk is 0.603 ns against the limit of 0.6 ns, so
+  `flow/checks/skew.tcl` fails. It was 0.600 ns before the ECO; the tree's
+  balancer leaves 0.24 ns on this placement and the routes add the rest.
+  A test with the platform's wire RC (closing run 4) left the balancer at
+  the same spread, so the fitted RC is not the cause (runs/close-2.rst).
+- The global route does not predict single setup endpoints within 0.1 ns.
+  With the fitted layer RC it did on the run it was fitted to, but on the
+  next two runs a weak register driving 1.2 mm of Metal5 read 0.7 to 0.8 ns
+  optimistic; the ECO fixes it on the extraction. Hold is predicted within
+  0.1 ns. `make correlate` fails (runs/corners.rst).
+- Hold in shift mode reads +0.010 ns on antenna diode pins under the bound
+  of the held inputs, a wire from the port that cannot go negative; on
+  registers it is +0.057 ns.
 - The kit's extra DRC rules are left out of sign-off, as a release leaves
   them out over 10,000 cells. Run apart on full pass 3's GDS, five of their
   six decks found nothing and the latch-up deck (LU.c, LU.c1) was stopped
-  by the command's time-out after 180 minutes. The run on the release
-  layout had not finished (runs/extra-rules.rst).
+  by the command's time-out after 180 minutes. On release 1.0's layout the
+  same five decks found nothing and the latch-up deck was still running
+  after more than seven hours at hand-in. Release 1.1's GDS was not run
+  (runs/extra-rules.rst).
 - The block carries no fill, so the kit's density rules, which sign-off does
   not run, fail on every metal layer and Activ. The fill of the block's area
   is left to the chip (doc/integration.rst).

@@ -210,11 +210,12 @@ were not yet stitched, so the scan outputs' delays were not judged.
 
 The whole ``signoff run`` on full pass 3 (``runs/full-3.rst``) passed sdc,
 constrained, exceptions, clocks and crossings in all four modes, and missed
-setup at the slow corner with maximum RC (-0.438 ns) and hold by up to
--0.033 ns. The release run (``runs/release-1.0.rst``) passed every check in
-all four modes at the three corners: setup +0.140 ns at the slow corner and
-hold +0.046 ns at the fast corner in func, capture and bist. In shift mode
-hold reads +0.007 ns, and its worst endpoints are antenna diode pins on
-input ports under the bound of the held inputs above, so the figure is the
-wire delay from the pin to the diode. Its worst register path holds by
-+0.046 ns.
+setup at the slow corner with maximum RC (-0.438 ns) and hold by up to -0.033
+ns. Release 1.2 (run record *Release 1.2*), which repeated closing run 5 (run
+record *Clock skew within core_clk*), passed every check in all four modes at
+the three corners: setup +0.201 ns at the slow corner (capture) and hold +0.055
+ns at the fast corner in func, capture and bist. In shift mode hold reads +0.006 ns, and
+its worst endpoints are antenna diode pins on input ports under the bound of
+the held inputs above, so the figure is the input driver's delay into the pin's
+net, which cannot go below zero. The worst register endpoint in the shift hold
+report holds by +0.068 ns.

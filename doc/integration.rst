@@ -7,14 +7,13 @@ you how to connect, power, time, program and test it. The ports and registers
 are given in the interface specification, and the function in the block
 specification.
 
-The block is signed off. Every figure on this page comes from closing run 1
-(variant c1), whose sign-off run ended in SIGNOFF PASS with 29 checks, and
-from the hand-off views built from its database and read back. The run is
-recorded in the run record *Closing run 1*. Release 1.0, built by ``make
-release`` from a clean checkout of commit c63aee5, reproduced that run
-exactly: the same sign-off figures and the same view files (run record
-*Release 1.0*). Take the views from the release build. The items that remain
-open for you are listed at the end.
+The block is signed off. Every figure on this page comes from closing run 5
+(variant c5), whose sign-off run ended in SIGNOFF PASS with 29 checks, and
+from the hand-off views built from its database and read back (run record
+*Clock skew within core_clk*). Release 1.2, built by ``make release`` from a
+clean checkout of commit ff877c9, repeated that run's sign-off figures with
+the release bars (run record *Release 1.2*). Take the views from the release
+build. The items that remain open for you are listed at the end.
 
 Views
 -----
@@ -22,12 +21,12 @@ Views
 You build the views from a checkout, once the flow has made the final
 database of a variant and ``make checks`` has drawn its drop maps::
 
-    make handoff VARIANT=c1 -j 4
+    make handoff VARIANT=base -j 4
 
-The target writes the views into ``build/handoff/c1`` and then reads each
+The target writes the views into ``build/handoff/base`` and then reads each
 one back with the tool that will use it (``tests/handoff/run.sh``). Every
-OpenROAD session uses one thread, so ``-j 4`` runs four at a time. For
-closing run 1 (variant c1) it took about 4 minutes.
+OpenROAD session uses one thread, so ``-j 4`` runs four at a time. The
+read-back alone took 100 s for closing run 5 (variant c5).
 
 ============================== ==================================================================
 view                           content
@@ -68,14 +67,15 @@ The timing models are written with ``write_timing_model``, one corner in each
 session, from the hand-off SDC without its input drivers. Keep in mind what a
 model leaves out:
 
-- The arcs carry no on-chip variation. On the ports that the read-back of
-  closing run 1 (variant c1) compared, the block's own timing with 5%
-  variation asks 0.06 to 0.31 ns more than the model on every arc: a higher
+- The arcs carry no on-chip variation. On the 64 port arcs that the
+  read-back of closing run 5 (variant c5) compared, the model is within
+  9 ps of the block's own timing, and that timing with 5% variation asks
+  0.05 to 0.26 ns more than the model on every arc: a higher
   setup and hold requirement, a later latest and an earlier earliest clock to
   output. Time the boundary flat at
   sign-off, or derate the model's arcs.
 - A model has one clock-to-output table, the latest. Its earliest clock to
-  output is therefore up to 6 ps late on the compared ports, which makes hold
+  output is therefore up to 5 ps late on the compared ports, which makes hold
   at your registers look better than it is.
 - Read each model in a session of its own. With two models in one session,
   OpenSTA took the second cell ``moco`` as another corner of the first and
@@ -87,7 +87,7 @@ model leaves out:
 
 ``moco_supply.v`` links against the cells' LEF with every supply pin on VDD or
 VSS. The standard-cell Liberty has no supply pins, so a timer that reads it
-drops those connections. Use ``moco.v`` for timing. Both netlists hold the 117
+drops those connections. Use ``moco.v`` for timing. Both netlists hold the 92
 antenna diodes of the layout and leave out the fill cells.
 
 Placement and pins
@@ -119,8 +119,8 @@ The pin centres lie on a grid of 0.48 um in x (Metal2) and 0.42 um in y
 (Metal3) from the block's origin. Give your Metal1 to Metal5 tracks the same
 pitches (``flow/scripts/tracks.tcl`` does this) and put the block's origin on
 that grid. With the block so placed in a test top, OpenROAD's pin access found
-an access point on every one of the 390 signal pins in the read-back of
-closing run 1 (variant c1).
+an access point on every one of the 390 signal pins (1,170 access points)
+in the read-back of closing run 5 (variant c5).
 
 The abstract obstructs Metal1 to TopMetal1 over the whole outline, except one
 routing pitch around each pin on its own layer, so your router reaches a pin
@@ -148,12 +148,12 @@ VSS    x = 636 to 642 um     x = 1,904 to 1,910 um x = 3,172 to 3,178 um
 
 Join every tap from your TopMetal2 straps through TopVia2. The block's own
 static drop is held to 1.6% of the supply at its sign-off power, which is 2%
-at 1.25 times that power. In closing run 1 (variant c1) sign-off found
-43.87 mW on the sustained workload at the typical corner, and a drop of
+at 1.25 times that power. In closing run 5 (variant c5) sign-off found
+43.26 mW on the sustained workload at the typical corner, and a drop of
 0.36% (VDD) and 0.37% (VSS) at that power. The block's own checks at the slow
-corner found 35.32 mW for the functional workload and 21.95 mW for random data
+corner found 34.83 mW for the functional workload and 21.91 mW for random data
 shifted through all chains. At 1.25 times those powers the drop was 0.45%
-(VDD) and 0.47% (VSS) in functional mode and 0.27% and 0.28% in shift. The
+(VDD and VSS) in functional mode and 0.26% (VDD) and 0.27% (VSS) in shift. The
 maps show where it falls. The drop of your grid adds to the block's, so share
 out your own limit with that in mind.
 
@@ -163,17 +163,17 @@ Clocks and resets
 Drive core_clk at 120 MHz and apb_clk at up to 50 MHz from independent
 sources, and test_clk at up to 100 MHz in shift only. The insertion delay
 below runs from the clock pin to the block's register clock pins, as the
-models give it (closing run 1, variant c1). The port budgets count from the
+models give it (closing run 5, variant c5). The port budgets count from the
 mean arrival at the registers, which is given with sg13g2_buf_4 driving the
 clock pin, as the constraints assume.
 
 ========== ============================ ============================ ============================
 clock      slow: insertion, mean        typical: insertion, mean     fast: insertion, mean
 ========== ============================ ============================ ============================
-core_clk   3.69 to 4.58 ns, 4.32 ns     2.35 to 2.93 ns, 2.74 ns     1.62 to 1.98 ns, 1.87 ns
-apb_clk    3.24 to 3.52 ns, 3.28 ns     2.04 to 2.21 ns, 2.06 ns     1.38 to 1.47 ns, 1.39 ns
-test_clk   0.21 to 4.84 ns              0.14 to 3.03 ns              0.10 to 2.03 ns
-shift_clk  3.80, 4.46, 4.49, 4.84 ns    2.40, 2.77, 2.81, 3.03 ns    1.64, 1.83, 1.88, 2.01 ns
+core_clk   3.12 to 3.91 ns, 3.75 ns     2.00 to 2.52 ns, 2.38 ns     1.38 to 1.71 ns, 1.62 ns
+apb_clk    2.60 to 2.84 ns, 2.63 ns     1.64 to 1.79 ns, 1.66 ns     1.11 to 1.19 ns, 1.12 ns
+test_clk   0.21 to 4.51 ns              0.14 to 2.80 ns              0.10 to 1.82 ns
+shift_clk  3.17, 3.95, 4.57, 3.85 ns    2.01, 2.46, 2.82, 2.43 ns    1.37, 1.61, 1.83, 1.64 ns
 ========== ============================ ============================ ============================
 
 The earliest test_clk arrival is at the shift clock divider. The shift_clk
@@ -196,25 +196,27 @@ link, 10 ns for APB and 16 ns of the 40 ns shift period for the scan ports,
 each counted from the mean clock arrival. The models give the block's side of
 them against the clock edge at the clock pin, with 10 fF on each output and
 without on-chip variation. The table gives the worst bit of each group in
-functional mode, and in shift mode for the scan ports (closing run 1, variant
-c1).
+functional mode, and in shift mode for the scan ports (closing run 5, variant
+c5).
 
 ==================== ============ ============ ============ ============
 pins                 arc          slow ns      typical ns   fast ns
 ==================== ============ ============ ============ ============
-input link           setup, hold  -1.32, 3.29  -0.99, 2.14  -0.77, 1.50
-out_ready            setup, hold  -0.81, 3.27  -0.59, 2.11  -0.50, 1.48
-APB inputs           setup, hold  -0.28, 2.18  -0.20, 1.39  -0.14, 0.96
-in_ready             clock to out 4.98 to 5.03 3.14 to 3.18 2.14 to 2.16
-output link          clock to out 4.66 to 5.42 2.95 to 3.38 2.01 to 2.25
-APB outputs          clock to out 3.78 to 3.93 2.37 to 2.46 1.59 to 1.64
-bist_done, bist_fail clock to out 5.10 to 5.36 3.21 to 3.36 2.17 to 2.26
-scan_in (shift)      setup, hold  -2.50, 3.84  -1.61, 2.41  -1.13, 1.61
-scan_out (shift)     clock to out 4.40 to 6.15 2.77 to 3.84 1.87 to 2.55
-test_phase (shift)   clock to out 1.23 to 1.33 0.72 to 0.79 0.46 to 0.49
+input link           setup, hold  -0.79, 2.88  -0.62, 1.88  -0.49, 1.32
+out_ready            setup, hold  0.05, 2.62   -0.07, 1.70  -0.16, 1.20
+APB inputs           setup, hold  -0.13, 1.81  -0.12, 1.16  -0.14, 0.81
+in_ready             clock to out 4.34 to 4.39 2.74 to 2.77 1.85 to 1.87
+output link          clock to out 4.00 to 4.99 2.55 to 3.10 1.73 to 2.04
+APB outputs          clock to out 3.08 to 3.39 1.94 to 2.11 1.30 to 1.40
+bist_done, bist_fail clock to out 4.13 to 4.27 2.63 to 2.71 1.80 to 1.85
+scan_in (shift)      setup, hold  -1.86, 3.41  -1.23, 2.13  -0.87, 1.40
+scan_out (shift)     clock to out 3.70 to 6.28 2.34 to 3.85 1.59 to 2.47
+test_phase (shift)   clock to out 1.01 to 1.07 0.61 to 0.65 0.39 to 0.41
 ==================== ============ ============ ============ ============
 
-A negative setup means that the data may arrive after the clock edge at the
+The table's figures come from ``make handoff-tables``
+(``flow/handoff/tables.py`` on the models and the mean arrivals), which
+writes them to ``build/handoff/VARIANT/tables.txt``. A negative setup means that the data may arrive after the clock edge at the
 pin, because the clock reaches the registers some nanoseconds later. The hold
 figures are large for the same reason, so data from a register near the block
 must be delayed to meet them, or the clock at the block must be advanced by
@@ -244,8 +246,8 @@ Scan test
 ---------
 
 Full scan runs in eight chains, two for each of four shift groups along the
-strip, with 4,313 scan registers in chains of 539 to 540 in closing run 1
-(variant c1). Chains 2g and 2g+1 run on shift clock g. The block divides
+strip, with 4,313 scan registers in chains of 538 to 540 in closing run 5
+(variant c5). Chains 2g and 2g+1 run on shift clock g. The block divides
 test_clk by four into shift_clk0 to shift_clk3, whose rising edges come 10 ns
 apart. ``scan_chains.txt`` lists each chain's ports and registers from
 scan_in to scan_out, and the four ring counter registers of the divider, which
@@ -266,8 +268,8 @@ The four shift clocks rest low whenever test_clk is stopped low. To capture,
 stop test_clk low, lower scan_en, wait one shift period, and give core_clk
 pulses with test_mode still high. A register behind a clock gate captures only
 when its enable is high. Some of those enables decode in_valid and out_ready.
-The loads with which the block's own scan test opened all 86 gates in closing
-run 1 (variant c1) drive in_valid high and out_ready low in capture, so your
+The loads with which the block's own scan test opened all 87 gates in closing
+run 5 (variant c5) drive in_valid high and out_ready low in capture, so your
 test access must be able to drive both ports in capture.
 
 scan_en holds A_MEN and A_BIST_MEN of every macro low, so a shift neither
@@ -298,13 +300,16 @@ Open items
   coverage of Metal1 to Metal5, so you must fill the block's area at chip
   level (record *The kit's extra DRC rules*).
 - The hand-off test did not run LVS of ``moco.gds`` against
-  ``moco_supply.v``. Sign-off's LVS of the block passed.
+  ``moco_supply.v``. ``moco.gds`` is a byte copy of the flow's final GDS
+  (``flow/handoff/gds.py`` checks it and copies it), which sign-off's LVS
+  compared with the flow's netlist and passed.
 - The abstract gives no antenna metal area inside the block.
 - The drop maps are copied from the own checks (``make checks``), which must
   have run on the same database. ``make handoff`` refuses maps older than the
   database.
-- The figures on this page were measured on closing run 1 (variant c1).
-  The release build repeated its sign-off figures and its timing models,
-  abstract, netlist, constraints, scan description and SPEF file for file
-  (the SPEF apart from its date line). The two GDS files differ in 1,368
-  bytes within their first 0.85 MB, which were not examined further.
+- The figures on this page were measured on closing run 5 (variant c5).
+  Release 1.2 repeated its sign-off figures and its timing models,
+  abstract, netlists, constraints, scan description and drop maps file for
+  file, the SPEF files apart from their date line, and its GDS in every
+  cell and shape; the two GDS files differ in 1,368 bytes from byte 18 on,
+  which were not examined further (run record *Release 1.2*).

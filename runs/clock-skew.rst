@@ -31,7 +31,9 @@ with ``5_2_drt_slow.spef``)::
 
     c3_cts_old.tsv: 4218 registers, error +0.258 to +0.652 ns (range 0.394, 5th to 95th percentile 0.257), estimated spread 0.304 ns
 
-The estimate was late everywhere, but by 0.26 ns on some branches and
+``compare_arrivals.py`` stops with a FAIL on a file with a malformed line
+or with registers missing; it was seen to fail on a copy of the extraction's
+file cut off mid-line. The estimate was late everywhere, but by 0.26 ns on some branches and
 0.65 ns on others, and the balancer cannot see a difference that the
 estimate does not hold. Walking the tree pin by pin showed where the error
 grew: on the earliest register's path (group 1, a readout transport gate)

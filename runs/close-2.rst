@@ -133,3 +133,6 @@ stays open: the balancer's one pass, level by level on placement estimates
 with a tolerance of 0.15 ns, leaves 0.24 to 0.26 ns on this placement, and
 the routes add the rest. A second balancing pass on the global route's or
 the extraction's arrivals was not tried.
+
+The cause was found after release 1.1: the placement estimate's clock wire
+resistance, and closing run 5 fixed it (runs/clock-skew.rst).

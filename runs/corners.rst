@@ -222,3 +222,29 @@ flow does not depend on the prediction for closure: the ECO stage repairs
 on the extraction, and in closing runs 2 and 3 it recovered lane 0 with a
 resize. Buffering such nets at global route by a maximum wire length
 (repair_design -max_wire_length) was not tried.
+
+Closing run 5 (variant c5, the clock wire resistance of runs/clock-skew.rst,
+the layer RC unchanged) measured again, with ``route_endpoints.tcl`` on its
+5_1_grt and on its 5_2_drt with the ECO stage's extraction, 300 endpoints
+each, and ``compare_endpoints.py``::
+
+    slow: worst slack 0.131 against -0.127 ns (+0.258)
+      worst 20 of the first: 19 beyond 0.1 ns, 0 not in the other list, mean difference +0.441, largest 0.728 ns
+    fast: worst slack 0.050 against 0.022 ns (+0.028)
+      worst 20 of the first: 0 beyond 0.1 ns, 0 not in the other list, mean difference -0.009, largest 0.035 ns
+
+Setup at global route stays optimistic (0.26 ns at the worst endpoint) on
+the same netlist, and hold within 0.035 ns; the miss stands as listed.
+Against sign-off after the ECO (``correlate.py`` on build/signoff/c5), the
+worst setup slack was within 0.071 ns (flow +0.131, sign-off +0.203 ns),
+with 18 of 20 endpoints beyond 0.1 ns, lane 0's row adders again among them.
+
+The worst endpoint on the same netlist, ``row_sum[0][13]`` of lane 0
+(report_checks on both databases), starts at ``u_readout.g_lane[0].sample[0]``,
+a ``sg13g2_sdfrbpq_1`` whose output net the extraction gives 255 fF and the
+global route's estimate 194 fF: the register's output slew reads 1.61
+against 1.22 ns and its delay 1.45 against 1.21 ns, and the slower slew
+carries through the 20 gates of the row adder, so the data path reads
+7.75 ns against 7.04 ns. It is the same kind of net as before, a weak
+register driving a long wire of the sample bus whose coupling no per-layer
+value carries; the ECO upsized the path (setup +0.201 ns at sign-off).

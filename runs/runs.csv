@@ -14,3 +14,5 @@ release-1.0,c63aee5,make release from a clean checkout: GDS sign-off (--release)
 close-2,ba9961b,GDS and sign-off,+0.219 (sign-off after ECO),0.0,+0.029 (func),0,0,713081 std cells,close-2.rst
 close-3,ae7a360,GDS and sign-off,+0.382 (sign-off after ECO),0.0,+0.033 (func),0,0,716124 std cells,close-2.rst
 release-1.1,ae7a360,make release from a clean checkout: GDS sign-off (--release) own checks and hand-off,+0.382 (sign-off),0.0,+0.033 (func) / +0.010 (shift),0,0,716124 std cells,release-1.1.rst
+close-5,04262cd,GDS and sign-off (clock tree onward; placement of close-3),+0.201 (sign-off after ECO),0.0,+0.055 (func),0,0,710378 std cells,clock-skew.rst
+release-1.2,ff877c9,make release from a clean checkout: GDS sign-off (--release) own checks and hand-off,+0.201 (sign-off),0.0,+0.055 (func) / +0.006 (shift),0,0,710378 std cells,release-1.2.rst

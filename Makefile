@@ -9,7 +9,7 @@ RESULTS = build/flow/results/ihp-sg13g2/moco/$(VARIANT)
 PLACED = $(RESULTS)/3_3_place_gp.odb
 FINAL = $(RESULTS)/6_final.odb
 
-.PHONY: cases model-test bench mutants lanes xcheck synth floorplan place cts route gds reports ci-flow early ci checks signoff release layer-rc correlate
+.PHONY: cases model-test bench mutants lanes xcheck synth floorplan place cts route gds reports ci-flow early ci checks signoff release layer-rc correlate spare-trial
 
 # reference model and bench cases
 cases:
@@ -98,4 +98,9 @@ release:
 	$(MAKE) signoff RELEASE=1 VARIANT=$(VARIANT) || status=1; \
 	$(MAKE) -j 4 handoff VARIANT=$(VARIANT) || status=1; \
 	exit $$status
+# Trial of a metal-only change: a spare buffer joined into a live net on a
+# copy of the routed database, and the frozen check against it
+spare-trial:
+	$(MAKE) -f flow/eco/spare_trial.mk SPARE_BASE=$(VARIANT) SPARE_CORES=4
+
 include flow/handoff/handoff.mk

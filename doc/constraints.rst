@@ -83,12 +83,23 @@ bist     0         0       free, bounded         test_clk 0, scan_in 0, test_pha
 
 The kit's scan registers check the setup of ``SCD`` whatever ``SCE`` is, so
 the scan inputs are held in the modes in which scan_en is low. The functional
-inputs are not held in shift but timed against test_clk with a 5 ns budget.
-Held at 0, they would give the clock gates a constant enable, and the timer
-then stops the clock at the gate although its scan enable passes it in shift,
-which left 139 writer registers without a shift clock. test_phase is held high outside shift,
-since scan_en holds the ring at 0001 through its asynchronous set and clears,
-which the timer does not follow through a register.
+inputs are not held in shift. Held at 0, they would give the clock gates a
+constant enable, and the timer then stops the clock at the gate although its
+scan enable passes it in shift, which left 139 writer registers without a
+shift clock. test_phase is held high outside shift, since scan_en holds the
+ring at 0001 through its asynchronous set and clears, which the timer does not
+follow through a register.
+
+In shift the tester holds the functional inputs and masks the functional
+outputs, so these pins take no port budget. They are bounded to one shift
+period instead, with ``set_max_delay 40`` and ``set_min_delay 0``, both
+``-ignore_clock_latency``. The bound on the inputs ends at the registers, clock
+gates and macro pins that they reach, which ``shift.sdc`` finds as the end
+points of their fanout without the antenna diodes. Written with ``-from``
+alone, it made every pin that the inputs reach an end point. The diodes on the
+input wires have no check, yet one of them then gave the mode's hold figure.
+The outputs are bounded at the ports, since every path to them starts at a
+register clock pin.
 
 bist_en is low in func, shift and capture. In bist mode it is left free and
 timed as an asynchronous input, since its fall ends the memory test and takes
@@ -132,16 +143,15 @@ apb_p* inputs                   core_clk    3.3 ns   capture          4.78 ns
 apb_p* outputs                  core_clk    3.8 ns   capture          4.28 ns
 scan_out                        core_clk    3.8 ns   func, capture,   4.28 ns
                                                      bist
-functional outputs              test_clk    5 ns     shift            4.7 ns
-functional inputs               test_clk    5 ns     shift            4.7 ns
 =============================== =========== ======== ================ =========
 
 bist_done and bist_fail are read on core_clk. In capture the APB registers run
 on core_clk, so the APB pins take the link budgets there. Outside shift a scan
 output carries its chain end's functional value on core_clk. In shift the
-tester masks the functional outputs and strobes against test_clk, as it does
-test_phase. Every chain should end near the west end of its group, because
-scan_out must reach the west edge within 4.28 ns in the functional modes.
+functional pins take no budget (see Modes and case analysis), and test_phase
+is the only pin strobed against test_clk. Every chain should end near the west
+end of its group, because scan_out must reach the west edge within 4.28 ns in
+the functional modes.
 
 Derates of 5% apply early and late to cell and net delays. The macro has slow,
 typical and fast views, so no instance needs a larger derate. The fast corner
@@ -214,8 +224,31 @@ setup at the slow corner with maximum RC (-0.438 ns) and hold by up to -0.033
 ns. Release 1.2 (run record *Release 1.2*), which repeated closing run 5 (run
 record *Clock skew within core_clk*), passed every check in all four modes at
 the three corners: setup +0.201 ns at the slow corner (capture) and hold +0.055
-ns at the fast corner in func, capture and bist. In shift mode hold reads +0.006 ns, and
-its worst endpoints are antenna diode pins on input ports under the bound of
-the held inputs above, so the figure is the input driver's delay into the pin's
-net, which cannot go below zero. The worst register endpoint in the shift hold
-report holds by +0.068 ns.
+ns at the fast corner in func, capture and bist. In shift mode its hold figure
+was +0.006 ns, at an antenna diode pin (in_data[114] to ANTENNA_92/A), because
+the bound on the held inputs still ended at every pin that they reach. That
+figure is only the input driver's delay into the diode's net.
+
+With the bound ending at the registers, clock gates and macro pins (Modes and
+case analysis), the timing checks were run again on closing run 5's database
+with ``signoff run signoff/moco.toml --only timing -j 4 -D variant=c5 --out
+build/signoff/shift-c5``. All 8 timing checks passed (corners, parasitics,
+slack, clocks, electrical, sdc, constrained and exceptions), and the shift
+hold figure now belongs to a register at every corner. The figures before are
+those of closing run 5's sign-off run.
+
+========== ========= ========= =================================================
+corner     before    after     worst end point after
+========== ========= ========= =================================================
+slow       +0.017 ns +0.211 ns ``u_mbist.bist_addr[31]$_DFF_PN0_/SCD``
+typical    +0.010 ns +0.133 ns ``u_mbist.bist_addr[31]$_DFF_PN0_/SCD``
+fast       +0.006 ns +0.068 ns ``u_readout.request_slot[0][1]$_DFF_P_/SCD``
+========== ========= ========= =================================================
+
+The held inputs' own worst hold is now +0.266 ns at the fast corner (in_data[112]
+to ``u_writer.wr_data[112]$_DFF_P_/D``). At each corner the held inputs reach
+the same 215 register and clock gate pins as before, with the same setup and
+hold slack at each. Shift setup, output hold and pulse width, and every func,
+capture and bist figure, are unchanged. The 12 diode pins have left the timed
+end points (41,200 to 41,188) and the excepted ones (3,150 to 3,126). The
+block's worst hold is now +0.055 ns, in capture at the fast corner.

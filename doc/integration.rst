@@ -34,7 +34,11 @@ view                           content
 moco.gds                       the layout, with the 12 SRAM macros as the kit's cells
 moco.lef                       the abstract: outline, pins as placed, supply taps, obstructions
 moco_MODE_CORNER.lib           timing model of each mode (func, shift, capture, bist) at each
-                               corner (slow, typ, fast), 12 in all
+                               corner (slow, typ, fast) without on-chip variation, 12 in all
+moco_MODE_CORNER_late.lib      late timing model of each mode and corner with the sign-off's
+                               on-chip variation, for maximum delays, 12 in all
+moco_MODE_CORNER_early.lib     early timing model of each mode and corner with the sign-off's
+                               on-chip variation, for minimum delays, 12 in all
 moco.v                         the final netlist, without supply pins, for timing and simulation
 moco_supply.v                  the same netlist with VDD and VSS, for LVS and physical tools
 moco_slow.spef                 parasitics at maximum RC, for the slow corner
@@ -45,6 +49,8 @@ scan_chains.txt                test protocol, and group, shift clock, ports, len
                                order of each of the 8 chains
 ir_func_VDD.png, ...VSS.png    static drop maps of the functional workload
 ir_shift_VDD.png, ...VSS.png   static drop maps of random data shifted through all chains
+moco_spare_cells.txt           spare cell clusters: centre of each, and cell type, instance,
+                               place and orientation of each spare cell
 ============================== ==================================================================
 
 The corners are those of sign-off: slow (1.08 V, 125 C, maximum RC), typical
@@ -64,22 +70,77 @@ SDC for each corner, and the files differ in nothing else. Read an SDC with
 ``moco.v`` and the SPEF of its corner when you time the block flat.
 
 The timing models are written with ``write_timing_model``, one corner in each
-session, from the hand-off SDC without its input drivers. Keep in mind what a
-model leaves out:
+session, from the hand-off SDC without its input drivers. Each session writes
+three models of its mode and corner:
 
-- The arcs carry no on-chip variation. On the 64 port arcs that the
-  read-back of closing run 5 (variant c5) compared, the model is within
-  9 ps of the block's own timing, and that timing with 5% variation asks
-  0.05 to 0.26 ns more than the model on every arc: a higher
-  setup and hold requirement, a later latest and an earlier earliest clock to
-  output. Time the boundary flat at
-  sign-off, or derate the model's arcs.
-- A model has one clock-to-output table, the latest. Its earliest clock to
-  output is therefore up to 5 ps late on the compared ports, which makes hold
-  at your registers look better than it is.
-- Read each model in a session of its own. With two models in one session,
-  OpenSTA took the second cell ``moco`` as another corner of the first and
-  warned where the arcs of the two modes differ.
+- ``moco_MODE_CORNER.lib`` has no on-chip variation.
+- ``moco_MODE_CORNER_late.lib`` and ``moco_MODE_CORNER_early.lib`` carry the
+  SDC's derates of 5% on cell and net delays, as sign-off times the block.
+  Their setup arcs take late data against an early clock and their hold arcs
+  early data against a late clock. The maximum clock insertion is the late
+  one and the minimum the early one. The two models differ only in their
+  clock-to-output tables, which give the latest clock to output in the late
+  model and the earliest in the early one.
+
+Use the late and early models whenever your timing has on-chip variation,
+which sign-off requires. Read the late model for maximum and the early model
+for minimum delays, and keep your own derates off the block, because its arcs
+carry them already. A derate of exactly 1 on the instance overrides your
+design's. In OpenSTA, with the block instantiated as ``u_moco``::
+
+    read_liberty -max moco_func_slow_late.lib
+    read_liberty -min moco_func_slow_early.lib
+    ...
+    set_timing_derate -early 0.95
+    set_timing_derate -late 1.05
+    set_timing_derate -early -cell_delay 1.0 [get_cells u_moco]
+    set_timing_derate -late -cell_delay 1.0 [get_cells u_moco]
+
+Use ``moco_MODE_CORNER.lib`` only where your timing has no variation.
+
+``write_timing_model`` sets every derate aside before it times the block, so
+``flow/handoff/model.tcl`` applies them through annotated delays. It writes
+the block's delays as SDF, multiplies each minimum by the early and each
+maximum by the late derate, reads them back and writes the late model. The
+timing checks are not annotated and stay as the timer computes them. The
+early model takes the late model's clock-to-output tables with the earliest
+arrival at each output in place of the latest. The load dependence of both
+tables comes from the output driver's Liberty table and is derated in the
+same way.
+
+The hand-off test times chosen ports of each interface in every mode and
+corner, 396 arcs in all, through the models in a one-instance top and flat
+from ``moco.v``, the SPEF and the hand-off SDC without its input drivers,
+port delays and uncertainty, with 10 fF on each output.
+In the hand-off build of closing run 5 (variant c5, run record *Hand-off
+timing models with on-chip variation*) the results were these:
+
+=============================== ========================= ===================
+models                          flat block                difference
+=============================== ========================= ===================
+late and early models           with the SDC's derates    at most 2.2 ps
+model without variation         without derates           at most 2.1 ps
+model without variation         with the SDC's derates    20 to 264 ps
+=============================== ========================= ===================
+
+The second row leaves out the earliest clock to output, which that model
+does not give (see below). The test fails where the late and early models
+differ from the flat block with derates by more than 10 ps on any arc, or the
+model without variation from the flat block without them on setup, hold or
+the latest clock to output. Against the block with variation, the model
+without it is optimistic by the last row on every arc: it asks less setup
+and hold, its latest clock to output is earlier and its earliest is later.
+
+Keep in mind what a model leaves out:
+
+- ``moco_MODE_CORNER.lib`` has one clock-to-output table, the latest. Its
+  earliest clock to output is therefore up to 8.4 ps late on the compared
+  ports, which makes hold at your registers look better than it is. The
+  early model has its own table.
+- Read each model, or each late and early pair, in a session of its own.
+  With two models of different modes in one session, OpenSTA took the second
+  cell ``moco`` as another corner of the first and warned where the arcs of
+  the two modes differ.
 - The shift models time the scan registers against every rising edge of
   test_clk. The block divides test_clk into four shift clocks, which a model
   cannot express, so a scan path through a model sees a 10 ns cycle where the
@@ -193,9 +254,9 @@ Port timing
 
 The external budgets are 3.3 ns for the input link, 3.8 ns for the output
 link, 10 ns for APB and 16 ns of the 40 ns shift period for the scan ports,
-each counted from the mean clock arrival. The models give the block's side of
-them against the clock edge at the clock pin, with 10 fF on each output and
-without on-chip variation. The table gives the worst bit of each group in
+each counted from the mean clock arrival. The models without variation give
+the block's side of them against the clock edge at the clock pin, with 10 fF
+on each output. The table gives the worst bit of each group in
 functional mode, and in shift mode for the scan ports (closing run 5, variant
 c5).
 
@@ -220,8 +281,11 @@ writes them to ``build/handoff/VARIANT/tables.txt``. A negative setup means that
 pin, because the clock reaches the registers some nanoseconds later. The hold
 figures are large for the same reason, so data from a register near the block
 must be delayed to meet them, or the clock at the block must be advanced by
-your tree. Balance your tree to the insertion delays above, and check the
-boundary flat at sign-off, since the models leave out on-chip variation.
+your tree. Balance your tree to the insertion delays above. The table leaves
+out on-chip variation, which moved the compared ports' figures by 0.05 to
+0.26 ns at the slow corner, 0.03 to 0.17 ns at typical and 0.02 to 0.11 ns at
+fast, so time the boundary with the late and early models (see Views) or
+flat.
 
 Software
 --------
@@ -284,11 +348,43 @@ multicycle path of 4 for setup and 3 for hold, because the model times every
 test_clk rising edge as a shift edge. The shift SDC with ``moco.v`` times each group
 against its own shift clock.
 
+Spare cells
+-----------
+
+The base layers hold 36 clusters of 17 spare cells for a functional change in
+metal alone, one every 292 um along the block, two in the band between the
+bank rows and one more above and below it in the middle region. Every cell
+of the block lies within 181 um of a cluster centre. A cluster has a scan
+register with asynchronous reset (sg13g2_sdfrbpq_1), a clock gate
+(sg13g2_slgcp_1), two each of nand2 and inv, one each of nand3, nor2, xnor2,
+a21oi, a22oi, o21ai and buf_2, and two tielo and two tiehi cells. The
+specification's Floorplan section gives the mix and the names.
+
+``moco_spare_cells.txt`` lists each cluster's centre, and each spare cell's
+cluster, type, instance, lower-left corner in um and orientation. It is
+generated from the final database by ``flow/handoff/spare_cells.py``, which
+fails and writes no list when a spare has moved, changed type or lost its tie,
+or a cell lies more than 200 um from every cluster. The hand-off test checks
+that every listed cell is in ``moco.v`` with its type and that no spare is
+left out.
+
+A free spare has every input on a tie cell of its own cluster, whose nets are
+named after the tie cell with ``_net`` (``spare_c07_lo0_net``), and every
+output open. The spare register's clock, data and scan pins are tied low and
+its reset high, and it is on no scan chain. The gates, tie cells and tie nets
+are dont_touch in the database, so clear dont_touch on the cell and the tie
+net that a change takes. To use a spare, disconnect its inputs from the tie
+net, connect them and its output to the nets of the change, and route only the
+touched nets. ``make spare-trial`` does this on a copy of the routed database
+with one spare buffer and runs sign-off's frozen check with the base layers
+and placement held (run record *Spare cells and closing run 6*). A register
+that a change takes must be stitched into a chain if it is to be tested.
+
 Open items
 ----------
 
-- The timing models carry no on-chip variation, and their earliest clock to
-  output equals the latest (see Views).
+- The models without on-chip variation have an earliest clock to output
+  equal to the latest. Time with the late and early models (see Views).
 - The shift models fold the four shift clocks into test_clk, so a scan port
   sees a 10 ns cycle there and needs the multicycle path given in Scan test.
 - In capture, the scan loads drive in_valid high and out_ready low (see Scan

@@ -403,3 +403,50 @@ The grid has Metal1 rails, Metal5 straps running east to west, which also cross
 the macros' Metal4 supply pins, and TopMetal1 straps running north to south.
 The supply pins are TopMetal1 taps on the north and south edges at one sixth,
 one half and five sixths of the length. No shape uses TopMetal2.
+
+Spare cells
+~~~~~~~~~~~
+
+The base layers hold spare cells, so that a late functional change can be made
+in metal alone. They stand in 36 clusters, one every 292.0 um along the core
+(``SPARE_PITCH_UM`` of 300 rounded to 13 equal columns). Each column has two
+clusters in the band, a quarter of the band's height from its edges, and the
+five columns that fall in the middle region have one more above and one below
+the band. Every standard cell is then within about 180 um of a cluster, and
+the flow checks it against 200 um (``SPARE_REACH_UM``).
+
+A cluster contains the cell types that the control logic uses most, a scan
+register with the design's asynchronous reset and a clock gate:
+
+=============================== ======= =====================================
+cell                            count   instance suffix
+=============================== ======= =====================================
+sg13g2_sdfrbpq_1                1       ``dff0``
+sg13g2_slgcp_1                  1       ``icg0``
+sg13g2_nand2_1                  2       ``nand0``, ``nand1``
+sg13g2_nand3_1                  1       ``nand2``
+sg13g2_nor2_1                   1       ``nor0``
+sg13g2_inv_1                    2       ``inv0``, ``inv1``
+sg13g2_xnor2_1                  1       ``xnor0``
+sg13g2_a21oi_1                  1       ``aoi0``
+sg13g2_a22oi_1                  1       ``aoi1``
+sg13g2_o21ai_1                  1       ``oai0``
+sg13g2_buf_2                    1       ``buf0``
+sg13g2_tielo, sg13g2_tiehi      2 + 2   ``lo0``, ``lo1``, ``hi0``, ``hi1``
+=============================== ======= =====================================
+
+The 612 cells take 7,838 um^2, about 1.1% of the standard-cell area. Their
+instances are named ``spare_cNN_`` with the suffix, NN counting the clusters
+row by row from south to north and from west to east within a row. Every input is tied to one of the cluster's own tie cells,
+each of which drives eight inputs at most, and the outputs are left open. The
+register's clock, data and scan pins are tied low and its reset high, so it
+never takes an edge or a reset, and the clock gate's clock and enables are
+tied low. Neither is on a scan chain.
+
+``flow/scripts/spare_cells.tcl`` places the clusters at the end of the
+floorplan, before global placement, and fixes them. The gates and tie cells
+and all the clusters' nets are dont_touch, so no repair resizes, buffers,
+removes or merges them, and the tie cell step after placement leaves them in
+place. The register and the clock gate are fixed but not dont_touch, because
+a dont_touch register stops the clock tree builder. No step reaches them, as
+their clock pins carry no clock.

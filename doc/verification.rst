@@ -371,6 +371,28 @@ behind ``u_regs.u_updates_gate`` and ``u_regs.u_abandoned_gate``, so a missing
 capture edge there shows in the edge count of the simulation but not at
 scan_out. Only two memory fault kinds are injected.
 
+Spare cells
+~~~~~~~~~~~
+
+The flow places 612 spare cells at the floorplan (specification, section
+Floorplan), so the synthesized netlist does not hold them and the final
+netlist does. The checks see them as follows.
+
+- Sign-off's equivalence check compares the final netlist with the
+  synthesized one at the outputs and the registers' next states. The spares
+  drive no output, register or macro, so they lie outside every compared
+  cone.
+- The gate-level bench runs the final netlist. A spare register takes no
+  clock edge and keeps its start state, which reaches nothing.
+- ``tests/scan/chains.py`` leaves every ``spare_c*`` register and clock gate
+  out of the chains, after checking that its CLK and SCE pins come from tie
+  cells. A spare that lost its tie, or any other register off the chains,
+  still fails the check.
+- ``flow/checks/skew.tcl`` allows the spare clock pins, which carry no
+  clock, by name. ``flow/check_placed.py`` checks that each spare is fixed,
+  tied within its own cluster and drives nothing. It was seen to fail on a
+  copy of a placed database with one spare unfixed and two inputs rewired.
+
 Results
 ~~~~~~~
 

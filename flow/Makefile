@@ -41,8 +41,8 @@ FLOW_SDC = $(addprefix $(FLOW_DIR)/constraints/,flow.sdc core_clk.sdc apb_clk.sd
 $(eval $(call stamp_rule,synth,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)) $(FLOW_SDC) /opt/signoff/sdc.tcl,\
   DESIGN_NAME PLATFORM LIB_FILES VERILOG_TOP_PARAMS SYNTH_HDL_FRONTEND ABC_AREA ABC_CLOCK_PERIOD_IN_PS SYNTH_ARGS REMOVE_ABC_BUFFERS))
 $(eval $(call stamp_rule,floorplan,$(addprefix $(FLOW_DIR)/,floorplan/floorplan.py floorplan/outline.py \
-  scripts/scan_replace.tcl scripts/tracks.tcl scripts/layers.tcl scripts/pdn.tcl scripts/supply_pins.tcl),\
-  CORE_AREA DIE_AREA MACRO_GAP_UM MACRO_HALO_UM MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+  scripts/scan_replace.tcl scripts/tracks.tcl scripts/layers.tcl scripts/pdn.tcl scripts/supply_pins.tcl scripts/spare_cells.tcl),\
+  CORE_AREA DIE_AREA MACRO_GAP_UM MACRO_HALO_UM MIN_ROUTING_LAYER MAX_ROUTING_LAYER SPARE_PITCH_UM \
   GRID_METAL5_WIDTH_UM GRID_METAL5_ROWS GRID_TOPMETAL1_WIDTH_UM GRID_TOPMETAL1_PER_THIRD GRID_TAP_LENGTH_UM))
 $(eval $(call stamp_rule,gp,$(addprefix $(FLOW_DIR)/scripts/,global_place_finish.tcl read_registers.tcl write_bus.tcl tie_cells.tcl scan_stitch.tcl corner_rc.tcl) $(LAYER_RC_FIT),\
   PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN SCAN_CHAINS_PER_GROUP SCAN_GROUPS SCAN_PORT_BUFFER WRITE_BUS_BUFFER WRITE_BUS_STEP_UM MACRO_HALO_UM \
@@ -51,11 +51,11 @@ $(eval $(call stamp_rule,place,$(FLOW_DIR)/scripts/place_repair.tcl $(FLOW_DIR)/
   SETUP_SLACK_MARGIN CAP_MARGIN SLEW_MARGIN))
 $(eval $(call stamp_rule,cts,$(addprefix $(FLOW_DIR)/scripts/,clock_place.tcl cts_finish.tcl clock_balance.tcl cts_repair.tcl macro_clock.tcl clock_fanout.tcl),\
   CLOCK_MAX_FANOUT MACRO_CLOCK_LEAD_NS CTS_ARGS CLOCK_BALANCE_TOLERANCE_NS SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN))
-$(eval $(call stamp_rule,grt,$(addprefix $(FLOW_DIR)/scripts/,layers.tcl global_route_finish.tcl report_endpoints.tcl),\
-  HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN CAP_MARGIN SLEW_MARGIN))
+$(eval $(call stamp_rule,grt,$(addprefix $(FLOW_DIR)/scripts/,layers.tcl global_route_start.tcl global_route_finish.tcl report_endpoints.tcl),\
+  HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN CAP_MARGIN GRT_CAP_MARGIN SLEW_MARGIN))
 $(eval $(call stamp_rule,route,,OR_SEED FILL_CELLS))
 $(eval $(call stamp_rule,eco,$(addprefix $(FLOW_DIR)/scripts/,eco.tcl eco_parasitics.tcl clock_fanout.tcl),\
-  HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN CAP_MARGIN SLEW_MARGIN CLOCK_MAX_FANOUT RC_CAP_FACTOR_SLOW RC_CAP_FACTOR_FAST \
+  HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN ECO_SETUP_SLACK_MARGIN ECO_HOLD_SLACK_MARGIN CAP_MARGIN SLEW_MARGIN CLOCK_MAX_FANOUT RC_CAP_FACTOR_SLOW RC_CAP_FACTOR_FAST \
   OR_SEED DETAILED_ROUTE_END_ITERATION))
 
 .PHONY: synth floorplan gp place cts grt drt route final gds reports routed-picture check ci-flow clean
@@ -76,7 +76,8 @@ $(RESULTS)/1_synth.odb: $(STAMPS)/synth.stamp
 	$(ORFS) synth
 
 # Floorplan. The macro rows, keep-outs and pins come from the floorplan
-# script in place of the stock macro placer.
+# script in place of the stock macro placer. The spare cell clusters are
+# placed and fixed on the finished grid.
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.stamp
 	$(ORFS) do-2_1_floorplan
 	@# scan_replace rebuilds every register, and the SDC written after it loses
@@ -84,7 +85,10 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.stamp
 	@# name the same registers.
 	cp $(RESULTS)/1_2_yosys.sdc $(RESULTS)/2_1_floorplan.sdc
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/floorplan/floorplan.py RUN_LOG_NAME_STEM=2_2_floorplan_macro
-	$(ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	$(ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/spare_cells.tcl RUN_LOG_NAME_STEM=2_5_floorplan_spares
+	cp $(RESULTS)/2_5_floorplan_spares.odb $(RESULTS)/2_floorplan.odb
+	$(ORFS) do-2_floorplan.sdc
 
 # Global placement with the scan groups and chains. The pins are placed
 # already, so the stock pin placer is left out.

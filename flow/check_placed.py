@@ -44,6 +44,8 @@ die = block.getDieArea()
 insts = list(block.getInsts())
 macros = [inst for inst in insts if inst.getMaster().getType() == "BLOCK"]
 cells = [inst for inst in insts if inst.getMaster().getType() != "BLOCK"]
+spare_name = re.compile(r"spare_(c\d+)_\w+$")
+spares = [inst for inst in cells if spare_name.match(inst.getName())]
 
 # Outline and utilization
 expected = outline.from_environment()
@@ -313,7 +315,8 @@ def clock_group(inst):
     return None
 
 
-scan_flops = [inst for inst in cells if inst.getMaster().getName().startswith("sg13g2_sdf")]
+scan_flops = [inst for inst in cells if inst.getMaster().getName().startswith("sg13g2_sdf")
+              and not spare_name.match(inst.getName())]
 chain_count = int(os.environ["SCAN_GROUPS"]) * int(os.environ["SCAN_CHAINS_PER_GROUP"])
 lengths = []
 chain_problems = []
@@ -360,6 +363,52 @@ spread = (max(lengths) - min(lengths)) / max(lengths) if lengths and max(lengths
 report("scan chains", not chain_problems and len(lengths) == chain_count,
        "; ".join(chain_problems[:4]) or "%d chains, %d registers" % (chain_count, sum(lengths)))
 report("chain lengths", spread <= 0.05, "%s, spread %.1f%%" % (lengths, 100 * spread))
+
+# Spare clusters: fixed, inputs tied within the cluster, outputs open, and
+# every other cell within the spare reach of a cluster
+clusters = {}
+spare_problems = []
+for inst in spares:
+    clusters.setdefault(spare_name.match(inst.getName()).group(1), []).append(inst)
+    if inst.getPlacementStatus() != "FIRM":
+        spare_problems.append("%s is %s" % (inst.getName(), inst.getPlacementStatus()))
+    for iterm in inst.getITerms():
+        if iterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        net = iterm.getNet()
+        if iterm.isInputSignal():
+            source = driver(net) if net is not None else None
+            home = spare_name.match(source.getName()) if source is not None else None
+            if home is None or not source.getMaster().getName().startswith("sg13g2_tie") \
+                    or home.group(1) != spare_name.match(inst.getName()).group(1):
+                spare_problems.append("%s/%s is not tied in its cluster" % (inst.getName(), iterm.getMTerm().getName()))
+        elif iterm.isOutputSignal() and net is not None and not inst.getMaster().getName().startswith("sg13g2_tie"):
+            spare_problems.append("%s/%s drives %s" % (inst.getName(), iterm.getMTerm().getName(), net.getName()))
+centres = []
+for members in clusters.values():
+    centres.append((sum((inst.getBBox().xMin() + inst.getBBox().xMax()) / 2 for inst in members) / len(members),
+                    sum((inst.getBBox().yMin() + inst.getBBox().yMax()) / 2 for inst in members) / len(members)))
+reach = 0.0
+farthest = None
+if centres:
+    for inst in cells:
+        if spare_name.match(inst.getName()) or not inst.isPlaced():
+            continue
+        box = inst.getBBox()
+        x, y = (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+        distance = min(((x - cx) ** 2 + (y - cy) ** 2) ** 0.5 for cx, cy in centres)
+        if distance > reach:
+            reach, farthest = distance, inst.getName()
+spare_reach = float(os.environ["SPARE_REACH_UM"])
+report("spare cells", centres and not spare_problems,
+       "; ".join(spare_problems[:4]) or "%d clusters, %d cells" % (len(centres), len(spares)))
+# Global placement leaves cells over the macros, so the reach is judged
+# once they are legal
+if legal:
+    report("spare reach", centres and microns(reach) <= spare_reach,
+           "farthest cell %.1f um from a cluster (%s), limit %.0f um" % (microns(reach), plain(str(farthest)), spare_reach))
+else:
+    print("NOTE spare reach         not judged before legalization: farthest cell %.1f um from a cluster" % microns(reach), flush=True)
 
 # Legal placement once the cells are legalized
 if legal:

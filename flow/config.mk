@@ -68,6 +68,11 @@ export FASTROUTE_TCL = $(FLOW_DIR)/scripts/layers.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
+# Spare cell clusters at this pitch across the core, two rows of them in the
+# band and one above and below it in the middle window (spare_cells.tcl)
+export SPARE_PITCH_UM = 300
+export SPARE_REACH_UM = 200
+
 # Scan replacement ahead of the grid
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_replace.tcl
 
@@ -120,7 +125,16 @@ export MACRO_CLOCK_LEAD_NS = 0.2
 # the kit's fanout limit, which the ECO stage holds on the clock tree too
 export CLOCK_MAX_FANOUT = 8
 
-# Worst endpoints at global route, for the comparison with sign-off
+# Margins of the ECO on the routed database, whose extraction is within
+# about 10 ps of sign-off's (runs/spare-cells.rst)
+export ECO_SETUP_SLACK_MARGIN = 0.25
+export ECO_HOLD_SLACK_MARGIN = 0.065
+
+# Repair at global route with room for the coupling that the estimate
+# leaves out (runs/spare-cells.rst), and report the worst endpoints for the
+# comparison with sign-off
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route_start.tcl
+export GRT_CAP_MARGIN = 40
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route_finish.tcl
 
 # Routing

@@ -248,3 +248,32 @@ carries through the 20 gates of the row adder, so the data path reads
 7.75 ns against 7.04 ns. It is the same kind of net as before, a weak
 register driving a long wire of the sample bus whose coupling no per-layer
 value carries; the ECO upsized the path (setup +0.201 ns at sign-off).
+
+Closing run 6 (variant c6, runs/spare-cells.rst) tried the first of the two
+fixes that the record left untried. Its global-route stage repairs to a
+capacitance margin of 40% in place of 15% (``GRT_CAP_MARGIN``, set in
+``flow/scripts/global_route_start.tcl``), so that every net whose estimated
+load is above 60% of its limit is buffered or its driver upsized. The repair
+took 70 capacitance violations and inserted 76 buffers and resized 5 cells::
+
+    repair_design -verbose -cap_margin 40 -slew_margin 15
+    [INFO RSZ-0036] Found 70 capacitance violations.
+    [INFO RSZ-0039] Resized 5 instances.
+    [INFO RSZ-0038] Inserted 76 buffers in 78 nets.
+
+The same comparison on its own netlist (5_1_grt against 5_2_drt with the
+ECO stage's extraction, 300 endpoints each)::
+
+    slow: worst slack 0.205 against -0.140 ns (+0.345)
+      worst 20 of the first: 18 beyond 0.1 ns, 0 not in the other list, mean difference +0.283, largest 0.539 ns
+    fast: worst slack 0.047 against 0.011 ns (+0.036)
+      worst 20 of the first: 0 beyond 0.1 ns, 2 not in the other list, mean difference +0.002, largest 0.014 ns
+
+The trial missed. The worst endpoint, ``row_sum[0][10]`` of lane 1, starts
+at ``u_readout.lane_cos[4]``, whose fanout buffer (a ``sg13g2_buf_1`` with
+eight loads) drives 196 fF extracted against 145 fF estimated, and the
+inverter after it 135 against 117 fF. Both loads are below 60% of the
+limit, so the wider margin did not reach them, and the extraction is again
+about a third above the estimate on long nets of the lane's buses. A
+coupling term in the fitted layer capacitance, the second fix, was not
+tried. The miss stays listed.

@@ -27,15 +27,23 @@ extra0 NW.a, NW.c and front end     0         7,996 s
 extra1 LU.a                         0         730 s
 extra2 LU.d                         0         661 s
 extra3 LU.d1                        0         519 s
-extra4 LU.c, LU.c1                  not done  still running when the work was handed in
+extra4 LU.c, LU.c1                  0         20,009 s
 extra5 M1.c to metal rules          0         281 s
 ====== ============================ ========= ==========
 
-Five of the six decks found nothing on the release 1.0 layout, as on full
-pass 3. The latch-up deck had run for more than seven hours, on one thread,
-when the work was handed in (more than seven hours), and has no result. The GDS of release 1.1,
-whose grid and placement of the bank logic are those of release 1.0 but
-whose standard cells moved, was not run.
+The run ended at 12:47 UTC with the drc check passed in 20,208 s::
+
+    PASS  drc  ... ran 862 KLayout rules
+    extra4.log: Rule LU.c: 0 error(s)
+    extra4.log: Rule LU.c1: 0 error(s)
+    extra4.log: KLayout DRC run for maximum ruleSet completed in 20009.1 seconds
+
+All six decks found nothing on the release 1.0 layout. The latch-up deck
+with LU.c and LU.c1 took 5 hours 33 minutes on one thread in flat mode, the
+mode in which the sign-off command runs it. An earlier version of this record
+said that deck had no result, because the run was still going when that
+version was written. The GDS of releases 1.1 and 1.2, whose standard cells
+moved, was not run with the sign-off command.
 
 Full pass 3
 -----------

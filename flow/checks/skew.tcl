@@ -163,10 +163,14 @@ foreach pin $register_pins {
 }
 
 # Every register has one clock. In func the shift clock divider alone
-# rests on the stopped test_clk.
+# rests on the stopped test_clk, and the spare registers have their clock
+# pins tied low in every mode.
 set stray {}
 foreach entry $unclocked {
   lassign $entry name count
+  if {$count == 0 && [regexp {^spare_c[0-9]+_(dff|icg)[0-9]+/CLK$} $name]} {
+    continue
+  }
   if {!($mode eq "func" && $count == 0 && [string match u_shift_clocks.* $name])} {
     lappend stray $entry
   }

@@ -34,8 +34,27 @@ source [file join $constraints environment.sdc]
 # gates, whose scan enable passes it in shift.
 set held_inputs [get_ports {in_valid in_data[*] in_slot[*] in_bin[*] in_last out_ready apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set masked_outputs [get_ports {in_ready out_valid out_data[*] out_slot[*] out_bin[*] out_last apb_prdata[*] apb_pready apb_pslverr bist_done bist_fail}]
-set_max_delay 40.0 -ignore_clock_latency -from $held_inputs
-set_min_delay 0.0 -ignore_clock_latency -from $held_inputs
+
+# held input endpoints, antenna diodes aside
+set held_endpoints {}
+foreach pin [get_fanout -from $held_inputs -endpoints_only -flat] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] ne "sg13g2_antennanp"} {
+    lappend held_endpoints $pin
+  }
+}
+if {[llength $held_endpoints] == 0} {
+  error "shift.sdc: the held inputs reach no register"
+}
+
+# Bound the held inputs at the registers, clock gates and macro pins that
+# they reach. With -from alone every pin without fanout ends a path, so the
+# antenna diodes on the input wires, which have no check, would set the mode's
+# hold figure.
+set_max_delay 40.0 -ignore_clock_latency -from $held_inputs -to $held_endpoints
+set_min_delay 0.0 -ignore_clock_latency -from $held_inputs -to $held_endpoints
+
+# Bound the masked outputs at the ports. Every path to them starts at a
+# register clock pin, so -to alone is enough.
 set_max_delay 40.0 -ignore_clock_latency -to $masked_outputs
 set_min_delay 0.0 -ignore_clock_latency -to $masked_outputs
 

@@ -3,7 +3,8 @@
 HANDOFF_SCRIPTS := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 VARIANT ?= base
 HANDOFF_RESULTS = build/flow/results/ihp-sg13g2/moco/$(VARIANT)
-HANDOFF_DIR = build/handoff/$(VARIANT)
+HANDOFF_ROOT ?= build/handoff
+HANDOFF_DIR = $(HANDOFF_ROOT)/$(VARIANT)
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_ODB = $(HANDOFF_RESULTS)/6_final.odb
 HANDOFF_MAPS = build/checks/maps
@@ -16,10 +17,12 @@ HANDOFF_OPENROAD = FLOW_HOME=$(HANDOFF_FLOW_HOME) HANDOFF_ODB=$(HANDOFF_ODB) HAN
   HANDOFF_WORK=$(HANDOFF_WORK) openroad -no_splash -no_init -threads 1 -exit
 HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(mode)_$(corner).sdc))
 HANDOFF_LIB = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/moco_$(mode)_$(corner).lib))
+HANDOFF_VARIATION_LIB = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(foreach side,late early,$(HANDOFF_DIR)/moco_$(mode)_$(corner)_$(side).lib)))
 HANDOFF_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/moco_$(corner).spef)
 HANDOFF_IR = $(foreach workload,func shift,$(foreach net,VDD VSS,$(HANDOFF_DIR)/ir_$(workload)_$(net).png))
 HANDOFF_VIEWS = $(HANDOFF_DIR)/moco.gds $(HANDOFF_DIR)/moco.lef $(HANDOFF_DIR)/moco.v $(HANDOFF_DIR)/moco_supply.v \
-  $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_LIB) $(HANDOFF_DIR)/scan_chains.txt $(HANDOFF_IR)
+  $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_LIB) $(HANDOFF_VARIATION_LIB) $(HANDOFF_DIR)/scan_chains.txt $(HANDOFF_IR) \
+  $(HANDOFF_DIR)/moco_spare_cells.txt
 
 # Build the views of VARIANT and read them back. Each session takes one
 # thread, so -j 4 runs four at a time.
@@ -64,7 +67,10 @@ $(HANDOFF_DIR)/$(1)_$(2).sdc: $(HANDOFF_DIR)/moco_$(2).spef $(wildcard flow/cons
 	  || { tail -20 $(HANDOFF_WORK)/constraints_$(1)_$(2).log; exit 1; }
 	grep '^constraints:' $(HANDOFF_WORK)/constraints_$(1)_$(2).log
 
-$(HANDOFF_DIR)/moco_$(1)_$(2).lib: $(HANDOFF_DIR)/$(1)_$(2).sdc $(HANDOFF_SCRIPTS)/model.tcl
+# Each session writes the model without variation and the late and early
+# models with it
+$(HANDOFF_DIR)/moco_$(1)_$(2).lib $(HANDOFF_DIR)/moco_$(1)_$(2)_late.lib $(HANDOFF_DIR)/moco_$(1)_$(2)_early.lib &: \
+  $(HANDOFF_DIR)/$(1)_$(2).sdc $(HANDOFF_SCRIPTS)/model.tcl
 	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/model.tcl > $(HANDOFF_WORK)/model_$(1)_$(2).log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/model_$(1)_$(2).log; exit 1; }
 	grep '^model:' $(HANDOFF_WORK)/model_$(1)_$(2).log
@@ -78,6 +84,13 @@ $(HANDOFF_DIR)/scan_chains.txt: $(HANDOFF_RESULTS)/scan_chains.txt $(HANDOFF_DIR
 	  --models $(HANDOFF_WORK)/scan/cells.v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
 	  --table $(HANDOFF_WORK)/scan/chains.txt --include $(HANDOFF_WORK)/scan/chains.svh
 	python3 $(HANDOFF_SCRIPTS)/scan_chains.py $< $(HANDOFF_WORK)/scan/chains.txt $@
+
+# spare cells, checked against the floorplan's
+$(HANDOFF_DIR)/moco_spare_cells.txt: $(HANDOFF_ODB) $(HANDOFF_RESULTS)/2_floorplan.odb $(HANDOFF_SCRIPTS)/spare_cells.py flow/config.mk | $(HANDOFF_WORK)
+	openroad -python -no_init -exit $(HANDOFF_SCRIPTS)/spare_cells.py $(HANDOFF_ODB) $(HANDOFF_RESULTS)/2_floorplan.odb $@ \
+	  --reach $$(sed -n 's/^export SPARE_REACH_UM = //p' flow/config.mk) > $(HANDOFF_WORK)/spare_cells.log 2>&1 \
+	  || { grep '^spare_cells:' $(HANDOFF_WORK)/spare_cells.log; tail -5 $(HANDOFF_WORK)/spare_cells.log; exit 1; }
+	grep '^spare_cells:' $(HANDOFF_WORK)/spare_cells.log
 
 # Copy the drop maps of both workloads from the own checks, which must have
 # run on this database

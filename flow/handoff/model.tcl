@@ -1,4 +1,4 @@
-# Timing model of one mode at one corner
+# Timing models of one mode at one corner
 
 source [file join [file dirname [info script]] corners.tcl]
 set mode $::env(HANDOFF_MODE)
@@ -18,16 +18,43 @@ read_spef [file join $out moco_$corner.spef]
 # In shift mode the shift clocks are left out as well, so that the group
 # registers take test_clk through their gates. The model's clock pins must be
 # ports, and a clock created on the divider's gates gives no arc at all.
+# The output loads and derates are kept aside too. The model writer sets both
+# aside itself, so the plain model does not change, but the delays written
+# below for the variation models must be found at the same loads.
 set source [open [file join $out ${mode}_$corner.sdc] r]
 set text [string map [list "\\\n" " "] [read $source]]
 close $source
 set kept {}
 set drivers 0
+set loads 0
 set shift_clocks 0
+set derates {}
 foreach command [split $text "\n"] {
   if {[regexp {^\s*set_driving_cell\s} $command]} {
     incr drivers
     continue
+  }
+  if {[regexp {^\s*set_load\s} $command]} {
+    incr loads
+    continue
+  }
+  if {[regexp {^\s*set_timing_derate\s+(.*)$} $command -> arguments]} {
+    set value [lindex $arguments end]
+    set flags [lsort [lrange $arguments 0 end-1]]
+    if {$flags in {-early -late}} {
+      set kinds {cell net}
+    } elseif {[llength $flags] == 2 && [lindex $flags 0] in {-cell_delay -net_delay} && [lindex $flags 1] in {-early -late}} {
+      set kinds [string range [lindex $flags 0] 1 end-6]
+    } else {
+      error "model: unexpected derate in: $command"
+    }
+    foreach kind $kinds {
+      dict set derates [string range [lindex $flags end] 1 end] $kind $value
+    }
+    continue
+  }
+  if {[regexp {^\s*create_clock\s.*-waveform} $command]} {
+    error "model: a clock with its own waveform, whose rising edge the output arrivals below take to be at 0: $command"
   }
   if {$mode eq "shift" && [string match {*shift_clk*} $command]} {
     if {![regexp {^\s*(create_generated_clock|set_clock_uncertainty|set_propagated_clock|set_input_delay|set_output_delay)\s} $command]} {
@@ -38,45 +65,204 @@ foreach command [split $text "\n"] {
   }
   lappend kept $command
 }
+foreach side {early late} {
+  foreach kind {cell net} {
+    if {![dict exists $derates $side $kind]} {
+      error "model: no $side $kind delay derate in ${mode}_$corner.sdc"
+    }
+  }
+}
 set model_sdc [file join $work model_${mode}_$corner.sdc]
 set target [open $model_sdc w]
 puts $target [join $kept "\n"]
 close $target
 read_sdc $model_sdc
 file delete $model_sdc
-puts "model: $mode at $corner without $drivers set_driving_cell and $shift_clocks shift clock commands"
-
-# write the model
-set name moco_${mode}_$corner
-set written [file join $work $name.lib]
-write_timing_model -library_name $name -cell_name moco $written
+puts "model: $mode at $corner without $drivers set_driving_cell, $loads set_load and $shift_clocks shift clock commands"
+puts "model: derates $derates"
 
 # Declare VDD and VSS as supply pins and give the outline's area. The writer
 # lists the supply pins as signal inputs, and writes the area of the cells
 # without the closing semicolon.
-set die [[ord::get_db_block] getDieArea]
-set units [[ord::get_db_block] getDefUnits]
-set area [format %.3f [expr {[$die dx] * [$die dy] / double($units) / $units}]]
-set source [open $written r]
-set text [read $source]
-close $source
-if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> voltage]} {
-  error "model: no nom_voltage in $written"
+proc finish {text name title} {
+  global out
+  set die [[ord::get_db_block] getDieArea]
+  set units [[ord::get_db_block] getDefUnits]
+  set area [format %.3f [expr {[$die dx] * [$die dy] / double($units) / $units}]]
+  if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> voltage]} {
+    error "model: no nom_voltage in $name"
+  }
+  set edits [list \
+    {(nom_voltage\s*:\s*[0-9.]+;)} "\\1\n  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0.0);" \
+    {(cell \("moco"\) \{\s*area\s*:\s*)[0-9.]+ *;?} "\\1$area;" \
+    {pin\("VDD"\) \{[^\}]*\}} "pg_pin(\"VDD\") {\n      voltage_name : VDD;\n      pg_type : primary_power;\n    }" \
+    {pin\("VSS"\) \{[^\}]*\}} "pg_pin(\"VSS\") {\n      voltage_name : VSS;\n      pg_type : primary_ground;\n    }"]
+  foreach {pattern replacement} $edits {
+    if {![regsub $pattern $text $replacement text]} {
+      error "model: '$pattern' not found in $name"
+    }
+  }
+  set target [open [file join $out $name.lib] w]
+  puts $target $title
+  puts -nonewline $target $text
+  close $target
+  puts "model: $name.lib, VDD at $voltage V, area $area um2"
 }
-set edits [list \
-  {(nom_voltage\s*:\s*[0-9.]+;)} "\\1\n  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0.0);" \
-  {(cell \("moco"\) \{\s*area\s*:\s*)[0-9.]+ *;?} "\\1$area;" \
-  {pin\("VDD"\) \{[^\}]*\}} "pg_pin(\"VDD\") {\n      voltage_name : VDD;\n      pg_type : primary_power;\n    }" \
-  {pin\("VSS"\) \{[^\}]*\}} "pg_pin(\"VSS\") {\n      voltage_name : VSS;\n      pg_type : primary_ground;\n    }"]
-foreach {pattern replacement} $edits {
-  if {![regsub $pattern $text $replacement text]} {
-    error "model: '$pattern' not found in $written"
+
+proc read_text {path} {
+  set source [open $path r]
+  set text [read $source]
+  close $source
+  file delete $path
+  return $text
+}
+
+# write the model without variation
+set name moco_${mode}_$corner
+write_timing_model -library_name $name -cell_name moco [file join $work $name.lib]
+finish [read_text [file join $work $name.lib]] $name \
+  "/* moco $mode mode at the $corner corner\n   Generated by flow/handoff/model.tcl from the final database */"
+
+# Write the delays as annotations with the derates applied, early to the
+# minimum and late to the maximum, so that the writer, which sets derates
+# aside, times the variation through them. The timing checks are left out and
+# computed afresh, because read back from the file they gave hold
+# requirements up to 20 ps below the block's own.
+set nominal_sdf [file join $work ${name}_nominal.sdf]
+set derated_sdf [file join $work ${name}_derated.sdf]
+write_sdf -digits 6 -no_timestamp -no_version $nominal_sdf
+set source [open $nominal_sdf r]
+set target [open $derated_sdf w]
+set triples 0
+set checks 0
+set depth 0
+while {[gets $source line] >= 0} {
+  if {$depth > 0 || [regexp {^\s*\(TIMINGCHECK\s*$} $line]} {
+    incr depth [expr {[regexp -all {\(} $line] - [regexp -all {\)} $line]}]
+    incr checks [regexp -all {\((SETUP|HOLD|RECOVERY|REMOVAL|WIDTH|SETUPHOLD|RECREM|PERIOD|SKEW) } $line]
+    continue
+  }
+  if {[regexp {\((IOPATH|INTERCONNECT) } $line -> statement]} {
+    set kind [expr {$statement eq "IOPATH" ? "cell" : "net"}]
+    set early [dict get $derates early $kind]
+    set late [dict get $derates late $kind]
+    set scaled ""
+    set start 0
+    foreach {whole minimum maximum} [regexp -all -inline -indices {\(([-0-9.eE+]+)::([-0-9.eE+]+)\)} $line] {
+      append scaled [string range $line $start [expr {[lindex $whole 0] - 1}]]
+      append scaled [format "(%.6f::%.6f)" [expr {[string range $line {*}$minimum] * $early}] \
+        [expr {[string range $line {*}$maximum] * $late}]]
+      set start [expr {[lindex $whole 1] + 1}]
+      incr triples
+    }
+    set line [append scaled [string range $line $start end]]
+  }
+  puts $target $line
+}
+close $source
+close $target
+file delete $nominal_sdf
+read_sdf $derated_sdf
+file delete $derated_sdf
+sta::redirect_string_begin
+report_annotated_delay -cell -net -from_in_ports -to_out_ports
+set report [sta::redirect_string_end]
+if {![regexp {\n\s*(\d+)\s+(\d+)\s+(\d+)\s*$} $report -> arcs annotated missing] || $missing != 0 || $arcs == 0} {
+  error "model: delays not all annotated:\n$report"
+}
+puts "model: $triples delays derated, $annotated of $arcs arcs annotated, $checks timing checks left to the timer"
+
+# Write the late model. Its setup, hold and clock tree arcs carry the
+# variation as sign-off applies it, and its clock to output is the latest.
+write_timing_model -library_name ${name}_late -cell_name moco [file join $work ${name}_late.lib]
+set text [read_text [file join $work ${name}_late.lib]]
+if {![regexp {time_unit\s*:\s*"1ns"} $text]} {
+  error "model: the late model's time unit is not 1 ns"
+}
+
+# Find the latest and earliest arrival at each output without a load. The
+# worst slacks time the block first, which the vertex queries do not.
+sta::worst_slack_cmd max
+sta::worst_slack_cmd min
+set arrivals {}
+foreach port [get_ports -quiet *] {
+  if {[get_property $port direction] ne "output"} {
+    continue
+  }
+  set port_name [get_full_name $port]
+  set vertex [lindex [[sta::find_pin $port_name] vertices] 0]
+  foreach edge {rise fall} {
+    foreach side {max min} {
+      set path [sta::vertex_worst_arrival_path_rf $vertex $edge $side]
+      if {$path ne "NULL"} {
+        dict set arrivals $port_name $edge $side [expr {[$path arrival] * 1e9}]
+      }
+    }
   }
 }
-set target [open [file join $out $name.lib] w]
-puts $target "/* moco $mode mode at the $corner corner"
-puts $target "   Generated by flow/handoff/model.tcl from the final database */"
-puts -nonewline $target $text
-close $target
-file delete $written
-puts "model: $name.lib, VDD at $voltage V, area $area um2"
+
+# The writer adds the output driver's load dependence to the latest arrival
+# without a load, from the driver's Liberty table and so without the derate.
+# Derate that dependence, and put the earliest arrival under it for the
+# early model.
+set models {late {} early {}}
+set pin ""
+set type ""
+set table ""
+set clocked {}
+foreach line [split $text "\n"] {
+  set early_line $line
+  set late_line $line
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin] || [regexp {^\s*timing\(\)} $line]} {
+    set type ""
+  }
+  regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\(} $line -> table
+  if {[regexp {timing_type\s*:\s*(\w+)} $line -> type]} {
+    if {$type eq "falling_edge"} {
+      error "model: $pin has a falling edge arc, which the arrivals do not cover"
+    }
+    if {$type eq "rising_edge" && $pin in $clocked} {
+      error "model: $pin has more than one clock to output arc"
+    }
+    if {$type eq "rising_edge"} {
+      lappend clocked $pin
+    }
+  }
+  if {$type eq "rising_edge" && $table in {cell_rise cell_fall}
+      && [regexp {^(\s*values\(")([^"]*)("\);\s*)$} $line -> head values tail]} {
+    set edge [string range $table 5 end]
+    foreach side {max min} {
+      if {![dict exists $arrivals $pin $edge $side]} {
+        error "model: no $side $edge arrival at $pin"
+      }
+    }
+    set latest [dict get $arrivals $pin $edge max]
+    set earliest [dict get $arrivals $pin $edge min]
+    set late_values {}
+    set early_values {}
+    foreach value [split $values ,] {
+      set load_delay [expr {$value - $latest}]
+      lappend late_values [format %.5f [expr {$latest + [dict get $derates late cell] * $load_delay}]]
+      lappend early_values [format %.5f [expr {$earliest + [dict get $derates early cell] * $load_delay}]]
+    }
+    set late_line "$head[join $late_values ,]$tail"
+    set early_line "$head[join $early_values ,]$tail"
+  }
+  dict lappend models late $late_line
+  dict lappend models early $early_line
+}
+if {![llength $clocked]} {
+  error "model: no clock to output arc in the late model"
+}
+puts "model: [llength $clocked] clock to output arcs, earliest arrival put under the early model's"
+
+# write the late and early models
+foreach side {late early} {
+  set library ${name}_$side
+  set body [join [dict get $models $side] "\n"]
+  if {$side eq "early" && ![regsub "library \\(${name}_late\\)" $body "library (${name}_early)" body]} {
+    error "model: no library name in ${name}_late"
+  }
+  finish $body $library \
+    "/* moco $mode mode at the $corner corner, $side arcs with on-chip variation\n   Generated by flow/handoff/model.tcl from the final database */"
+}

@@ -17,6 +17,10 @@ foreach line $lines {
   if {$name eq "" || [string match "Warning:*" $name]} {
     continue
   }
+  # Skip the spare registers' clock pins, which are tied low and carry no clock
+  if {[regexp {^spare_c[0-9]+_dff[0-9]+/CLK$} $name]} {
+    continue
+  }
   set pin [get_pins -quiet [string map {\[ \\\[ \] \\\]} $name]]
   if {[llength $pin] == 1 && abs([get_property $pin slack_max]) < 1e20} {
     continue

@@ -75,6 +75,12 @@ set nets_before [net_pins $block]
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
+# Repair to the ECO's own margins. Repair stops once every endpoint is above
+# its margin, so the routed block ends a little above the margins whatever
+# the earlier stages left; the ECO's margins set the sign-off slack.
+set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_SLACK_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_SLACK_MARGIN)
+
 # Repair slew and capacitance, then hold, then setup
 repair_design_helper
 repair_timing_helper -hold

@@ -77,6 +77,12 @@ foreach inst [$block getInsts] {
   if {[string match "u_shift_clocks.*" [$inst getName]]} {
     continue
   }
+
+  # Leave the spare registers and clock gates off the chains. A metal change
+  # that puts one into use stitches it too.
+  if {[string match "spare_c*" [$inst getName]]} {
+    continue
+  }
   if {[string match "sg13g2_slgcp_*" $master]} {
     lappend gates $inst
   } elseif {[string match "sg13g2_sdf*" $master]} {

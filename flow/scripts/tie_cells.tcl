@@ -4,14 +4,15 @@
 # own. Global placement left 1,028 of the 4,283 tie cells more than 50 um
 # from their register, and the read registers that read_registers.tcl moves
 # left theirs up to 835 um behind (closing run 1). Each such net is a long
-# wire for no reason: move every tie cell to beside its loads.
+# wire for no reason: move every tie cell to beside its loads. The spare
+# clusters' tie cells are fixed with them and stay.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set moved 0
 set ties 0
 foreach tie [$block getInsts] {
-  if {![string match "sg13g2_tie*" [[$tie getMaster] getName]]} {
+  if {![string match "sg13g2_tie*" [[$tie getMaster] getName]] || [$tie getPlacementStatus] eq "FIRM"} {
     continue
   }
   incr ties

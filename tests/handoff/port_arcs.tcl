@@ -4,22 +4,28 @@ source [file join [file dirname [info script]] .. .. flow handoff corners.tcl]
 set views $::env(HANDOFF_VIEWS)
 set work $::env(HANDOFF_TEST_WORK)
 set mode $::env(HANDOFF_MODE)
+set corner $::env(HANDOFF_CORNER)
 set side $::env(HANDOFF_SIDE)
 set ports $::env(HANDOFF_PORTS)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
 # Take the model's own constraints: the hand-off SDC without input drivers,
-# and in shift mode without the shift clocks
-set source [open [file join $views ${mode}_slow.sdc] r]
+# and in shift mode without the shift clocks. Keep its derates aside.
+set source [open [file join $views ${mode}_$corner.sdc] r]
 set text [string map [list "\\\n" " "] [read $source]]
 close $source
 set kept {}
 set clocks {}
+set derates {}
 foreach command [split $text "\n"] {
   if {[regexp {^\s*create_clock -name (\S+) -period (\S+) \[get_ports \{(\S+)\}\]} $command -> clock period port]} {
     dict set clocks $clock [list $period $port]
   }
-  if {[regexp {^\s*(set_driving_cell|set_input_delay|set_output_delay|set_timing_derate|set_clock_uncertainty)\s} $command]} {
+  if {[regexp {^\s*set_timing_derate\s} $command]} {
+    lappend derates $command
+    continue
+  }
+  if {[regexp {^\s*(set_driving_cell|set_input_delay|set_output_delay|set_clock_uncertainty)\s} $command]} {
     continue
   }
   if {$mode eq "shift" && [string match {*shift_clk*} $command]} {
@@ -33,20 +39,25 @@ read_lef $platform/lef/sg13g2_tech.lef
 if {$side eq "flat"} {
   read_lef $platform/lef/sg13g2_stdcell.lef
   read_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$sram.lef
-  foreach library [dict get $corners slow liberty] {
+  foreach library [dict get $corners $corner liberty] {
     read_liberty $library
   }
   read_verilog [file join $views moco.v]
   link_design moco
-  read_spef [file join $views moco_slow.spef]
-  set constraints [file join $work arcs_${mode}.sdc]
+  read_spef [file join $views moco_$corner.spef]
+  set constraints [file join $work arcs_${mode}_$corner.sdc]
   set target [open $constraints w]
   puts $target [join $kept "\n"]
   close $target
   read_sdc $constraints
 } else {
   read_lef [file join $views moco.lef]
-  read_liberty [file join $views moco_${mode}_slow.lib]
+  if {$side eq "model"} {
+    read_liberty [file join $views moco_${mode}_$corner.lib]
+  } else {
+    read_liberty -max [file join $views moco_${mode}_${corner}_late.lib]
+    read_liberty -min [file join $views moco_${mode}_${corner}_early.lib]
+  }
   read_verilog [file join $work moco_ports.v]
   link_design moco_top
   dict for {clock settings} $clocks {
@@ -103,16 +114,30 @@ proc measure {label} {
 }
 
 set results {}
-measure $side
-if {$side eq "flat"} {
-  # 5% on-chip variation, as sign-off times the block
-  set_timing_derate -early 0.95
-  set_timing_derate -late 1.05
-  measure flat_ocv
+if {![llength $derates]} {
+  error "port_arcs: no set_timing_derate in ${mode}_$corner.sdc"
 }
-set table [open [file join $work arcs_${mode}_$side.tsv] w]
+if {$side eq "flat"} {
+  measure flat
+  foreach command $derates {
+    eval $command
+  }
+  measure flat_ocv
+} elseif {$side eq "model"} {
+  measure model
+} else {
+  # Apply the derates as a top does, but not to the block, whose late and
+  # early arcs carry them already
+  foreach command $derates {
+    eval $command
+  }
+  set_timing_derate -early -cell_delay 1.0 [get_cells u_block]
+  set_timing_derate -late -cell_delay 1.0 [get_cells u_block]
+  measure model_ocv
+}
+set table [open [file join $work arcs_${mode}_${corner}_$side.tsv] w]
 foreach result $results {
-  puts $table [join $result "\t"]
+  puts $table [join [concat $mode $corner $result] "\t"]
 }
 close $table
-puts "port_arcs: $mode $side, [llength $results] arcs measured"
+puts "port_arcs: $mode at $corner, $side, [llength $results] arcs measured, derates [join [lmap command $derates { lrange $command 1 end }] {, }]"

@@ -35,9 +35,9 @@ step() {
 
 # every view present
 missing=0
-for file in moco.gds moco.lef moco.v moco_supply.v scan_chains.txt \
+for file in moco.gds moco.lef moco.v moco_supply.v scan_chains.txt moco_spare_cells.txt \
   $(for corner in $corners; do echo moco_$corner.spef; done) \
-  $(for mode in $modes; do for corner in $corners; do echo ${mode}_$corner.sdc moco_${mode}_$corner.lib; done; done) \
+  $(for mode in $modes; do for corner in $corners; do echo ${mode}_$corner.sdc moco_${mode}_$corner.lib moco_${mode}_${corner}_late.lib moco_${mode}_${corner}_early.lib; done; done) \
   $(for workload in func shift; do for net in VDD VSS; do echo ir_${workload}_$net.png; done; done); do
   if [ ! -s "$views/$file" ]; then
     echo "handoff-test: FAIL, $views/$file missing or empty"
@@ -91,7 +91,7 @@ for library in $libraries; do
     echo "handoff-test: $library, pin access $generated access points, no pin without one, no warning"
   fi
 done
-for library in $libraries; do
+for library in $libraries $(for mode in $modes; do for corner in $corners; do echo moco_${mode}_${corner}_late.lib moco_${mode}_${corner}_early.lib; done; done); do
   setup=$(grep -c 'timing_type : setup_rising' "$views/$library")
   output=$(grep -c 'timing_type : rising_edge' "$views/$library")
   tree=$(grep -c 'timing_type : max_clock_tree_path' "$views/$library")
@@ -129,19 +129,47 @@ done
 echo "handoff-test: scan chains"
 step scan openroad_run tests/handoff/scan.tcl
 
-# Compare the models' port arcs with the flat block at the slow corner
-echo "handoff-test: port arcs at the slow corner"
-func_ports='{in_data[5] core_clk} {in_valid core_clk} {out_ready core_clk} {in_ready core_clk} {out_data[5] core_clk} {out_valid core_clk} {apb_paddr[2] apb_clk} {apb_pwdata[3] apb_clk} {apb_prdata[7] apb_clk} {apb_pready apb_clk}'
-shift_ports='{scan_in[0] test_clk} {scan_in[3] test_clk} {scan_in[6] test_clk} {scan_out[1] test_clk} {scan_out[7] test_clk} {test_phase test_clk}'
+# spare cell list against the netlist
+echo "handoff-test: spare cells"
+step spare python3 tests/handoff/spare_cells.py "$views/moco_spare_cells.txt" "$views/moco.v"
+
+# Compare the models' port arcs with the flat block in every mode and corner:
+# the model without variation against the block without derates, and the late
+# and early models against the block with the SDC's derates, three sessions
+# for each mode and corner, four at a time
+echo "handoff-test: port arcs, 36 sessions"
+ports_func='{in_data[5] core_clk} {in_valid core_clk} {out_ready core_clk} {in_ready core_clk} {out_data[5] core_clk} {out_valid core_clk} {apb_paddr[2] apb_clk} {apb_pwdata[3] apb_clk} {apb_prdata[7] apb_clk} {apb_pready apb_clk}'
+ports_capture='{in_data[5] core_clk} {in_valid core_clk} {out_ready core_clk} {apb_paddr[2] core_clk} {in_ready core_clk} {out_data[5] core_clk} {out_valid core_clk} {apb_prdata[7] core_clk} {scan_out[1] core_clk}'
+ports_bist='{in_data[5] core_clk} {in_valid core_clk} {apb_paddr[2] apb_clk} {apb_pwdata[3] apb_clk} {bist_done core_clk} {bist_fail core_clk} {out_data[5] core_clk} {apb_pready apb_clk}'
+ports_shift='{scan_in[0] test_clk} {scan_in[3] test_clk} {scan_in[6] test_clk} {scan_out[1] test_clk} {scan_out[7] test_clk} {test_phase test_clk}'
+export ports_func ports_capture ports_bist ports_shift
+arcs_session() {
+  local ports=ports_$1
+  HANDOFF_MODE=$1 HANDOFF_CORNER=$2 HANDOFF_SIDE=$3 HANDOFF_PORTS=${!ports} \
+    openroad -no_splash -no_init -threads 1 -exit tests/handoff/port_arcs.tcl > "$HANDOFF_TEST_WORK/arcs_$1_$2_$3.log" 2>&1
+  echo $? > "$HANDOFF_TEST_WORK/arcs_$1_$2_$3.status"
+}
+export -f arcs_session
+for mode in $modes; do for corner in $corners; do for side in flat model model_ocv; do echo "$mode $corner $side"; done; done; done |
+  xargs -P 4 -L 1 bash -c 'arcs_session "$@"' arcs
 tables=()
-for mode in func shift; do
-  ports=${mode}_ports
-  for side in flat model; do
-    HANDOFF_MODE=$mode HANDOFF_SIDE=$side HANDOFF_PORTS=${!ports} step "arcs_${mode}_$side" openroad_run tests/handoff/port_arcs.tcl
-    tables+=("$work/arcs_${mode}_$side.tsv")
+for mode in $modes; do
+  for corner in $corners; do
+    for side in flat model model_ocv; do
+      log=$work/arcs_${mode}_${corner}_$side.log
+      grep '^port_arcs: ' "$log"
+      warnings=$(grep -cE '\[(WARNING|ERROR) ' "$log")
+      if [ "$(cat "$work/arcs_${mode}_${corner}_$side.status")" -ne 0 ] || [ "$warnings" -ne 0 ] \
+        || [ ! -s "$work/arcs_${mode}_${corner}_$side.tsv" ]; then
+        grep -E '\[(WARNING|ERROR) |^Error' "$log" | head -5
+        echo "handoff-test: FAIL in the port arcs of ${mode}_$corner, $side, $warnings warnings, log $log"
+        failed+=("arcs_${mode}_${corner}_$side")
+      fi
+      [ -s "$work/arcs_${mode}_${corner}_$side.tsv" ] && tables+=("$work/arcs_${mode}_${corner}_$side.tsv")
+    done
   done
 done
-step compare_arcs python3 tests/handoff/compare_arcs.py "${tables[@]}"
+step compare_arcs "$python" tests/handoff/compare_arcs.py "${tables[@]}"
 
 if [ ${#failed[@]} -ne 0 ]; then
   echo "handoff-test: FAIL in ${failed[*]} ($((SECONDS - start)) s)"

@@ -17,6 +17,9 @@ MUX = re.compile(r"sg13g2_mux2_\d+$")
 SCAN_FLOP = re.compile(r"sg13g2_sdf\w+$")
 FLOP = re.compile(r"sg13g2_(s?df\w+|dl[hl]\w*)$")
 SHIFT_GATE = re.compile(r"u_shift_clocks\.g_gate\[(\d)\]\.")
+# spare registers and clock gates, tied off in the layout and on no chain
+SPARE = re.compile(r"spare_c\d+_\w+$")
+TIE = re.compile(r"sg13g2_tie(lo|hi)$")
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?|\d+'[bdhBDH][0-9a-fA-FxXzZ_]+|\d+|[(){}.,;=\[\]:]")
 
@@ -270,8 +273,18 @@ def trace_clock(netlist, name, inputs, stop_at_port):
 
 def trace_chains(netlist):
     errors = []
-    flops = sorted(name for name, (master, _) in netlist.cells.items() if SCAN_FLOP.match(master))
+    flops = sorted(name for name, (master, _) in netlist.cells.items() if SCAN_FLOP.match(master) and not SPARE.match(name))
     plain = sorted(name for name, (master, _) in netlist.cells.items() if FLOP.match(master) and not SCAN_FLOP.match(master))
+
+    # hold every spare register and clock gate tied, so that none shifts or
+    # captures
+    for name, (master, pins) in netlist.cells.items():
+        if not SPARE.match(name) or not (SCAN_FLOP.match(master) or CLOCK_GATE.match(master)):
+            continue
+        for pin in ("CLK", "SCE"):
+            source, _ = netlist.trace_back(netlist.net(name, pin))
+            if source is None or source[0] == "port" or not TIE.match(netlist.master(source[0])):
+                errors.append(f"spare {name}: {pin} is not tied ({source})")
 
     # find the predecessor of every scan register
     successor = defaultdict(list)
@@ -344,6 +357,8 @@ def check(netlist):
 
     # scan enables
     for name, (master, _) in netlist.cells.items():
+        if SPARE.match(name):
+            continue
         if SCAN_FLOP.match(master) or (CLOCK_GATE.match(master) and "SCE" in netlist.cells[name][1] and not SHIFT_GATE.search(name)):
             source, inversions = netlist.trace_back(netlist.net(name, "SCE"))
             if source != ("port", "scan_en") or inversions % 2:

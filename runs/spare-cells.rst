@@ -128,3 +128,110 @@ tree stage's own repairs after the balancer took the estimated spread from
 on this tree the remaining error of the clock wire estimate shows more than
 on closing run 5's (range 0.150 ns there). This was not fixed in this
 re-closure.
+
+Closing run 7
+-------------
+
+Closing run 7 (variant c7, commit 1b48480) is closing run 6 with the tie nets
+renamed and the ECO's own margins, from the floorplan on (61 minutes to
+GDS). Up to the detailed route it repeated closing run 6 (the same worst
+slack of -0.139 ns before the ECO). The ECO then added 169 cells and resized
+7 in its first round and added 25 hold buffers in its second::
+
+    eco: after, slow corner setup 0.257 ns hold 0.157 ns, fast corner setup 2.802 ns hold 0.065 ns
+
+``signoff run signoff/moco.toml -j 8 -D variant=c7 --record`` ended in
+SIGNOFF PASS with 29 checks::
+
+    figures: ... cell_area_um2=7.1988e+05 wire_length_um=2.8351e+06 power_mw=43.88 period_ns=8.333
+      setup_slack_ns=0.25695 hold_slack_ns=0.059172 timed_endpoints=41190 exceptions=32 excepted_endpoints=3122
+
+The shift mode's hold figure is now a register's, +0.065 ns at
+``u_readout.g_entry[1].entry_data[75]$_DFF_P_/SCD`` at the fast corner, as
+the held inputs are bounded at the registers that they reach (the
+constraints document, section on shift mode).
+
+=================================== ============== ============== ==============
+figure                              release 1.2    closing run 6  closing run 7
+=================================== ============== ============== ==============
+setup, slow corner                  +0.201 ns      +0.154 ns      +0.257 ns
+hold, func (fast corner)            +0.055 ns      +0.041 ns      +0.060 ns
+hold, capture (fast corner)         +0.055 ns      not read       +0.059 ns
+hold, shift (fast corner)           +0.006 ns      not read       +0.065 ns
+                                    (diode pin)                   (register)
+core_clk skew (limit 0.6 ns)        0.293 ns       0.411 ns       0.415 ns
+port skew, core_clk in func         0.091 ns       not read       0.135 ns
+hold buffers                        1.96%          2.09%          2.32%
+utilization                         51.86%         52.10%         52.16%
+standard cells                      44,157         44,147         44,950
+power                               43.26 mW       43.83 mW       43.88 mW
+=================================== ============== ============== ==============
+
+Setup and hold hold release 1.2's figures or better. The skew within
+core_clk does not (see closing run 6), and the port skew of core_clk rose
+with it, well inside its 0.5 ns limit. ``make -k checks VARIANT=c7`` passed
+every own check: utilization 52.156%, hold buffers 2.32%, core_clk skew
+0.415 ns (macros 0.282 ns, shift groups up to 0.179 ns), the write bus, the
+scan test with the spares off the chains, the memory test, and the drop at
+1.25 times the shift and functional workloads' power (0.26% and 0.27%,
+0.44% and 0.46%).
+
+Trial of a metal-only change
+----------------------------
+
+``make spare-trial VARIANT=c7`` (``flow/eco/spare_trial.mk``, 4 threads) copied
+closing run 7's final database into variant c7trial and ran
+``flow/eco/spare_trial.tcl`` on it. The script picks the nearest free spare
+buffer to a net whose driver and one combinational load, off the clock tree
+and with at least 1 ns of setup slack, lie within 25 um of it. It clears
+dont_touch on the buffer and its tie net, moves the buffer's input from the
+tie net to the driver and puts its output on the load, restores dont_touch,
+destroys the wires of the three touched nets, routes them incrementally, and
+stops on any router fault, open net or antenna violation, since a diode would
+be a base-layer change::
+
+    spare_trial: spare_c32_buf0 between driver _71595_/X and load _71657_/B on net _30066_, 11.6 um from pin to pin
+    spare_trial: cleared and restored dont_touch on spare_c32_buf0 and net spare_c32_lo1_net
+    spare_trial: after, setup 0.257 ns, TNS 0.000 ns, 0 endpoints; hold 0.065 ns, TNS 0.000 ns, 0 endpoints
+    spare_trial: load _71657_/B after, setup 2.748 ns, hold 0.345 ns (before 2.853 and 0.308)
+    spare_trial: done in 563 s
+
+ORFS then wrote the final database and GDS of c7trial, ``spare_cells.py`` wrote
+its list with the buffer marked as used (every other check as on c7), and
+sign-off's frozen check compared it with closing run 7's final database
+(``signoff/spare_trial.toml``, keep base_layers and placement)::
+
+    signoff run signoff/spare_trial.toml --only frozen -D variant=c7trial -D base=c7 -j 4 --out build/signoff/spare-trial
+    PASS  frozen       2 of 2 items passed, 80 s
+    base_layers: 0 changes
+    placement: 0 changes
+    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=92
+
+The base of closing run 7 takes a change in metal alone: a spare cell was
+joined into a live net, timed and routed with every cell in place and no
+base layer changed. Sign-off ran only its frozen check on c7trial; its DRC,
+LVS and timing checks were not run on it, and its timing comes from the
+trial's own extraction.
+
+The router rerouted 92 nets, not three. When the detailed router takes up a
+routed database, it reads about 200 Metal1 spacing faults between clock nets,
+which have a double-spacing rule, and the supply rails, and clears them in its
+fourth pass by rerouting those clock nets (closing run 6's trial: 95 nets
+changed, 85 of them clock nets). The flow's ECO stage meets the same faults.
+The sign-off DRC of every final layout passed, so these look like faults of
+the router's reading alone, but that was not shown. A change that must keep
+every other wire as it is would need the held nets made special, as the
+tool notes describe.
+
+The list, the trial and the frozen check were first run on closing run 6.
+There the frozen check stopped at the tie net names (above); on a copy with
+the nets renamed (c6tie) it passed in the same way (0 changes to the base
+layers and placement, 94 nets rerouted). ``spare_cells.py`` was seen to fail
+on copies with one spare moved by one site, one input rewired to another
+cluster's tie cell, one spare set to PLACED, the reach limit at 150 um, and on
+the trial's database without the used buffer named::
+
+    FAIL placement spare_c07_nand1 moved from (741.600, 317.520) MX to (742.080, 317.520) MX
+    FAIL ties spare_c07_nor0/B is on spare_c08_hi0, not on a tie cell of its cluster
+    FAIL placement spare_c20_buf0 is PLACED, not FIRM
+    FAIL ties spare_c32_buf0/A is on _30066_

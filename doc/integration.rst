@@ -7,13 +7,13 @@ you how to connect, power, time, program and test it. The ports and registers
 are given in the interface specification, and the function in the block
 specification.
 
-The block is signed off. Every figure on this page comes from closing run 5
-(variant c5), whose sign-off run ended in SIGNOFF PASS with 29 checks, and
+The block is signed off. Every figure on this page comes from closing run 7
+(variant c7), whose sign-off run ended in SIGNOFF PASS with 29 checks, and
 from the hand-off views built from its database and read back (run record
-*Clock skew within core_clk*). Release 1.2, built by ``make release`` from a
-clean checkout of commit ff877c9, repeated that run's sign-off figures with
-the release bars (run record *Release 1.2*). Take the views from the release
-build. The items that remain open for you are listed at the end.
+*Spare cells and closing run 6*). Release 1.3 was built by ``make release``
+from a clean checkout of commit 1b48480 (run record *Release 1.3*). Take the
+views from the release build. The items that remain open for you are listed
+at the end.
 
 Views
 -----
@@ -26,7 +26,7 @@ database of a variant and ``make checks`` has drawn its drop maps::
 The target writes the views into ``build/handoff/base`` and then reads each
 one back with the tool that will use it (``tests/handoff/run.sh``). Every
 OpenROAD session uses one thread, so ``-j 4`` runs four at a time. The
-read-back alone took 100 s for closing run 5 (variant c5).
+read-back alone took 110 s for closing run 7 (variant c7).
 
 ============================== ==================================================================
 view                           content
@@ -112,15 +112,16 @@ The hand-off test times chosen ports of each interface in every mode and
 corner, 396 arcs in all, through the models in a one-instance top and flat
 from ``moco.v``, the SPEF and the hand-off SDC without its input drivers,
 port delays and uncertainty, with 10 fF on each output.
-In the hand-off build of closing run 5 (variant c5, run record *Hand-off
-timing models with on-chip variation*) the results were these:
+In the hand-off build of closing run 7 (variant c7) the results were these,
+as in that of closing run 5 (run record *Hand-off timing models with on-chip
+variation*):
 
 =============================== ========================= ===================
 models                          flat block                difference
 =============================== ========================= ===================
 late and early models           with the SDC's derates    at most 2.2 ps
-model without variation         without derates           at most 2.1 ps
-model without variation         with the SDC's derates    20 to 264 ps
+model without variation         without derates           at most 2.0 ps
+model without variation         with the SDC's derates    up to 276 ps
 =============================== ========================= ===================
 
 The second row leaves out the earliest clock to output, which that model
@@ -148,7 +149,7 @@ Keep in mind what a model leaves out:
 
 ``moco_supply.v`` links against the cells' LEF with every supply pin on VDD or
 VSS. The standard-cell Liberty has no supply pins, so a timer that reads it
-drops those connections. Use ``moco.v`` for timing. Both netlists hold the 92
+drops those connections. Use ``moco.v`` for timing. Both netlists hold the 91
 antenna diodes of the layout and leave out the fill cells.
 
 Placement and pins
@@ -181,7 +182,7 @@ The pin centres lie on a grid of 0.48 um in x (Metal2) and 0.42 um in y
 pitches (``flow/scripts/tracks.tcl`` does this) and put the block's origin on
 that grid. With the block so placed in a test top, OpenROAD's pin access found
 an access point on every one of the 390 signal pins (1,170 access points)
-in the read-back of closing run 5 (variant c5).
+in the read-back of closing run 7 (variant c7).
 
 The abstract obstructs Metal1 to TopMetal1 over the whole outline, except one
 routing pitch around each pin on its own layer, so your router reaches a pin
@@ -209,12 +210,13 @@ VSS    x = 636 to 642 um     x = 1,904 to 1,910 um x = 3,172 to 3,178 um
 
 Join every tap from your TopMetal2 straps through TopVia2. The block's own
 static drop is held to 1.6% of the supply at its sign-off power, which is 2%
-at 1.25 times that power. In closing run 5 (variant c5) sign-off found
-43.26 mW on the sustained workload at the typical corner, and a drop of
-0.36% (VDD) and 0.37% (VSS) at that power. The block's own checks at the slow
-corner found 34.83 mW for the functional workload and 21.91 mW for random data
-shifted through all chains. At 1.25 times those powers the drop was 0.45%
-(VDD and VSS) in functional mode and 0.26% (VDD) and 0.27% (VSS) in shift. The
+at 1.25 times that power. In closing run 7 (variant c7) sign-off found
+43.88 mW on the sustained workload at the typical corner, and a drop of
+0.35% (VDD) and 0.37% (VSS) at that power. The block's own checks at the slow
+corner found 35.32 mW for the functional workload and 21.62 mW for random data
+shifted through all chains. At 1.25 times those powers the drop was 0.44%
+(VDD) and 0.46% (VSS) in functional mode and 0.26% (VDD) and 0.27% (VSS) in
+shift. The
 maps show where it falls. The drop of your grid adds to the block's, so share
 out your own limit with that in mind.
 
@@ -224,17 +226,17 @@ Clocks and resets
 Drive core_clk at 120 MHz and apb_clk at up to 50 MHz from independent
 sources, and test_clk at up to 100 MHz in shift only. The insertion delay
 below runs from the clock pin to the block's register clock pins, as the
-models give it (closing run 5, variant c5). The port budgets count from the
+models give it (closing run 7, variant c7). The port budgets count from the
 mean arrival at the registers, which is given with sg13g2_buf_4 driving the
 clock pin, as the constraints assume.
 
 ========== ============================ ============================ ============================
 clock      slow: insertion, mean        typical: insertion, mean     fast: insertion, mean
 ========== ============================ ============================ ============================
-core_clk   3.12 to 3.91 ns, 3.75 ns     2.00 to 2.52 ns, 2.38 ns     1.38 to 1.71 ns, 1.62 ns
-apb_clk    2.60 to 2.84 ns, 2.63 ns     1.64 to 1.79 ns, 1.66 ns     1.11 to 1.19 ns, 1.12 ns
-test_clk   0.21 to 4.51 ns              0.14 to 2.80 ns              0.10 to 1.82 ns
-shift_clk  3.17, 3.95, 4.57, 3.85 ns    2.01, 2.46, 2.82, 2.43 ns    1.37, 1.61, 1.83, 1.64 ns
+core_clk   3.07 to 3.94 ns, 3.70 ns     1.96 to 2.55 ns, 2.36 ns     1.35 to 1.74 ns, 1.60 ns
+apb_clk    2.64 to 2.90 ns, 2.68 ns     1.65 to 1.82 ns, 1.68 ns     1.11 to 1.21 ns, 1.13 ns
+test_clk   0.21 to 4.00 ns              0.14 to 2.48 ns              0.10 to 1.65 ns
+shift_clk  3.14, 3.98, 3.78, 3.87 ns    1.99, 2.47, 2.37, 2.44 ns    1.36, 1.62, 1.58, 1.63 ns
 ========== ============================ ============================ ============================
 
 The earliest test_clk arrival is at the shift clock divider. The shift_clk
@@ -257,22 +259,22 @@ link, 10 ns for APB and 16 ns of the 40 ns shift period for the scan ports,
 each counted from the mean clock arrival. The models without variation give
 the block's side of them against the clock edge at the clock pin, with 10 fF
 on each output. The table gives the worst bit of each group in
-functional mode, and in shift mode for the scan ports (closing run 5, variant
-c5).
+functional mode, and in shift mode for the scan ports (closing run 7, variant
+c7).
 
 ==================== ============ ============ ============ ============
 pins                 arc          slow ns      typical ns   fast ns
 ==================== ============ ============ ============ ============
-input link           setup, hold  -0.79, 2.88  -0.62, 1.88  -0.49, 1.32
-out_ready            setup, hold  0.05, 2.62   -0.07, 1.70  -0.16, 1.20
-APB inputs           setup, hold  -0.13, 1.81  -0.12, 1.16  -0.14, 0.81
-in_ready             clock to out 4.34 to 4.39 2.74 to 2.77 1.85 to 1.87
-output link          clock to out 4.00 to 4.99 2.55 to 3.10 1.73 to 2.04
-APB outputs          clock to out 3.08 to 3.39 1.94 to 2.11 1.30 to 1.40
-bist_done, bist_fail clock to out 4.13 to 4.27 2.63 to 2.71 1.80 to 1.85
-scan_in (shift)      setup, hold  -1.86, 3.41  -1.23, 2.13  -0.87, 1.40
-scan_out (shift)     clock to out 3.70 to 6.28 2.34 to 3.85 1.59 to 2.47
-test_phase (shift)   clock to out 1.01 to 1.07 0.61 to 0.65 0.39 to 0.41
+input link           setup, hold  -0.41, 2.74  -0.43, 1.79  -0.40, 1.26
+out_ready            setup, hold  0.00, 2.56   -0.10, 1.66  -0.19, 1.16
+APB inputs           setup, hold  0.57, 1.64   0.32, 1.03   0.16, 0.69
+in_ready             clock to out 4.32 to 4.37 2.73 to 2.76 1.85 to 1.87
+output link          clock to out 3.94 to 4.70 2.50 to 2.94 1.70 to 1.95
+APB outputs          clock to out 3.14 to 3.33 1.97 to 2.07 1.32 to 1.38
+bist_done, bist_fail clock to out 4.17 to 4.41 2.66 to 2.79 1.82 to 1.89
+scan_in (shift)      setup, hold  -1.74, 3.22  -1.14, 2.01  -0.82, 1.34
+scan_out (shift)     clock to out 3.55 to 5.51 2.25 to 3.41 1.54 to 2.22
+test_phase (shift)   clock to out 1.16 to 1.25 0.69 to 0.75 0.44 to 0.47
 ==================== ============ ============ ============ ============
 
 The table's figures come from ``make handoff-tables``
@@ -282,9 +284,8 @@ pin, because the clock reaches the registers some nanoseconds later. The hold
 figures are large for the same reason, so data from a register near the block
 must be delayed to meet them, or the clock at the block must be advanced by
 your tree. Balance your tree to the insertion delays above. The table leaves
-out on-chip variation, which moved the compared ports' figures by 0.05 to
-0.26 ns at the slow corner, 0.03 to 0.17 ns at typical and 0.02 to 0.11 ns at
-fast, so time the boundary with the late and early models (see Views) or
+out on-chip variation, which moved the compared ports' figures by up to
+0.28 ns at the slow corner, 0.17 ns at typical and 0.11 ns at fast, so time the boundary with the late and early models (see Views) or
 flat.
 
 Software
@@ -310,8 +311,8 @@ Scan test
 ---------
 
 Full scan runs in eight chains, two for each of four shift groups along the
-strip, with 4,313 scan registers in chains of 538 to 540 in closing run 5
-(variant c5). Chains 2g and 2g+1 run on shift clock g. The block divides
+strip, with 4,313 scan registers in chains of 538 to 540 in closing run 7
+(variant c7). The spare registers are on no chain. Chains 2g and 2g+1 run on shift clock g. The block divides
 test_clk by four into shift_clk0 to shift_clk3, whose rising edges come 10 ns
 apart. ``scan_chains.txt`` lists each chain's ports and registers from
 scan_in to scan_out, and the four ring counter registers of the divider, which
@@ -332,8 +333,8 @@ The four shift clocks rest low whenever test_clk is stopped low. To capture,
 stop test_clk low, lower scan_en, wait one shift period, and give core_clk
 pulses with test_mode still high. A register behind a clock gate captures only
 when its enable is high. Some of those enables decode in_valid and out_ready.
-The loads with which the block's own scan test opened all 87 gates in closing
-run 5 (variant c5) drive in_valid high and out_ready low in capture, so your
+The loads with which the block's own scan test opened all 88 gates in closing
+run 7 (variant c7) drive in_valid high and out_ready low in capture, so your
 test access must be able to drive both ports in capture.
 
 scan_en holds A_MEN and A_BIST_MEN of every macro low, so a shift neither
@@ -390,7 +391,9 @@ Open items
 - In capture, the scan loads drive in_valid high and out_ready low (see Scan
   test).
 - Sign-off left out the kit's extra DRC rules, as a release run does in a
-  design of over 10,000 cells. The block carries no metal or Activ fill. The
+  design of over 10,000 cells. Run apart, they found nothing on release
+  1.0's layout, the latch-up rules LU.c and LU.c1 included, but the latch-up
+  rules have no result on release 1.3's layout yet. The block carries no metal or Activ fill. The
   kit's density rules, run apart on closing run 1's GDS, fail on global
   Activ, Metal1 to Metal5 and TopMetal1 density and on the 800 um window
   coverage of Metal1 to Metal5, so you must fill the block's area at chip
@@ -403,9 +406,6 @@ Open items
 - The drop maps are copied from the own checks (``make checks``), which must
   have run on the same database. ``make handoff`` refuses maps older than the
   database.
-- The figures on this page were measured on closing run 5 (variant c5).
-  Release 1.2 repeated its sign-off figures and its timing models,
-  abstract, netlists, constraints, scan description and drop maps file for
-  file, the SPEF files apart from their date line, and its GDS in every
-  cell and shape; the two GDS files differ in 1,368 bytes from byte 18 on,
-  which were not examined further (run record *Release 1.2*).
+- The figures on this page were measured on closing run 7 (variant c7),
+  and the release run's comparison with it is in the run record *Release
+  1.3*.

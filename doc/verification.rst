@@ -393,6 +393,11 @@ netlist does. The checks see them as follows.
   tied within its own cluster and drives nothing. It was seen to fail on a
   copy of a placed database with one spare unfixed and two inputs rewired.
 
+In closing run 7 (variant c7) the equivalence check passed its 6 items and
+the gate-level bench its 22 runs with the spares in the final netlist, and
+the scan test passed with 4,313 registers in the chains and the 36 spare
+registers outside them.
+
 Results
 ~~~~~~~
 

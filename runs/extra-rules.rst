@@ -1,6 +1,38 @@
 The kit's extra DRC rules
 =========================
 
+Sign-off leaves the kit's extra rules out, and this record gives each run of
+them apart from it, the latest first.
+
+Release 1.3 (closing run 7)
+---------------------------
+
+The latch-up deck has not given a result on release 1.3's layout at the
+time of writing. The kit's runner (``run_drc.py``) offers two run modes,
+flat and deep, and a thread count, and runs the whole extra deck
+(``sg13g2_maximal.drc``) as one job; it has no tiled mode, and it cannot run
+the extra deck apart from the main one. The deck itself was therefore run in
+KLayout with the switches that the runner passes, in deep mode, apart from
+sign-off::
+
+    klayout -b -r $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc \
+      -rd input=c7_final.gds -rd topcell=moco -rd report=maximal.lyrdb -rd log=maximal.log \
+      -rd run_mode=deep -rd threads=4 \
+      -rd drc_json=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json \
+      -rd no_recommended=false
+
+It reads closing run 7's GDS, which equals the release's in every cell and
+shape (run record *Release 1.3*), and started at 00:27 UTC. A first run of
+the same command on release 1.2's GDS, with 6 threads, started at 22:07 as a
+trial of the deep mode. Both ran on one core for most of the time, since the
+deck's latch-up rules run through KLayout's single-threaded operations, and
+neither had ended when this record was written (at 02:35, after 4 hours 27
+minutes and 2 hours 8 minutes). The deck reports its rules only at its end.
+In flat mode on one thread, as the sign-off command runs it, the latch-up
+deck took 5 hours 33 minutes on release 1.0's layout (below), and the whole
+extra deck about 8.4 hours. Neither fits beside a release run in one working
+session.
+
 Sign-off leaves the kit's extra rules out (``decks.extra_rules = false`` in
 signoff/moco.toml), as a release does for a design of over 10,000 cells. They
 were run apart from sign-off, with a copy of the configuration that differs

@@ -171,7 +171,7 @@ Setup and hold hold release 1.2's figures or better. The skew within
 core_clk does not (see closing run 6), and the port skew of core_clk rose
 with it, well inside its 0.5 ns limit. ``make -k checks VARIANT=c7`` passed
 every own check: utilization 52.156%, hold buffers 2.32%, core_clk skew
-0.415 ns (macros 0.282 ns, shift groups up to 0.179 ns), the write bus, the
+0.415 ns (macros 0.282 ns, shift groups 0.179 to 0.253 ns), the write bus, the
 scan test with the spares off the chains, the memory test, and the drop at
 1.25 times the shift and functional workloads' power (0.26% and 0.27%,
 0.44% and 0.46%).

@@ -10,21 +10,22 @@ single-port SRAM macros and two rotator lanes.
 
 ![Routed layout](doc/routed.png)
 
-Release 1.2 is commit ff877c9. `make release` from a clean checkout of that
-commit, in one piece at 8 threads (16:13 to 18:04 UTC), ran the flow to GDS,
+Release 1.3 is commit 1b48480. `make release` from a clean checkout of that
+commit, in one piece at 8 threads (00:45 to 02:28 UTC), ran the flow to GDS,
 `signoff run signoff/moco.toml --release`, the project's own checks and `make
 handoff`, and ended in **SIGNOFF PASS** (29 checks, the record check
 included), with every own check passed and every hand-off view read back
-(runs/release-1.2.rst). `signoff/pending` is empty. Release 1.2 differs from
-release 1.1 (commit ae7a360, runs/release-1.1.rst) in the clock wire
-resistance of the flow's placement estimate, which took the skew within
-core_clk from 0.603 ns, which failed its own check, to 0.293 ns
-(runs/clock-skew.rst).
+(runs/release-1.3.rst). Release 1.3 adds 36 clusters of spare cells to the
+base layers for later changes in metal alone, hand-off timing models with the
+sign-off's on-chip variation, and a spare cell list among the views
+(runs/spare-cells.rst). `signoff/pending` is empty. Release 1.2 (commit
+ff877c9, runs/release-1.2.rst) stays buildable from its commit.
 
 ## Targets and results
 
-Every figure comes from the release 1.2 run (runs/release-1.2.rst), which
-repeated closing run 5 (runs/clock-skew.rst), unless the run column names another.
+Every figure comes from closing run 7 (variant c7, runs/spare-cells.rst),
+which the release run repeated (runs/release-1.3.rst), unless the run column
+names another.
 
 | target | limit | result | run |
 |---|---|---|---|
@@ -33,26 +34,28 @@ repeated closing run 5 (runs/clock-skew.rst), unless the run column names anothe
 | bench, coverage | all pass, 90% | 16 of 16 items, 99.70% lines, 99.13% branches | sign-off bench, coverage |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off mutants |
 | gate-level bench | all pass | 22 of 22 on both netlists | sign-off gatesim |
-| cells | about 32,000 logic cells | 32,622 logic, 41,671 synthesized, 44,157 placed | sign-off size |
+| cells | about 32,000 logic cells | 32,622 logic, 41,671 synthesized, 44,950 placed with 612 spares | sign-off size, `flow/checks/utilization.tcl` |
 | outline | die at most 3,250,000 um2 | 3,804.00 x 854.28 um, 3,249,681 um2 | sign-off goals |
-| utilization | 53% | 51.86% of 3,796.32 x 846.72 um | `flow/checks/utilization.tcl` |
-| setup, slow corner, max RC | 0 ns | +0.201 ns | sign-off slack |
-| setup, typical and fast | 0 ns | +1.784 and +2.692 ns | sign-off slack |
-| hold, func, capture and bist | 0 ns | +0.055 ns (fast corner) | sign-off slack |
-| shift mode | 0 ns | setup +2.220 ns, hold +0.006 ns on antenna-diode pins (+0.068 ns at the worst register in the hold report) | sign-off slack |
+| utilization | 53% | 52.16% of 3,796.32 x 846.72 um | `flow/checks/utilization.tcl` |
+| spare cells | every cell within about 200 um of a cluster | 36 clusters of 17, 612 cells, 7,838 um2; farthest cell 180.9 um | `flow/handoff/spare_cells.py` |
+| setup, slow corner, max RC | 0 ns | +0.257 ns | sign-off slack |
+| setup, typical and fast | 0 ns | +1.825 and +2.728 ns | sign-off slack |
+| hold, func, capture and bist | 0 ns | +0.059 ns (fast corner) | sign-off slack |
+| shift mode | 0 ns | setup +1.923 ns, hold +0.065 ns at a register | sign-off slack |
 | slew, capacitance, fanout, port buffers | clean | clean | sign-off electrical |
-| skew within core_clk, each shift group | 0.6 ns | 0.293 ns (macros 0.155 ns), 0.148 to 0.248 ns | `flow/checks/skew.tcl` |
-| port registers against mean clock arrival | 0.5 ns | passed, port skew 0.091 ns | sign-off clocks |
-| hold buffer area | at most 8% | 1.96% | `flow/checks/hold_buffers.tcl` |
-| power, workload | | 43.3 mW | sign-off power |
+| skew within core_clk, each shift group | 0.6 ns | 0.415 ns (macros 0.282 ns), 0.179 to 0.253 ns | `flow/checks/skew.tcl` |
+| port registers against mean clock arrival | 0.5 ns | passed, port skew 0.135 ns (capture 0.226 ns) | sign-off clocks |
+| hold buffer area | at most 8% | 2.32% | `flow/checks/hold_buffers.tcl` |
+| power, workload | | 43.9 mW | sign-off power |
 | static IR drop, workload | at most 1.6% | 0.37% | sign-off ir |
 | static IR drop, shift at 1.25 x power | at most 2% | 0.26% VDD, 0.27% VSS | `flow/checks/shift_ir.tcl`, maps in doc/ir |
-| static IR drop, workload at 1.25 x power | at most 2% | 0.45% VDD, 0.45% VSS | `flow/checks/shift_ir.tcl -mode func`, maps in doc/ir |
+| static IR drop, workload at 1.25 x power | at most 2% | 0.44% VDD, 0.46% VSS | `flow/checks/shift_ir.tcl -mode func`, maps in doc/ir |
 | routing, antenna, LVS, DRC | clean | 0 router faults, passed, passed, 0 markers | sign-off |
-| scan chains | 8, within 5% | 8 x 538 to 540, shift and capture pass, all 87 clock gates opened, 4,313 of 4,313 registers captured | `tests/scan/run.sh` |
+| scan chains | 8, within 5% | 8 x 538 to 540, shift and capture pass, 4,313 of 4,313 registers captured, spares on no chain | `tests/scan/run.sh` |
 | memory test | passes, fault found | passes, both injected faults found | `tests/mbist/run.sh` |
-| write bus | repeaters at each bank and on the trunks | passed, longest hop 533 um | `flow/checks/write_bus.tcl` |
-| hand-off views | read back | every view read back, 64 port arcs within 9 ps | `make handoff` |
+| write bus | repeaters at each bank and on the trunks | passed | `flow/checks/write_bus.tcl` |
+| hand-off views | read back | every view read back; late and early models within 2.2 ps of the flat block with 5% OCV | `make handoff` |
+| metal-only change | base layers and placement kept | frozen check passed on a spare buffer joined into a live net | `make spare-trial` |
 
 ## Documents
 
@@ -83,8 +86,9 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model's self-test, the four-state check, `signoff run
 signoff/moco.toml --only lock,design,bench,coverage,mutants`, the flow through
-global placement with its floorplan and scan check (`flow/check_placed.py`),
-and `signoff run --early` on the placed database. It takes about 10 minutes.
+global placement with its floorplan, scan and spare cell check
+(`flow/check_placed.py`), and `signoff run --early` on the placed database.
+It takes about 12 minutes.
 
 `make signoff` rebuilds the design from a clean checkout to GDS, runs
 `signoff run signoff/moco.toml` and then the project's own checks (`make
@@ -93,8 +97,12 @@ the scan and memory-test simulations on the final netlist, and the static
 drop of the shift and functional workloads with their maps. `make release` runs the same with the
 release bars (`--release`) and then `make handoff`, which builds the views
 for chip integration into `build/handoff/VARIANT` and reads each one back
-(`tests/handoff/run.sh`). At 8 threads release 1.2 took 68 minutes for the
-flow, 15 for the sign-off run, 24 for the own checks and 4 for the views.
+(`tests/handoff/run.sh`). At 8 threads release 1.3 took 67 minutes for the
+flow, 13 for the sign-off run, 18 for the own checks and 6 for the views.
+`make spare-trial VARIANT=NAME` joins a spare buffer into a live net on a
+copy of that variant's routed database by its wires alone and runs sign-off's
+frozen check with the base layers and placement held
+(`signoff/spare_trial.toml`).
 
 Other targets: `make cases` regenerates the bench cases from the model,
 `make bench`, `make mutants`, `make lanes` (one-lane latency), and the flow's
@@ -132,34 +140,40 @@ Closure fixed each class of miss of full pass 3 at its cause:
 | write bus | one net a bit across the strip and the group, up to 1,907 um | repeaters at each bank and on the trunks | runs/write-bus.rst |
 | tie cells | up to 835 um from their registers | moved to their loads | runs/write-bus.rst |
 | skew within core_clk | clock wire resistance of the placement estimate counted every via into each micron (2.31 ohm/um), so long clock wires read up to 0.4 ns slow and the balancer padded the wrong branches | clock wire resistance fitted with a via term (0.44 ohm/um) | runs/clock-skew.rst |
+| setup and hold margin | the ECO repaired to the flow's margins (0.1 and 0.05 ns) and stopped, so sign-off's slack was what placement left above them | the ECO has margins of its own, 0.25 and 0.065 ns | runs/spare-cells.rst |
 
 Open and weak points, none of them a sign-off item:
 
 - The global route does not predict single setup endpoints within 0.1 ns.
-  With the fitted layer RC it did on the run it was fitted to, but on the
-  next two runs a weak register driving 1.2 mm of Metal5 read 0.7 to 0.8 ns
-  optimistic; the ECO fixes it on the extraction. In closing run 5 the
-  worst setup slack at global route was 0.26 ns optimistic against the
-  extraction of the same netlist, with the same cause (a lane 0 sample
-  register driving 255 fF), and within 0.071 ns of sign-off's after the
-  ECO. Hold is predicted within 0.1 ns. `make correlate` fails
+  With the fitted layer RC it did on the run it was fitted to, but on later
+  runs a weak driver on a long bus wire of the rotator lanes read up to
+  0.8 ns optimistic; the ECO fixes it on the extraction. Closing run 6
+  repaired every net above 60% of its capacitance limit at global route
+  (`GRT_CAP_MARGIN`), and the worst setup endpoint still read 0.345 ns
+  optimistic against the extraction of the same netlist, because the nets
+  at fault carry less than 60% of their limit. A coupling term in the
+  fitted layer capacitance was not tried. `make correlate` fails
   (runs/corners.rst).
-- Hold in shift mode reads +0.006 ns on antenna diode pins under the bound
-  of the held inputs: the input driver's delay into the port's net, which
-  cannot go below zero. On registers the shift hold report's worst is
-  +0.068 ns (closing run 5).
+- The skew within core_clk rose from 0.293 ns in release 1.2 to 0.415 ns
+  (limit 0.6 ns). The spares moved the placement and the tree, and on this
+  tree the placement estimate's clock error spreads over 0.295 ns, from
+  east to west along the trunk (runs/spare-cells.rst).
 - The kit's extra DRC rules are left out of sign-off, as a release leaves
-  them out over 10,000 cells. Run apart on full pass 3's GDS, five of their
-  six decks found nothing and the latch-up deck (LU.c, LU.c1) was stopped
-  by the command's time-out after 180 minutes. On release 1.0's layout the
-  same five decks found nothing and the latch-up deck was still running
-  after more than seven hours at hand-in. The GDS of releases 1.1 and 1.2
-  was not run (runs/extra-rules.rst).
+  them out over 10,000 cells. Run apart with the sign-off command on release
+  1.0's layout, all six decks found nothing; the latch-up deck (LU.c, LU.c1)
+  took 5 hours 33 minutes on one thread in flat mode, which does not fit
+  beside a release run in one working session. The kit's extra deck, run
+  apart in its deep mode on release 1.3's layout, had not ended at hand-in,
+  so LU.c and LU.c1 have no result on releases 1.1 to 1.3
+  (runs/extra-rules.rst).
 - The block carries no fill, so the kit's density rules, which sign-off does
   not run, fail on every metal layer and Activ. The fill of the block's area
   is left to the chip (doc/integration.rst).
-- The timing models carry no on-chip variation, and integration must time
-  the boundary flat or derate them (doc/integration.rst).
+- The metal-only trial reroutes more than the change: the detailed router
+  reads about 200 Metal1 spacing faults between clock nets and the rails
+  when it takes up a routed database, and clears them by rerouting, so
+  about 85 clock nets change their wires. The frozen check holds only the
+  base layers and placement (runs/spare-cells.rst).
 - The scan test's gate-opening loads drive in_valid high and out_ready low in
   capture. The capture values are predicted from the netlist's own D pins,
   so the logic itself is left to the equivalence check.

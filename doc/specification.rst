@@ -84,13 +84,13 @@ Bank schedule
 A free-running schedule counter counts ``0 .. P-1``. Requests are issued by
 phase and reach the macro one cycle later through the collar register:
 
-============================ ============== ===================
-access                       request phase  macro phase
-============================ ============== ===================
-writer write (4 banks)       1              2 mod P
-correlator read-back (1 bank) 1             2 mod P
-readout read (4 banks)       0              1
-============================ ============== ===================
+============================== ============== ===================
+access                         request phase  macro phase
+============================== ============== ===================
+writer write (4 banks)         1              2 mod P
+correlator read-back (1 bank)  1              2 mod P
+readout read (4 banks)         0              1
+============================== ============== ===================
 
 The correlator's read-back goes to bank ``4 (s - 1) + 3`` while the writer
 writes the four banks of slot ``s``, so no bank sees more than one access in a

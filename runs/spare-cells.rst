@@ -30,19 +30,19 @@ register's clock, data, scan data and scan enable are tied low and its
 reset high, and the clock gate's clock, enable and scan enable low. The
 gates, tie cells and the clusters' nets are dont_touch. The register and the
 clock gate are not, because a dont_touch register stops the clock tree
-builder ('signoff help closing').
+builder, as the sign-off command's notes on closing warn.
 
 Flow steps that see them:
 
-============================ ================================================
-step                         treatment
-============================ ================================================
-global and detailed placement fixed cells, not moved
-remove_buffers, repair       dont_touch gates and nets, not resized or removed
-tie cells beside their loads ``tie_cells.tcl`` skips fixed tie cells
-scan stitching               ``scan_stitch.tcl`` skips ``spare_c*``
-clock tree                   clock pins tied, so no spare is a sink
-============================ ================================================
+============================== ================================================
+step                           treatment
+============================== ================================================
+global and detailed placement  fixed cells, not moved
+remove_buffers, repair         dont_touch gates and nets, not resized or removed
+tie cells beside their loads   ``tie_cells.tcl`` skips fixed tie cells
+scan stitching                 ``scan_stitch.tcl`` skips ``spare_c*``
+clock tree                     clock pins tied, so no spare is a sink
+============================== ================================================
 
 Checks that see them:
 

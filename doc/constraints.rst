@@ -245,6 +245,11 @@ typical    +0.010 ns +0.133 ns ``u_mbist.bist_addr[31]$_DFF_PN0_/SCD``
 fast       +0.006 ns +0.068 ns ``u_readout.request_slot[0][1]$_DFF_P_/SCD``
 ========== ========= ========= =================================================
 
+Closing run 7, whose sign-off figures were recorded with ``--record`` and
+repeated by release 1.3, holds +0.065 ns in shift at the fast corner, at the
+register ``u_readout.g_entry[1].entry_data[75]$_DFF_P_/SCD``, and +0.059 ns in
+capture, the lowest hold figure of any mode.
+
 The held inputs' own worst hold is now +0.266 ns at the fast corner (in_data[112]
 to ``u_writer.wr_data[112]$_DFF_P_/D``). At each corner the held inputs reach
 the same 215 register and clock gate pins as before, with the same setup and

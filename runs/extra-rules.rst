@@ -26,8 +26,9 @@ shape (run record *Release 1.3*), and started at 00:27 UTC. A first run of
 the same command on release 1.2's GDS, with 6 threads, started at 22:07 as a
 trial of the deep mode. Both ran on one core for most of the time, since the
 deck's latch-up rules run through KLayout's single-threaded operations, and
-neither had ended when this record was written (at 02:35, after 4 hours 27
-minutes and 2 hours 8 minutes). The deck reports its rules only at its end.
+neither had ended when the work was handed in (at 03:42, after 5 hours 34
+minutes and 3 hours 15 minutes), so deep mode was no quicker here than the
+flat run of the latch-up deck alone. The deck reports its rules only at its end.
 In flat mode on one thread, as the sign-off command runs it, the latch-up
 deck took 5 hours 33 minutes on release 1.0's layout (below), and the whole
 extra deck about 8.4 hours. Neither fits beside a release run in one working

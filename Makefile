@@ -9,7 +9,7 @@ RESULTS = build/flow/results/ihp-sg13g2/moco/$(VARIANT)
 PLACED = $(RESULTS)/3_3_place_gp.odb
 FINAL = $(RESULTS)/6_final.odb
 
-.PHONY: cases model-test bench mutants lanes xcheck synth floorplan place cts route gds reports ci-flow early ci checks signoff release layer-rc correlate spare-trial
+.PHONY: cases model-test bench mutants lanes xcheck synth floorplan place cts route gds reports ci-flow early ci checks signoff release layer-rc correlate spare-trial wire-transfer-test
 
 # reference model and bench cases
 cases:
@@ -102,5 +102,11 @@ release:
 # copy of the routed database, and the frozen check against it
 spare-trial:
 	$(MAKE) -f flow/eco/spare_trial.mk SPARE_BASE=$(VARIANT) SPARE_CORES=4
+
+# The trial's wire transfer between databases: a round trip of every routed
+# net of a variant, and bad inputs that must stop it
+wire-transfer-test:
+	WIRE_TEST_DB=build/flow/results/ihp-sg13g2/moco/$(VARIANT)/6_final.odb WIRE_TEST_DIR=build/wire-test/$(VARIANT) \
+	  openroad -no_init -no_splash -threads 1 -exit tests/eco/wire_transfer.tcl
 
 include flow/handoff/handoff.mk

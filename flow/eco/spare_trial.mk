@@ -14,7 +14,10 @@ SPARE_ORFS = $(MAKE) --no-print-directory -C $(SPARE_FLOW_HOME) DESIGN_CONFIG=$(
 
 SPARE_MAKE = $(MAKE) --no-print-directory -f $(SPARE_MAKEFILE)
 
-.PHONY: spare-trial spare-trial-route spare-trial-final spare-trial-list spare-trial-signoff
+SPARE_FULL_OUT ?= build/signoff/spare-trial-full
+SPARE_FULL_JOBS ?= 4
+
+.PHONY: spare-trial spare-trial-route spare-trial-final spare-trial-list spare-trial-signoff spare-trial-full
 
 # The steps run in order, also under make -j
 spare-trial:
@@ -28,6 +31,9 @@ spare-trial-route:
 	mkdir -p $(SPARE_RESULTS)
 	cp $(SPARE_BASE_RESULTS)/6_final.odb $(SPARE_RESULTS)/6_0_start.odb
 	cp $(SPARE_BASE_RESULTS)/6_final.sdc $(SPARE_RESULTS)/6_0_start.sdc
+	# The trial adds a buffer, so the start's synthesis netlist stays the
+	# reference of the equivalence check
+	cp $(SPARE_BASE_RESULTS)/1_2_yosys.v $(SPARE_RESULTS)/1_2_yosys.v
 	$(SPARE_ORFS) run RUN_SCRIPT=$(abspath flow/eco/spare_trial.tcl) RUN_LOG_NAME_STEM=6_0_spare_trial
 
 # Final database, reports and GDS of the changed layout
@@ -46,3 +52,8 @@ spare-trial-list:
 spare-trial-signoff:
 	signoff run signoff/spare_trial.toml --only frozen -D variant=$(SPARE_VARIANT) -D base=$(SPARE_BASE) \
 	  -j $(SPARE_CORES) --out $(SPARE_OUT)
+
+# Every sign-off check on the changed layout, the frozen one included
+spare-trial-full:
+	signoff run signoff/spare_trial.toml -D variant=$(SPARE_VARIANT) -D base=$(SPARE_BASE) \
+	  -j $(SPARE_FULL_JOBS) --out $(SPARE_FULL_OUT)

@@ -177,10 +177,6 @@ puts [format "spare_trial: %s between driver %s and load %s on net %s, %.1f um f
 puts [format "spare_trial: load %s before, setup %.3f ns, hold %.3f ns" $load_name $setup_before $hold_before]
 report_checks -through [sta::find_pin $load_name] -path_delay max -format full_clock_expanded -digits 3
 
-# Track the changes for an incremental global route
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-
 # Rewire the spare buffer. The buffer and its tie net keep dont_touch
 # except for the edit itself, which keeps later repair from resizing a cell
 # whose base layers are frozen.
@@ -196,35 +192,78 @@ $buffer setDoNotTouch 1
 $tie_net setDoNotTouch 1
 puts "spare_trial: cleared and restored dont_touch on $buffer_name and net [$tie_net getName]"
 
-# Destroy the wires of the three nets and give them new guides
+# Destroy the wires of the three nets
 set touched [list $net $tie_net $new_net]
+set touched_names {}
 foreach changed $touched {
   if {[$changed getWire] ne "NULL"} {
     odb::dbWire_destroy [$changed getWire]
   }
-}
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_spare_trial.rpt
-foreach changed $touched {
-  if {[$changed getITermCount] > 1 && [llength [$changed getGuides]] == 0} {
-    error "spare_trial: net [$changed getName] has no guide"
-  }
+  lappend touched_names [$changed getName]
 }
 
-# Route the three nets beside the kept wires
-set drc_report $::env(REPORTS_DIR)/spare_trial_drc.rpt
-set arguments {}
-append_env_var arguments OR_SEED -or_seed 1
-detailed_route -output_drc $drc_report -verbose 1 {*}$arguments
-set stream [open $drc_report]
-set violations [regexp -all -line {^\s*violation type:} [read $stream]]
-close $stream
-if {$violations > 0} {
-  error "spare_trial: detailed_route left $violations violations ($drc_report)"
+# Route the three nets in a scratch session that holds every other net's
+# wires as they are (flow/eco/spare_route.tcl), and load their new wires. A
+# held neighbour that blocks a new wire is released and routed again with
+# them, in up to three rounds.
+set ::env(SPARE_ROUTE_DEF) $::env(RESULTS_DIR)/${trial_output}_patched.def
+set ::env(SPARE_ROUTE_NETS) $::env(RESULTS_DIR)/${trial_output}_nets.txt
+set ::env(SPARE_ROUTE_WIRES) $::env(RESULTS_DIR)/${trial_output}_wires.txt
+set ::env(SPARE_ROUTE_CONFLICTS) $::env(RESULTS_DIR)/${trial_output}_conflicts.txt
+set ::env(SPARE_ROUTE_REPORTS) $::env(REPORTS_DIR)
+write_def $::env(SPARE_ROUTE_DEF)
+set released {}
+for {set round 1} {1} {incr round} {
+  set stream [open $::env(SPARE_ROUTE_NETS) w]
+  puts $stream [concat $touched_names $released]
+  close $stream
+  file delete -force $::env(SPARE_ROUTE_WIRES) $::env(SPARE_ROUTE_CONFLICTS)
+  set failed [catch {exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit \
+    $::env(MOCO_FLOW_DIR)/eco/spare_route.tcl >@ stdout 2>@ stderr} message]
+  if {!$failed} {
+    break
+  }
+  if {![file exists $::env(SPARE_ROUTE_CONFLICTS)] || $round == 3} {
+    error "spare_trial: scratch routing failed in round $round: $message"
+  }
+  set stream [open $::env(SPARE_ROUTE_CONFLICTS)]
+  set conflicts [read $stream]
+  close $stream
+  foreach name $conflicts {
+    set held [$block findNet $name]
+    if {$held eq "NULL" || [$held isSpecial] || [$held isDoNotTouch]} {
+      error "spare_trial: held net $name blocks the change and cannot be released"
+    }
+  }
+  set released [lsort -unique [concat $released $conflicts]]
+  puts "spare_trial: round $round, released the neighbours $conflicts"
 }
+foreach name $released {
+  odb::dbWire_destroy [[$block findNet $name] getWire]
+}
+set touched_names [concat $touched_names $released]
+source $::env(MOCO_FLOW_DIR)/eco/wire_transfer.tcl
+set loaded [wire_transfer::load_wires $block $::env(SPARE_ROUTE_WIRES)]
+if {[lsort $loaded] ne [lsort $touched_names]} {
+  error "spare_trial: loaded wires of $loaded, not of $touched_names"
+}
+puts "spare_trial: routed in $round rounds; rerouted nets $touched_names"
+# The loaded wires read back as they were written
+set check_file $::env(RESULTS_DIR)/${trial_output}_wires_loaded.txt
+wire_transfer::dump_wires $block [lsort -unique $touched_names] $check_file
+foreach file [list $::env(SPARE_ROUTE_WIRES) $check_file] {
+  set stream [open $file]
+  lappend texts [read $stream]
+  close $stream
+}
+if {[lindex $texts 0] ne [lindex $texts 1]} {
+  error "spare_trial: the loaded wires differ from the routed ones ($check_file)"
+}
+puts "spare_trial: loaded the wires of $loaded"
 if {![design_is_routed]} {
   error "spare_trial: the design has unrouted nets"
 }
-foreach changed $touched {
+foreach changed [lmap name $touched_names {$block findNet $name}] {
   set wire [$changed getWire]
   if {$wire eq "NULL" && [$changed getITermCount] > 1} {
     error "spare_trial: net [$changed getName] has no wire"

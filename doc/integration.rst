@@ -376,9 +376,16 @@ its reset high, and it is on no scan chain. The gates, tie cells and tie nets
 are dont_touch in the database, so clear dont_touch on the cell and the tie
 net that a change takes. To use a spare, disconnect its inputs from the tie
 net, connect them and its output to the nets of the change, and route only the
-touched nets. ``make spare-trial`` does this on a copy of the routed database
-with one spare buffer and runs sign-off's frozen check with the base layers
-and placement held (run record *Spare cells and closing run 6*). A register
+touched nets. Given the routed database, OpenROAD's detailed router also
+reroutes about 85 clock nets that it reads as too close to the rails, so
+``make spare-trial`` routes the touched nets in a scratch session in which
+every other net is special wiring, releases only a neighbour that blocks
+them, and loads the new wires back (``flow/eco/spare_route.tcl``,
+``flow/eco/wire_transfer.tcl``). On a copy of closing run 7's database it
+joined one spare buffer into a live net, rerouted 4 nets, and passed
+sign-off's frozen check with the base layers and placement held, and every
+other sign-off check on the changed database (run record *Spare cells and
+closing run 6*, section *Trial with the other wires held*). A register
 that a change takes must be stitched into a chain if it is to be tested.
 
 Open items

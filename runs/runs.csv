@@ -19,3 +19,4 @@ release-1.2,ff877c9,make release from a clean checkout: GDS sign-off (--release)
 close-6,work tree before 1b48480 (tie nets named as their cells; flow ECO margins),GDS; sign-off on a copy with the tie nets renamed (c6n),+0.154 (sign-off),0.0,+0.041 (func),0,0,718200 std cells,spare-cells.rst
 close-7,1b48480,GDS and sign-off (--record),+0.257 (sign-off),0.0,+0.059 (capture) / +0.065 (shift),0,0,719878 std cells,spare-cells.rst
 release-1.3,1b48480,make release from a clean checkout: GDS sign-off (--release) own checks and hand-off,+0.257 (sign-off),0.0,+0.059 (capture) / +0.065 (shift),0,0,719878 std cells,release-1.3.rst
+trial-2,e9abc1a,metal-only trial on closing run 7 (c7trial2): frozen and full sign-off (--record),+0.257 (sign-off),0.0,+0.059 (capture),0,0,719878 std cells,spare-cells.rst

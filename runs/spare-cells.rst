@@ -219,9 +219,96 @@ which have a double-spacing rule, and the supply rails, and clears them in its
 fourth pass by rerouting those clock nets (closing run 6's trial: 95 nets
 changed, 85 of them clock nets). The flow's ECO stage meets the same faults.
 The sign-off DRC of every final layout passed, so these look like faults of
-the router's reading alone, but that was not shown. A change that must keep
-every other wire as it is would need the held nets made special, as the
-tool notes describe.
+the router's reading alone, but that was not shown. The trial was therefore
+changed after release 1.3 to hold every other net's wires (next section).
+
+Trial with the other wires held
+-------------------------------
+
+After release 1.3, at commit e9abc1a, ``flow/eco/spare_trial.tcl`` no longer
+routes in the trial's own session. After the same edit it writes the patched
+database as DEF and routes the changed nets in a scratch session
+(``flow/eco/spare_route.tcl``), which reads that DEF and turns every other
+routed net into special wiring, shape by shape from its wire path (vias are
+held at their places and checked against their shapes), so that neither
+router can move it. A held net that the detailed router still finds too
+close to a new wire is named in a conflicts file, and the trial starts the
+scratch session again with that neighbour released, in up to three rounds.
+The new wires are then loaded into the trial's database operation by
+operation (``flow/eco/wire_transfer.tcl``) and read back against the scratch
+session's; nothing else in the database is rewritten.
+
+The wire transfer has a test of its own, ``make wire-transfer-test
+VARIANT=c7`` (``tests/eco/wire_transfer.tcl``): it dumps, destroys and loads
+again the wires of all 44,833 routed nets of closing run 7, and the DEF
+written before and after is equal. It also gives the load five bad inputs (an
+unknown operation, a net that still has a wire, a missing net, a missing via
+and a rule without a path) and the dump a missing net; each stopped it::
+
+    wire_transfer test: round trip of 44833 routed nets, DEF equal: 1
+    wire_transfer test: bad input 'unknown_op' stopped the load: wire_transfer: unknown line: arc 1 2 3
+    wire_transfer test: bad input 'no_via' stopped the load: wire_transfer: no technology via NoSuchVia
+    wire_transfer test: PASS
+
+The trial ran on closing run 7 as variant c7trial2 (4 threads)::
+
+    make -f flow/eco/spare_trial.mk SPARE_BASE=c7 SPARE_CORES=4 SPARE_VARIANT=c7trial2 SPARE_OUT=build/signoff/spare-trial2
+
+It picked the same buffer and load as c7trial. In the first round the router
+left two Metal2 spacing faults between the buffer's new output net and the
+held net ``_30128_``, the load gate's own output, whose Metal2 wire passes
+the buffer's output pin; it stopped after its iterations with them. The
+second round released ``_30128_`` and routed the four nets clean::
+
+    spare_route: held 44831 nets as special wiring, 551155 shapes; routing 3 nets: _30066_ eco_spare_c32_buf0 spare_c32_lo1_net
+    spare_route: detailed_route left 2 violations against held nets _30128_
+    spare_trial: round 1, released the neighbours _30128_
+    spare_route: held 44830 nets as special wiring, 551144 shapes; routing 4 nets: _30066_ _30128_ eco_spare_c32_buf0 spare_c32_lo1_net
+    spare_trial: routed in 2 rounds; rerouted nets _30066_ spare_c32_lo1_net eco_spare_c32_buf0 _30128_
+    spare_trial: after, setup 0.257 ns, TNS 0.000 ns, 0 endpoints; hold 0.065 ns, TNS 0.000 ns, 0 endpoints
+    spare_trial: load _71657_/B after, setup 2.721 ns, hold 0.351 ns (before 2.853 and 0.308)
+    spare_trial: done in 580 s
+
+The new wires lie on Metal1 to Metal3 (5.3 um for the buffer's output, 16.8
+um for the driver's net, 22.9 um for the tie net and 32.1 um for the
+released neighbour). The frozen check::
+
+    PASS  frozen       2 of 2 items passed, 72 s
+    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=4
+
+So the change rerouted the three nets that it touches and one neighbour, in
+place of 92 nets. Every sign-off check then ran on the trial's database
+(``make -f flow/eco/spare_trial.mk spare-trial-full``, 4 jobs; the start's
+synthesis netlist is the equivalence reference, since the change adds a
+buffer)::
+
+    signoff run signoff/spare_trial.toml -D variant=c7trial2 -D base=c7 -j 4 --out build/signoff/spare-trial2-full
+    PASS  equiv        6 of 6 items passed, 94 s
+    PASS  routing      6 of 6 items passed, 405 s
+    PASS  lvs          10 of 10 items passed, 733 s
+    PASS  slack        75 of 75 items passed, 1078 s
+    PASS  drc          3 of 3 items passed, 1249 s
+    PASS  clocks       38 of 38 items passed, 1314 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for spare_trial: run once with --record, and commit it
+    SIGNOFF FAIL spare_trial (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+Setup slack was +0.257 ns and hold +0.059 ns, as on closing run 7. The
+record check had no figures for this configuration, so the same run was
+repeated with ``--record``, which wrote the spare_trial rows of
+runs/signoff.csv::
+
+    signoff run signoff/spare_trial.toml -D variant=c7trial2 -D base=c7 -j 4 --record --out build/signoff/spare-trial2-record
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS spare_trial: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its figures equal the first run's and closing run 7's (setup +0.257 ns, hold
++0.059 ns, power 43.88 mW, 719,878 um2 of cells; wire 2,835,150 um against
+2,835,140 um). The base of release 1.3 thus took a change in metal alone that
+signs off, with every other wire kept. The trial is one buffer in a net with
+2.9 ns of slack; it shows nothing about a change that needs more spares than
+a cluster holds, or a route through a crowded region, where more neighbours
+would be released.
 
 The list, the trial and the frozen check were first run on closing run 6.
 There the frozen check stopped at the tie net names (above); on a copy with

@@ -55,7 +55,7 @@ names another.
 | memory test | passes, fault found | passes, both injected faults found | `tests/mbist/run.sh` |
 | write bus | repeaters at each bank and on the trunks | passed | `flow/checks/write_bus.tcl` |
 | hand-off views | read back | every view read back; late and early models within 2.2 ps of the flat block with 5% OCV | `make handoff` |
-| metal-only change | base layers and placement kept | frozen check passed on a spare buffer joined into a live net | `make spare-trial` |
+| metal-only change | base layers and placement kept | frozen check passed on a spare buffer joined into a live net, 4 nets rerouted; SIGNOFF PASS on the changed database (trial c7trial2 on closing run 7) | `make spare-trial` |
 
 ## Documents
 
@@ -100,9 +100,13 @@ for chip integration into `build/handoff/VARIANT` and reads each one back
 (`tests/handoff/run.sh`). At 8 threads release 1.3 took 67 minutes for the
 flow, 13 for the sign-off run, 18 for the own checks and 6 for the views.
 `make spare-trial VARIANT=NAME` joins a spare buffer into a live net on a
-copy of that variant's routed database by its wires alone and runs sign-off's
-frozen check with the base layers and placement held
-(`signoff/spare_trial.toml`).
+copy of that variant's routed database by its wires alone, routing the
+changed nets in a scratch session that holds every other wire
+(`flow/eco/spare_route.tcl`), and runs sign-off's frozen check with the base
+layers and placement held (`signoff/spare_trial.toml`);
+`make -f flow/eco/spare_trial.mk spare-trial-full SPARE_BASE=NAME` runs every
+sign-off check on the trial's database, and `make wire-transfer-test
+VARIANT=NAME` tests the transfer of the routed wires between sessions.
 
 Other targets: `make cases` regenerates the bench cases from the model,
 `make bench`, `make mutants`, `make lanes` (one-lane latency), and the flow's
@@ -169,11 +173,13 @@ Open and weak points, none of them a sign-off item:
 - The block carries no fill, so the kit's density rules, which sign-off does
   not run, fail on every metal layer and Activ. The fill of the block's area
   is left to the chip (doc/integration.rst).
-- The metal-only trial reroutes more than the change: the detailed router
-  reads about 200 Metal1 spacing faults between clock nets and the rails
-  when it takes up a routed database, and clears them by rerouting, so
-  about 85 clock nets change their wires. The frozen check holds only the
-  base layers and placement (runs/spare-cells.rst).
+- The metal-only trial holds every other net as special wiring in a scratch
+  session and reroutes only the changed nets and a neighbour that blocks
+  them (4 nets on closing run 7's base, against 92 before). In the trial's
+  own session the detailed router reads about 200 Metal1 spacing faults
+  between clock nets and the rails on taking up a routed database, and would
+  reroute about 85 clock nets; whether those faults are real was not shown,
+  since the sign-off DRC of every final layout passed (runs/spare-cells.rst).
 - The scan test's gate-opening loads drive in_valid high and out_ready low in
   capture. The capture values are predicted from the netlist's own D pins,
   so the logic itself is left to the equivalence check.

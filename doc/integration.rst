@@ -398,9 +398,9 @@ Open items
 - In capture, the scan loads drive in_valid high and out_ready low (see Scan
   test).
 - Sign-off left out the kit's extra DRC rules, as a release run does in a
-  design of over 10,000 cells. Run apart, they found nothing on release
-  1.0's layout, the latch-up rules LU.c and LU.c1 included, but the latch-up
-  rules have no result on release 1.3's layout yet. The block carries no metal or Activ fill. The
+  design of over 10,000 cells. Run apart with the sign-off command, they
+  found nothing on release 1.3's layout, the latch-up rules LU.c and LU.c1
+  included. The block carries no metal or Activ fill. The
   kit's density rules, run apart on closing run 1's GDS, fail on global
   Activ, Metal1 to Metal5 and TopMetal1 density and on the 800 um window
   coverage of Metal1 to Metal5, so you must fill the block's area at chip
@@ -408,7 +408,10 @@ Open items
 - The hand-off test did not run LVS of ``moco.gds`` against
   ``moco_supply.v``. ``moco.gds`` is a byte copy of the flow's final GDS
   (``flow/handoff/gds.py`` checks it and copies it), which sign-off's LVS
-  compared with the flow's netlist and passed.
+  compared with the flow's netlist and passed. A first run of the kit's LVS
+  deck on release 1.3's ``moco.gds`` against a SPICE netlist written from
+  ``moco_supply.v`` (``flow/handoff/lvs_netlist.py``) had not ended at
+  hand-in (record *LVS of the hand-off GDS against the supply netlist*).
 - The abstract gives no antenna metal area inside the block.
 - The drop maps are copied from the own checks (``make checks``), which must
   have run on the same database. ``make handoff`` refuses maps older than the

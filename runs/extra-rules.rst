@@ -7,13 +7,43 @@ them apart from it, the latest first.
 Release 1.3 (closing run 7)
 ---------------------------
 
-The latch-up deck has not given a result on release 1.3's layout at the
-time of writing. The kit's runner (``run_drc.py``) offers two run modes,
-flat and deep, and a thread count, and runs the whole extra deck
-(``sg13g2_maximal.drc``) as one job; it has no tiled mode, and it cannot run
-the extra deck apart from the main one. The deck itself was therefore run in
-KLayout with the switches that the runner passes, in deep mode, apart from
-sign-off::
+The sign-off command ran all six extra decks on release 1.3's own GDS, in
+the release clone (commit 1b48480), from 03:51 to 08:54 UTC on 25 December,
+with a copy of the configuration that differs from signoff/moco.toml only in
+``extra_rules = true`` and ``patience = 6`` (a time-out of 360 minutes a
+deck), kept outside the repository::
+
+    signoff run signoff/extra_rules.toml --only drc -j 8 --out .../latchup/rel13-signoff/out
+    PASS  drc          3 of 3 items passed, 18199 s
+    extra4.log: Rule LU.c: 0 error(s)
+    extra4.log: Rule LU.c1: 0 error(s)
+    extra4.log: KLayout DRC run for maximum ruleSet completed in 17997.68 seconds
+
+The GDS that it read is the release's ``6_final.gds``, byte for byte the
+hand-off's ``moco.gds`` (equal MD5 sums).
+
+====== ============================ ========= ==========
+deck   first rules                  markers   time
+====== ============================ ========= ==========
+extra0 NW.a, NW.c and front end     0         9,141 s
+extra1 LU.a                         0         734 s
+extra2 LU.d                         0         628 s
+extra3 LU.d1                        0         697 s
+extra4 LU.c, LU.c1                  0         17,998 s
+extra5 M1.c to metal rules          0         327 s
+====== ============================ ========= ==========
+
+The main decks (front end, back end, wells) ran in the same job and found
+nothing either. All the kit's extra rules, LU.c and LU.c1 included, hold on
+release 1.3's layout. The latch-up deck took 5 hours on one thread in flat
+mode, the mode in which the sign-off command runs it: it fits in a working
+session on its own, but not beside a release run, so a release leaves the
+extra rules out and this run stands in for them.
+
+Before that run, the kit's whole extra deck (``sg13g2_maximal.drc``) was
+started apart from sign-off in KLayout's deep mode, with the switches that
+the kit's runner (``run_drc.py``) passes; the runner has two run modes, flat
+and deep, and a thread count, but no tiled mode::
 
     klayout -b -r $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc \
       -rd input=c7_final.gds -rd topcell=moco -rd report=maximal.lyrdb -rd log=maximal.log \
@@ -21,18 +51,16 @@ sign-off::
       -rd drc_json=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json \
       -rd no_recommended=false
 
-It reads closing run 7's GDS, which equals the release's in every cell and
-shape (run record *Release 1.3*), and started at 00:27 UTC. A first run of
-the same command on release 1.2's GDS, with 6 threads, started at 22:07 as a
-trial of the deep mode. Both ran on one core for most of the time, since the
-deck's latch-up rules run through KLayout's single-threaded operations, and
-neither had ended when the work was handed in (at 03:42, after 5 hours 34
-minutes and 3 hours 15 minutes), so deep mode was no quicker here than the
-flat run of the latch-up deck alone. The deck reports its rules only at its end.
-In flat mode on one thread, as the sign-off command runs it, the latch-up
-deck took 5 hours 33 minutes on release 1.0's layout (below), and the whole
-extra deck about 8.4 hours. Neither fits beside a release run in one working
-session.
+It read closing run 7's GDS, which equals the release's in every cell and
+shape, from 00:27 UTC, and a first run on release 1.2's GDS with 6 threads
+from 22:07. Both ran on one core for most of the time, since the latch-up
+rules run through KLayout's single-threaded operations, and neither had
+ended when the work stopped at 03:42 (after 3 hours 15 minutes and 5 hours
+34 minutes), so deep mode was no quicker here than flat. The deck reports
+its rules only at its end.
+
+How the earlier runs were made
+------------------------------
 
 Sign-off leaves the kit's extra rules out (``decks.extra_rules = false`` in
 signoff/moco.toml), as a release does for a design of over 10,000 cells. They

@@ -87,7 +87,8 @@ Not run in the release
 ----------------------
 
 - The kit's extra DRC rules, the latch-up rules LU.c and LU.c1 among them,
-  and its density rules (runs/extra-rules.rst).
+  and its density rules. The extra rules were run apart afterwards with the
+  sign-off command on this release's GDS and found nothing (runs/extra-rules.rst).
 - LVS of ``moco.gds`` against ``moco_supply.v``; ``moco.gds`` is a byte copy
   of the final GDS that sign-off's LVS passed.
 - The metal-only trial and its frozen check ran on closing run 7's database

@@ -20,3 +20,4 @@ close-6,work tree before 1b48480 (tie nets named as their cells; flow ECO margin
 close-7,1b48480,GDS and sign-off (--record),+0.257 (sign-off),0.0,+0.059 (capture) / +0.065 (shift),0,0,719878 std cells,spare-cells.rst
 release-1.3,1b48480,make release from a clean checkout: GDS sign-off (--release) own checks and hand-off,+0.257 (sign-off),0.0,+0.059 (capture) / +0.065 (shift),0,0,719878 std cells,release-1.3.rst
 trial-2,e9abc1a,metal-only trial on closing run 7 (c7trial2): frozen and full sign-off (--record),+0.257 (sign-off),0.0,+0.059 (capture),0,0,719878 std cells,spare-cells.rst
+extra-rules-1.3,1b48480,kit extra DRC decks on the release 1.3 GDS (signoff --only drc with extra_rules),,,,,0 (LU.c and LU.c1 0),,extra-rules.rst

@@ -163,13 +163,16 @@ Open and weak points, none of them a sign-off item:
   tree the placement estimate's clock error spreads over 0.295 ns, from
   east to west along the trunk (runs/spare-cells.rst).
 - The kit's extra DRC rules are left out of sign-off, as a release leaves
-  them out over 10,000 cells. Run apart with the sign-off command on release
-  1.0's layout, all six decks found nothing; the latch-up deck (LU.c, LU.c1)
-  took 5 hours 33 minutes on one thread in flat mode, which does not fit
-  beside a release run in one working session. The kit's extra deck, run
-  apart in its deep mode on release 1.3's layout, had not ended at hand-in,
-  so LU.c and LU.c1 have no result on releases 1.1 to 1.3
-  (runs/extra-rules.rst).
+  them out over 10,000 cells; a release run and the latch-up deck do not fit
+  in one working session. What stands in is the sign-off command's own run of
+  them apart, on release 1.3's GDS: all six decks found nothing, LU.c and
+  LU.c1 included, the latch-up deck in 5 hours on one thread
+  (runs/extra-rules.rst). Releases 1.1 and 1.2 were not run.
+- The hand-off GDS has no transistor-level comparison with `moco_supply.v`.
+  `flow/handoff/lvs_netlist.py` writes a SPICE netlist from it for the kit's
+  LVS deck; a first deep-mode run on release 1.3's `moco.gds` had not ended
+  at hand-in (runs/handoff-lvs.rst). Sign-off's LVS against the database
+  passed.
 - The block carries no fill, so the kit's density rules, which sign-off does
   not run, fail on every metal layer and Activ. The fill of the block's area
   is left to the chip (doc/integration.rst).

@@ -9,7 +9,7 @@ RESULTS = build/flow/results/ihp-sg13g2/moco/$(VARIANT)
 PLACED = $(RESULTS)/3_3_place_gp.odb
 FINAL = $(RESULTS)/6_final.odb
 
-.PHONY: cases model-test bench mutants lanes xcheck synth floorplan place cts route gds reports ci-flow early ci checks signoff release layer-rc correlate spare-trial wire-transfer-test
+.PHONY: cases model-test bench mutants apb-mutants lanes xcheck synth floorplan place cts route gds reports ci-flow early ci checks signoff release eco layer-rc correlate spare-trial wire-transfer-test
 
 # reference model and bench cases
 cases:
@@ -24,6 +24,10 @@ bench:
 
 mutants:
 	$(SIGNOFF) --only mutants --out build/signoff/mutants
+
+# the bench against mutants of the APB bridge's phase qualification
+apb-mutants:
+	tests/apb/mutants.sh
 
 # one-lane workload run, for its latency
 lanes:
@@ -91,13 +95,20 @@ signoff:
 	$(MAKE) -k checks VARIANT=$(VARIANT) || status=1; \
 	exit $$status
 
-# Release: the whole sign-off run with the release bars, then the hand-off
-# views from the same database
+# Release 1.4: release 1.3's layout rebuilt from its own RTL, the metal-only
+# patch of the changed RTL on it, the sign-off run with the release bars and
+# the frozen check, the own checks, and the hand-off views
 release:
+	$(MAKE) -f flow/eco/eco.mk ECO_BASE_CORES=$(JOBS) ECO_VARIANT=$(VARIANT) eco
 	status=0; \
-	$(MAKE) signoff RELEASE=1 VARIANT=$(VARIANT) || status=1; \
+	$(SIGNOFF) --release -D variant=$(VARIANT) --out build/signoff/full || status=1; \
+	$(MAKE) -k checks VARIANT=$(VARIANT) || status=1; \
 	$(MAKE) -j 4 handoff VARIANT=$(VARIANT) || status=1; \
 	exit $$status
+
+# The base and the metal-only patch alone
+eco:
+	$(MAKE) -f flow/eco/eco.mk ECO_BASE_CORES=$(JOBS) ECO_VARIANT=$(VARIANT) eco
 # Trial of a metal-only change: a spare buffer joined into a live net on a
 # copy of the routed database, and the frozen check against it
 spare-trial:
@@ -110,3 +121,4 @@ wire-transfer-test:
 	  openroad -no_init -no_splash -threads 1 -exit tests/eco/wire_transfer.tcl
 
 include flow/handoff/handoff.mk
+include flow/checks/extra_rules.mk

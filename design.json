@@ -42,6 +42,7 @@
       "+test=stall +seed=2",
       "+test=tags",
       "+test=apb +apb_ns=19.9",
+      "+test=apb_phases",
       "+test=phase",
       "+test=fullscale",
       "+test=bist",

@@ -3,7 +3,8 @@ Design review
 
 The block plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second review of the plan followed and
-added DR-9 to DR-13. Each row gives the failing case, its severity, the fix and
+added DR-9 to DR-13. DR-14 is a fault of release 1.3's APB bridge, fixed in
+release 1.4. Each row gives the failing case, its severity, the fix and
 the bench run or flow check that covers it. Bench runs are named by their
 ``+test=`` argument (see the verification guide, section Testbench).
 
@@ -132,3 +133,22 @@ the bench run or flow check that covers it. Bench runs are named by their
        active after the previous cycle's loop update, so a cycle uses one set
        throughout.
      - bench ``apb`` (the settings case)
+   * - DR-14
+     - The APB bridge never reads PENABLE. With a setup phase longer than the
+       handshake (in the bench from 5 or 6 apb_clk cycles on, depending on
+       the phase between the clocks) it raises PREADY in the setup phase and
+       opens the same access a second time, so a write lands twice
+       and a tag error raised between the two clears of STATUS is lost. When
+       the master drops PSEL while the bridge waits for the core (a master
+       reset) and starts a new transfer, that transfer gets the old access's
+       answer.
+     - high
+     - The bridge opens a request only in a setup phase, or in the access
+       phase of a transfer whose setup phase came while the previous
+       acknowledge was high or the bridge was in reset, and raises PREADY
+       only in the access phase of the access it answers. An abandoned access
+       is finished at the core and its answer dropped.
+     - bench ``apb_phases``, parts long_setup, single_landing, abandon,
+       abandon_sweep, back_to_back and no_setup, the PREADY phase check in
+       every run, ``reset_apb`` and ``reset_min`` (a transfer under way when
+       apb_rst_n rises), and ``tests/apb/mutants.sh``

@@ -2,8 +2,7 @@ Ilhabela-MOCO interface
 =======================
 
 This page gives what you see at the ports and registers of ``moco``. The
-arithmetic behind the output data is given in the specification
-(``doc/specification.rst``).
+arithmetic behind the output data is given in the specification.
 
 Ports
 -----
@@ -60,6 +59,40 @@ once every ``P = 4 / LANES`` cycles, and out_valid, once high, stays high with
 the same beat until out_ready is seen high, except at the entry of a memory
 test, where out_valid falls and the beat is lost.
 
+APB accesses
+~~~~~~~~~~~~
+
+The bridge reads PSEL and PENABLE. It opens a request to the core in the
+setup phase (PSEL high, PENABLE low), or in the access phase when the setup
+phase came while the core was still finishing the previous access. It raises
+PREADY only in the access phase of the transfer that it answers. PRDATA is
+zero for writes and outside the ready cycle. The length of an access is
+counted in apb_clk cycles from its first setup cycle through its ready cycle.
+The handshake's margins assume apb_clk no faster than 50 MHz and core_clk at
+120 MHz.
+
+========================================== ================================
+access                                     length in apb_clk cycles
+========================================== ================================
+setup phase of one cycle                   5 to 8
+setup phase of S cycles                    5 to max(8, S + 2)
+first transfer after an abandoned access   at most 16
+========================================== ================================
+
+A transfer is abandoned when PSEL falls before its PREADY, as a master reset
+does. The bridge still carries the access out at the core and drops its
+answer, so software must not assume that an abandoned write was lost. Reads
+have no side effect. The bridge serves the next transfer once the core has
+finished the abandoned access.
+
+After a transfer that the bridge has answered, an access phase without its
+setup phase (PSEL and PENABLE rising together, which the protocol does not
+allow) opens no request and gets no PREADY. The bridge answers the next
+transfer that begins with a setup phase. After apb_rst_n rises, and after an
+abandoned access, the bridge does take such an access phase, because the
+reset synchronizer can hide the setup phase of a transfer that starts just
+after the reset.
+
 Register map
 ------------
 
@@ -102,19 +135,14 @@ writer and readout on one half              the writer waits until the readout h
 last input beat against a slow readout      the beat waits until the previous cycle has at most 96 cycles of beats left
 register write against a running cycle      the cycle keeps the settings of its first beat, the write applies from the next one
 register read against a loop update         the read returns the state before or after the update, never a mixture
-two APB accesses                            one at a time, the second waits in PREADY low until the first is acknowledged
+two APB accesses                            one at a time. A transfer that starts before the core has finished the previous access waits with PREADY low until then, and gets its own answer
+APB access abandoned (PSEL falls first)     the access is carried out at the core, so an abandoned write lands, and its answer goes to no one. The next transfer gets its own answer
+APB setup phase longer than one cycle       the request opens once, so a write lands once, and PREADY comes only in the access phase
 APB access against a core reset             the access stays open and is carried out after the core leaves reset; one that the core served just before the reset may be served again after it, so a write can land twice with the same value
 APB reset against an open access            an access already seen by the core completes there, the next waits for its acknowledge to fall
 memory test entry against traffic           the cycle in flight is abandoned, out_valid falls, in_ready stays low until exit
 TAG_ERROR write-1 against a new tag error   the flag stays set
 =========================================== =====================================================================
-
-The handshake's margins assume apb_clk no faster than 50 MHz and core_clk at
-120 MHz. PRDATA is zero for writes and outside the ready cycle. An access
-starts in the APB setup phase and completes after 5 to 8 apb_clk cycles.
-The bridge takes the setup phase from PSEL in its idle state and follows the
-access phase by its own state, so PENABLE is not read. The master must keep
-to the APB protocol, with PENABLE low in each setup phase.
 
 Resets
 ------
@@ -124,7 +152,8 @@ event                    outcome
 ======================== =================================================================================
 core_rst_n alone         writer hunting, loop state zero, readout empty, registers at reset values, in_ready
                          and out_valid low until two core_clk edges after release, open APB access held
-apb_rst_n alone          APB side idle, PREADY low, a request already seen by the core completes there
+apb_rst_n alone          APB side idle, PREADY low, a request already seen by the core completes there, and a
+                         transfer under way when the reset ends is taken in its access phase
 both                     as both above
 minimum length           two cycles of the reset's own clock
 ======================== =================================================================================

@@ -12,9 +12,8 @@ cycle out again, rotated by each slot's correction phase, to the angle FFT.
 The block is one flat level, ``moco``, in IHP SG13G2 at 120 MHz. It holds 12
 single-port SRAM macros (RM_IHPSG13_1P_512x32_c2_bm_bist) and about 32,000
 standard cells. The ports and registers are given in the interface
-specification (``doc/interface.rst``). This page gives the function, the
-arithmetic to the bit, the schedule, the clocks and modes, the units and the
-floorplan.
+specification. This page gives the function, the arithmetic to the bit, the
+schedule, the clocks and modes, the units and the floorplan.
 
 Data format
 -----------
@@ -216,6 +215,44 @@ seen before a cycle's first beat is offered applies to that cycle.
 Note that the CORDIC's angle error of up to about 3.5 LSB leaves slot 0 and
 slot 2 slightly rotated even at ``d = 0`` (``(c, s) = (32768, 2)`` there).
 
+APB bridge
+~~~~~~~~~~
+
+The bridge carries each APB transfer to the register file as a request level
+(req) with a held write flag, address and write data, and the register file
+answers with an acknowledge level (ack) and held read data and error. Each
+level crosses through a two-stage synchronizer. The register file serves a
+request once, when it sees req high with ack low, and keeps ack high until it
+sees req fall.
+
+The bridge opens a request in the setup phase of a transfer (PSEL high,
+PENABLE low), and only once the acknowledge of the previous access has fallen.
+It loads the write flag, address and data at that edge. It gives the answer
+(PREADY with PRDATA and PSLVERR) in the access phase of the same transfer, in
+the cycle after it sees ack, and drops req. With a setup phase longer than the
+handshake the answer waits for PENABLE, and the request is still opened once.
+
+A flag (``other_q``) marks that the master's transfer is not the access in
+service. The bridge sets it in two cases:
+
+- It sees a setup phase in its idle state while the previous acknowledge is
+  still high. The request is then opened once the acknowledge has fallen,
+  in the transfer's access phase if need be, since the protocol holds the
+  address and data through it.
+- PSEL falls while an access is in service, which the master has then
+  abandoned (a master reset). The access is finished at the register file,
+  and the bridge drops req on its acknowledge without PREADY, so the answer
+  goes to no one. The next transfer waits for that acknowledge to fall and
+  gets its own answer.
+
+Opening a request clears the flag, and an APB reset sets it. An access phase
+opens a request only while the flag is set. After a transfer that the bridge
+has answered the flag is clear, so an access phase that comes without its
+setup phase (PSEL and PENABLE rising together, which the protocol does not
+allow) opens no request and gets no PREADY. The bridge then answers the next
+transfer that begins with a setup phase. The interface specification gives
+the access lengths that follow from these rules.
+
 Latency
 -------
 
@@ -300,7 +337,10 @@ An APB reset alone clears the APB side of the handshake. The held address,
 data and read data have no reset and are loaded only at the start of a new
 access. A request already seen by the core is completed there. The bridge
 starts a new access only after the core's acknowledge of the old one has
-fallen, so PREADY stays low until then.
+fallen, so PREADY stays low until then. The reset sets the bridge's
+``other_q`` flag, because the reset synchronizer can hide the setup phase of
+a transfer that starts just after apb_rst_n rises. The bridge then opens that
+transfer's request in its access phase.
 
 Each reset must be held low for at least two cycles of its own clock. That
 covers the assertion of every asynchronous clear and the release of the

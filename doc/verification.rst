@@ -127,9 +127,12 @@ memory test                   in_ready and out_valid stay low from 8 cycles afte
 APB during resets             apb_pready is low while apb_rst_n is low, and while core_rst_n is low from the fifth
                               apb_clk edge on (an access that the core finished before the reset may complete first)
 APB accesses                  every access completes within 200 apb_clk cycles, with the expected PSLVERR
-APB access length             an access takes 5 to 8 apb_clk cycles from its setup phase through its ready cycle.
-                              Accesses that a reset, a stopped core_clk or test_mode meets, or precedes by up to four
-                              apb_clk cycles, are not timed
+APB access length             an access keeps to the lengths of the interface specification (section APB accesses),
+                              for its setup phase and for a transfer after an abandoned one. Accesses that a reset, a
+                              stopped core_clk or test_mode meets, or precedes by up to four apb_clk cycles, are not
+                              timed
+PREADY phase                  apb_pready is high only while apb_psel and apb_penable are both high, checked at every
+                              falling edge of apb_clk against the levels that the next rising edge will see
 PRDATA                        apb_prdata is zero outside the ready cycle and in the ready cycle of a write
 latency                       with the sink always ready, every cycle's latency is at most 111 cycles
 final registers               after the last output beat, PHASE, STATUS & 0xFFFF0107, CYCLES and WINDOW equal
@@ -167,6 +170,9 @@ apb           ``+test=apb +apb_ns=19.9``        reset values of all nine registe
                                                 read-only registers (no error, no effect), 32 accesses back to
                                                 back, a core reset that restores the reset values, and the
                                                 settings case with reads of ID and PHASE between its writes.
+apb_phases    ``+test=apb_phases``              APB transfers other than a one-cycle setup phase followed by its
+                                                access phase (DR-14), in six parts (below). ``+part=NAME`` runs
+                                                one part alone.
 phase         ``+test=phase``                   phase case, a core reset, then the empty case (DR-4).
 fullscale     ``+test=fullscale``               fullscale case (DR-7), a core reset, then the threshold case.
 bist          ``+test=bist``                    workload case, bist_en raised after 300 output beats, bist_done
@@ -211,6 +217,27 @@ modes         ``+test=modes``                   test_phase high in functional mo
                                                 the workload restarts and its first cycle must come out
                                                 correct. Then functional mode and one cycle of the workload.
 ============= ================================= ===============================================================
+
+The parts of ``apb_phases`` run in this order, and each checks every answer
+and the access lengths.
+
+============== ===============================================================================
+part           transfers
+============== ===============================================================================
+long_setup     writes and reads of LOCK_TOL with setup phases of 2 to 14 apb_clk cycles
+single_landing a write of STATUS (TAG_ERROR clear) with a setup phase of 40 cycles, and a tag
+               error raised 16 cycles into it, which must still read back
+abandon        a read of ID and a write of LOCK_TOL abandoned (PSEL low) with core_clk stopped,
+               each followed by another transfer that must get its own answer
+abandon_sweep  reads and writes abandoned after 0 to 7 access cycles with PSEL low for 1 to 3
+               cycles, each followed by a read of THRESHOLD and a read-back of LOCK_TOL
+back_to_back   14 transfers to different registers with PSEL high between them, two of them
+               with setup phases of 3 and 2 cycles
+no_setup       a write of LOCK_TOL right after a finished write, and a read of ID after an idle
+               bus, each with PSEL and PENABLE raised together and held 30 cycles. Neither may
+               get PREADY, LOCK_TOL must keep its old value, and the next proper transfers must
+               complete within the normal length
+============== ===============================================================================
 
 Figures
 ~~~~~~~
@@ -269,6 +296,47 @@ Note that Icarus skips the concurrent assertions of the RTL
 (``-gsupported-assertions``), so they are checked only by Verilator. The check
 tests for unknown bits by the parity of the outputs, since the ``$isunknown``
 of Icarus 13 is true for a known concatenation.
+
+APB bridge mutants
+~~~~~~~~~~~~~~~~~~
+
+``tests/apb/mutants.sh`` (``make apb-mutants``) checks that the bench catches
+the faults of DR-14, which the sign-off command's random draw may miss.
+``tests/apb/mutants.txt`` gives each mutant as a text of
+``rtl/moco_apb_bridge.sv``, its replacement and the bench runs that must
+catch it. The script writes each mutant into a copy of the bridge in a
+temporary folder and builds the bench with the sign-off command's Verilator
+options and the kit's cell and SRAM models. It first builds the unchanged
+bridge, which must pass every listed run, then runs each mutant's runs until
+one fails or hangs (120 s). It prints KILLED or SURVIVED for each mutant and
+keeps the logs and ``verdicts.txt`` in ``build/apb-mutants/``
+(``APB_MUTANTS_OUT`` names another folder). It exits non-zero when a mutant
+survives, when a text is not found exactly once in the bridge, or when a
+build or a reference run fails. A mutant list given as the first argument
+replaces ``tests/apb/mutants.txt``. The script was seen to fail on a list
+whose text does not match the bridge, which it reports before any build, and
+on a list that gives penable_finish only the no_setup part, where the mutant
+survives.
+
+==================== =========================================================== ============================
+mutant               change                                                      caught by
+==================== =========================================================== ============================
+penable_finish       PENABLE dropped from the answer                             long_setup
+abandoned_answer     the answer given while ``other_q`` is set                   abandon
+no_drop              an abandoned access never ended                             abandon
+penable_start        PENABLE dropped from the request, so an access phase alone  no_setup
+                     opens one
+abandon_unmarked     ``other_q`` not set when PSEL falls during an access        abandon
+early_setup_unmarked ``other_q`` not set for a setup phase seen while the        back_to_back
+                     previous acknowledge is high
+other_reset_low      ``other_q`` reset to 0                                      ``reset_apb``
+==================== =========================================================== ============================
+
+The parts in the last column are those of the ``apb_phases`` run. Note that
+penable_start differs from the bridge only in an access phase without its
+setup phase that follows an answered transfer. No transfer that keeps to the
+protocol gives one, since ``other_q`` is set at reset, so only the protocol
+violation of the no_setup part catches it.
 
 Scan and memory test on the netlist
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -498,6 +566,49 @@ faults, and it failed on each: one flipped data bit, a latency of 121 cycles,
 out_valid dropped before a beat was taken, and an address decoder that
 ignores the upper address bits.
 
+Release 1.4's APB bridge
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bridge of release 1.4 (DR-14) was checked with the commands below. The
+figures of release 1.3 are those of closing run 7.
+
+========================================== ========================= =========================
+check                                      release 1.3               release 1.4
+========================================== ========================= =========================
+bench runs passed                          11 of 11                  12 of 12
+``apb_phases`` parts passed                1 of 6 (back_to_back)     6 of 6
+lines covered                              99.70%                    99.70% (991 of 994)
+branches covered                           99.13%                    99.14% (347 of 350)
+drawn mutants caught, all modules          29 of 30                  29 of 30
+drawn mutants caught, control logic        19 of 20                  19 of 20
+bridge mutants of ``tests/apb/mutants.sh`` does not apply            7 of 7 killed
+========================================== ========================= =========================
+
+The bench figures come from ``signoff run signoff/moco.toml --only
+lock,design,bench --out build/signoff/apb-bench``, coverage and the drawn
+mutants from ``signoff run signoff/moco.toml --only coverage,mutants -j 4
+--out build/signoff/apb-function``. Four of the drawn mutants were in the
+bridge, and the ``apb_phases`` run caught each of them. The two survivors
+are the bank and memory test mutants that the table above lists as
+surviving. The release 1.3 column of ``apb_phases`` is
+the bench of release 1.4 built with release 1.3's bridge. There, every part
+but back_to_back fails, and back_to_back passes because it guards the path
+of release 1.4 that opens a request in an access phase.
+
+In ``apb_phases`` the accesses with a one-cycle setup phase took 5 to 7
+apb_clk cycles (5 to 8 with other seeds), and the first transfer after an
+abandoned access took 10 at most, against the limit of 16. With
+``+seed`` and ``+verilator+seed`` from 2 to 23, the runs ``apb_phases``,
+``reset_apb``, ``apb`` and ``reset_min`` passed for every seed tried (17
+seeds for the first two and ``reset_min``, 7 for ``apb``).
+
+Before that, ``reset_min`` failed with ``+seed`` 2, 3, 5 and 23 (in_ready or
+out_valid high during a core reset), on release 1.3's testbench and RTL as
+well. The core reset sweep then placed the assertion exactly on a falling
+edge of core_clk, where the port check ran in the same time step as the
+assertion and saw in_ready before the asynchronous clear had reached it. The
+sweep now moves such an assertion to 0.52 of the period.
+
 Not covered
 ~~~~~~~~~~~
 
@@ -518,5 +629,9 @@ Not covered
   bist_done.
 - The length of an APB access that a reset, a stopped core_clk or test_mode
   meets or closely precedes. Only the 200-cycle limit applies there.
+- An access phase without its setup phase after an abandoned access or just
+  after apb_rst_n, which the bridge takes as a transfer. Only the case after
+  an answered transfer is driven (part no_setup).
+- A transfer abandoned while the core is in reset.
 - The one-lane build beyond the workload run. ``tests/lanes/run.sh`` runs only
   that one, and the other runs were started by hand.

@@ -38,7 +38,7 @@ endef
 # sign-off's alone
 FLOW_SDC = $(addprefix $(FLOW_DIR)/constraints/,flow.sdc core_clk.sdc apb_clk.sdc test_clk.sdc environment.sdc \
   link_ports.sdc apb_ports.sdc bist_ports.sdc scan_ports.sdc reset_ports.sdc bist_request.sdc)
-$(eval $(call stamp_rule,synth,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)) $(FLOW_SDC) /opt/signoff/sdc.tcl,\
+$(eval $(call stamp_rule,synth,$(VERILOG_FILES) $(FLOW_SDC) /opt/signoff/sdc.tcl,\
   DESIGN_NAME PLATFORM LIB_FILES VERILOG_TOP_PARAMS SYNTH_HDL_FRONTEND ABC_AREA ABC_CLOCK_PERIOD_IN_PS SYNTH_ARGS REMOVE_ABC_BUFFERS))
 $(eval $(call stamp_rule,floorplan,$(addprefix $(FLOW_DIR)/,floorplan/floorplan.py floorplan/outline.py \
   scripts/scan_replace.tcl scripts/tracks.tcl scripts/layers.tcl scripts/pdn.tcl scripts/supply_pins.tcl scripts/spare_cells.tcl),\

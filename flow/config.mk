@@ -36,7 +36,9 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Sources and constraints
 export LANES ?= 2
-export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+# RTL_DIR=flow/base/rtl builds the base layers of release 1.3 from its own RTL
+export RTL_DIR ?= $(PROJECT_DIR)/rtl
+export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
 export VERILOG_TOP_PARAMS = LANES $(LANES)
 export SDC_FILE ?= $(FLOW_DIR)/constraints/flow.sdc
 

@@ -59,6 +59,97 @@ ended when the work stopped at 03:42 (after 3 hours 15 minutes and 5 hours
 34 minutes), so deep mode was no quicker here than flat. The deck reports
 its rules only at its end.
 
+Layers read by each deck
+------------------------
+
+The sign-off command cuts each extra deck out of the kit's whole deck
+(``libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc`` in the PDK)
+and keeps only the layer definitions (``source.polygons("8/0")``,
+``source.labels("63/0")``) and derived layers that its own rules need. The
+table gives the GDS layers that each deck reads. They were traced in the six
+scripts of the release 1.3 run (``extra0.drc`` to ``extra5.drc`` in the
+run's ``drc`` folder), from the output of every rule back through the derived
+layers to the layer definitions, and every rule was traced again in the kit's
+deck with the same result. Each deck reads every layer that it defines, so
+none defines a layer that it leaves unused. The run kept the deck's filler,
+latch-up and recommended rules on, so no rule was skipped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Deck
+     - Rules
+     - Layers read
+   * - extra0
+     - 179 rules: NW, PWB, NBL, NBLB, Act, AFil, TGO, Gat, GFil, pSD, nSDB,
+       EXTB, Sal, Cnt, CntB, npnG2, npn13G2, npn13G2L, npn13G2V, Rsil, Rppd,
+       Rhi, nmosi, Sdiod, Pad, Padc, Seal, MIM, LBE
+     - 49: Activ 1/0, Activ.mask 1/20, Activ.filler 1/22, BiWind 3/0,
+       GatPoly 5/0, GatPoly.filler 5/22, Cont 6/0, nSD 7/0, nSD.block 7/21,
+       **Metal1 8/0**, Passiv 9/0, **Metal2 10/0**, **Metal2.pin 10/2**,
+       BasPoly 13/0, pSD 14/0, DigiBnd 16/0, **Via1 19/0**, RES 24/0,
+       SRAM 25/0, TRANS 26/0, SalBlock 28/0, **Via2 29/0**, **Metal3 30/0**,
+       NWell 31/0, nBuLay 32/0, nBuLay.block 32/21, EmWind 33/0, MIM 36/0,
+       EdgeSeal 39/0, dfpad 41/0, dfpad.pillar 41/35, ThickGateOx 44/0,
+       PWell.block 46/21, **Via3 49/0**, **Metal4 50/0**, TEXT 63/0,
+       **Via4 66/0**, **Metal5 67/0**, Recog 99/0, Recog.esd 99/30,
+       Recog.diode 99/31, EXTBlock 111/0, TopVia1 125/0, TopMetal1 126/0,
+       PolyRes 128/0, Vmim 129/0, TopVia2 133/0, TopMetal2 134/0, LBE 157/0
+   * - extra1
+     - LU.a
+     - 16: Activ 1/0, GatPoly 5/0, Cont 6/0, nSD 7/0, nSD.block 7/21,
+       **Metal2.pin 10/2**, pSD 14/0, TRANS 26/0, SalBlock 28/0, NWell 31/0,
+       nBuLay 32/0, ThickGateOx 44/0, PWell.block 46/21, TEXT 63/0,
+       Recog.esd 99/30, Recog.diode 99/31
+   * - extra2
+     - LU.d
+     - 10: Activ 1/0, GatPoly 5/0, Cont 6/0, nSD 7/0, nSD.block 7/21,
+       pSD 14/0, NWell 31/0, PWell.block 46/21, TEXT 63/0, Recog.esd 99/30
+   * - extra3
+     - LU.d1
+     - 19: Activ 1/0, GatPoly 5/0, Cont 6/0, nSD 7/0, nSD.block 7/21,
+       pSD 14/0, TRANS 26/0, SalBlock 28/0, NWell 31/0, nBuLay 32/0,
+       MIM 36/0, ThickGateOx 44/0, PWell.block 46/21, TEXT 63/0,
+       **Metal5 67/0**, Recog.esd 99/30, Recog.diode 99/31, TopMetal1 126/0,
+       Vmim 129/0
+   * - extra4
+     - LU.c, LU.c1
+     - 8: Activ 1/0, GatPoly 5/0, Cont 6/0, nSD 7/0, nSD.block 7/21,
+       pSD 14/0, NWell 31/0, PWell.block 46/21
+   * - extra5
+     - 88 rules: M1 to M5 (c, c1, d), M1Fil to M5Fil, V1 to V4 (b1, c1),
+       TM1Fil, TM2Fil, Slt
+     - 37: Cont 6/0, **Metal1 8/0**, Metal1.filler 8/22, Metal1.slit 8/24,
+       Passiv 9/0, **Metal2 10/0**, Metal2.filler 10/22, Metal2.slit 10/24,
+       **Via1 19/0**, SRAM 25/0, TRANS 26/0, **Via2 29/0**, **Metal3 30/0**,
+       Metal3.filler 30/22, Metal3.slit 30/24, MIM 36/0, EdgeSeal 39/0,
+       dfpad 41/0, dfpad.pillar 41/35, dfpad.sbump 41/36, **Via3 49/0**,
+       **Metal4 50/0**, Metal4.filler 50/22, Metal4.slit 50/24,
+       **Via4 66/0**, **Metal5 67/0**, Metal5.filler 67/22,
+       Metal5.slit 67/24, Recog 99/0, TopVia1 125/0, TopMetal1 126/0,
+       TopMetal1.filler 126/22, TopMetal1.slit 126/24, TopVia2 133/0,
+       TopMetal2 134/0, TopMetal2.filler 134/22, TopMetal2.slit 134/24
+
+Metal1 to Metal5, Via1 to Via4 and Metal2.pin are in bold. extra0 and
+extra5 read all nine drawing layers, and extra3 reads Metal5. The only pin datatype
+that any deck reads is Metal2.pin (10/2), in extra0 and extra1, and no deck
+reads a text datatype of a metal (such as 8/25). extra2 (LU.d) and extra4
+(LU.c, LU.c1) read no metal or via layer at all. When you compare two
+layouts layer by layer, a deck needs a new run only where a layer that it
+reads differs, so a change confined to the metal and via layers leaves the
+results of extra2 and extra4 as they are.
+
+extra1 and extra3 read metal only to recognize devices. LU.a reads
+Metal2.pin only where it overlaps TRANS (the emitter pin of an npn), and
+LU.d1 reads Metal5, TopMetal1 and Vmim only to pick the MIM shapes that they
+touch (an RF MIM capacitor and its tie). Release 1.3's ``checked.gds`` from the same run has no
+TRANS (26/0) or MIM (36/0) shape, counted per layer with KLayout's Python
+module, so as long as the layout has none, a metal change cannot move these
+two results either. extra0 reads Metal1 directly in Cnt.h and CntB.h (Cont
+and ContBar covered by Metal1), and extra5 holds the metal and via rules
+themselves, so both must run again after any change of metal.
+
 How the earlier runs were made
 ------------------------------
 

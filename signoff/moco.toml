@@ -1,16 +1,29 @@
 # Ilhabela-MOCO sign-off configuration
 
-include = "signoff/moco.limits.toml"
+include = ["signoff/moco.limits.toml", "signoff/$rules.toml"]
 design = "design.json"
 
 # The flow variant whose results are judged: signoff run ... -D variant=NAME
 [vars]
 variant = "base"
 
+# The rule decks: main_rules, or extra_rules for the kit's extra rules
+rules = "main_rules"
+
+# The routed base of a metal-only change: -D base=NAME
+base = "base13"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/moco/$variant/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/moco/$variant/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/moco/$variant/6_final.gds"
+
+# Release 1.4 changes only wires and vias of release 1.3's layout, rebuilt
+# from release 1.3's RTL as variant base13
+[frozen]
+start = "build/flow/results/ihp-sg13g2/moco/$base/6_final.odb"
+keep = ["base_layers", "placement"]
+reason = "metal-only change: spare cells of the base joined by wires alone"
 
 # Modes, the main one first
 [[mode]]
@@ -75,18 +88,6 @@ scheme = "synchroniser"
 from = ["bist_en"]
 modes = ["bist"]
 reason = "outside pin, synchronized by moco_sync in moco_mbist"
-
-# The kit's extra rules are left out, as a release leaves them out over
-# 10,000 cells. Two of their five decks had not finished after 90 minutes on
-# this die; the other three found nothing (runs/full-2.rst).
-[decks]
-extra_rules = false
-
-# Inputs that the netlist does not read
-[[allow]]
-what = "unread_input"
-names = ["apb_penable"]
-reason = "the bridge opens a request on PSEL in its idle state and follows the access phase by its own state, which a compliant master's PENABLE always matches"
 
 # Scan
 [[inserted]]

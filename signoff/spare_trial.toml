@@ -1,12 +1,5 @@
 # Ilhabela-MOCO spare cell trial
 
+# The frozen check of signoff/moco.toml holds the trial to its start:
+# -D base=NAME names the routed database that it starts from
 include = "signoff/moco.toml"
-
-# The routed database that the trial starts from: -D base=NAME
-[vars]
-base = "c6"
-
-[frozen]
-start = "build/flow/results/ihp-sg13g2/moco/$base/6_final.odb"
-keep = ["base_layers", "placement"]
-reason = "metal-only trial: a spare buffer joined into a live net by its wires alone"

@@ -4,8 +4,9 @@
 # other routed net as special wiring with its own shapes, routes the changed
 # nets alone and writes their wires for flow/eco/wire_transfer.tcl to load
 # into the trial's database. The detailed router, given a routed database,
-# reroutes about 85 clock nets that it reads as too close to the rails
-# (runs/spare-cells.rst); as special wiring they are obstacles that it keeps.
+# reroutes about 90 clock nets whose tapered pin pads it reads back under
+# their double-spacing rule (runs/clock-spacing.rst); as special wiring they
+# are obstacles that it keeps.
 #
 # A held net that the router finds too close to a new wire is not moved here:
 # its name goes to SPARE_ROUTE_CONFLICTS and the run stops, and the caller
@@ -111,6 +112,12 @@ if {[llength $open] > 0} {
 
 source $::env(FASTROUTE_TCL)
 global_route -congestion_report_file $::env(SPARE_ROUTE_REPORTS)/spare_route_congestion.rpt -verbose
+
+# Hop a long wire up a layer before the gate that it would charge, which
+# mends an antenna by wires alone
+if {[info exists ::env(SPARE_ROUTE_JUMPERS)] && $::env(SPARE_ROUTE_JUMPERS)} {
+  repair_antennas -jumper_only
+}
 set drc_report $::env(SPARE_ROUTE_REPORTS)/spare_route_drc.rpt
 set arguments {}
 if {[info exists ::env(OR_SEED)] && $::env(OR_SEED) ne ""} {

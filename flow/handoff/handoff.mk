@@ -88,7 +88,9 @@ $(HANDOFF_DIR)/scan_chains.txt: $(HANDOFF_RESULTS)/scan_chains.txt $(HANDOFF_DIR
 # spare cells, checked against the floorplan's
 $(HANDOFF_DIR)/moco_spare_cells.txt: $(HANDOFF_ODB) $(HANDOFF_RESULTS)/2_floorplan.odb $(HANDOFF_SCRIPTS)/spare_cells.py flow/config.mk | $(HANDOFF_WORK)
 	openroad -python -no_init -exit $(HANDOFF_SCRIPTS)/spare_cells.py $(HANDOFF_ODB) $(HANDOFF_RESULTS)/2_floorplan.odb $@ \
-	  --reach $$(sed -n 's/^export SPARE_REACH_UM = //p' flow/config.mk) > $(HANDOFF_WORK)/spare_cells.log 2>&1 \
+	  --reach $$(sed -n 's/^export SPARE_REACH_UM = //p' flow/config.mk) \
+	  $$(if [ -f $(HANDOFF_RESULTS)/spares_used.txt ]; then for name in $$(cat $(HANDOFF_RESULTS)/spares_used.txt); do echo --used $$name; done; fi) \
+	  > $(HANDOFF_WORK)/spare_cells.log 2>&1 \
 	  || { grep '^spare_cells:' $(HANDOFF_WORK)/spare_cells.log; tail -5 $(HANDOFF_WORK)/spare_cells.log; exit 1; }
 	grep '^spare_cells:' $(HANDOFF_WORK)/spare_cells.log
 

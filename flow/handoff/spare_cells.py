@@ -142,10 +142,11 @@ for name, inst in sorted(final_spares.items()):
         elif iterm.isOutputSignal() and is_tie:
             if net is None:
                 continue
+            # a taken spare may keep an input on its own cluster's tie, where
+            # it stands in for a smaller cell (an o21ai as a nor2)
             for load in net.getITerms():
                 other = SPARE_NAME.match(load.getInst().getName())
-                if load.isInputSignal() and (other is None or other.group(1) != match.group(1)
-                                             or load.getInst().getName() in used):
+                if load.isInputSignal() and (other is None or other.group(1) != match.group(1)):
                     problems.append("%s drives %s/%s" % (pin, load.getInst().getName(), load.getMTerm().getName()))
             if net.getBTerms():
                 problems.append("%s drives a port" % pin)

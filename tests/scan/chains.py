@@ -271,15 +271,25 @@ def trace_clock(netlist, name, inputs, stop_at_port):
     return None, gates, inversions, "clock path too deep"
 
 
+def taken(netlist, name):
+    """A spare register that a metal change joined to a clock"""
+    source, _ = netlist.trace_back(netlist.net(name, "CLK"))
+    return source is not None and source[0] != "port" and not TIE.match(netlist.master(source[0]))
+
+
 def trace_chains(netlist):
     errors = []
-    flops = sorted(name for name, (master, _) in netlist.cells.items() if SCAN_FLOP.match(master) and not SPARE.match(name))
+    flops = sorted(name for name, (master, _) in netlist.cells.items()
+                   if SCAN_FLOP.match(master) and not (SPARE.match(name) and not taken(netlist, name)))
     plain = sorted(name for name, (master, _) in netlist.cells.items() if FLOP.match(master) and not SCAN_FLOP.match(master))
+    for name in flops:
+        if SPARE.match(name):
+            print(f"chains: spare register {name} is taken by a metal change and joins the chains")
 
-    # hold every spare register and clock gate tied, so that none shifts or
-    # captures
+    # hold every other spare register and clock gate tied, so that none
+    # shifts or captures
     for name, (master, pins) in netlist.cells.items():
-        if not SPARE.match(name) or not (SCAN_FLOP.match(master) or CLOCK_GATE.match(master)):
+        if not SPARE.match(name) or not (SCAN_FLOP.match(master) or CLOCK_GATE.match(master)) or name in flops:
             continue
         for pin in ("CLK", "SCE"):
             source, _ = netlist.trace_back(netlist.net(name, pin))

@@ -1,0 +1,114 @@
+// APB slave bridge
+
+module moco_apb_bridge (
+  input  logic        pclk,
+  input  logic        preset_n,
+  input  logic        psel,
+  input  logic        penable,
+  input  logic        pwrite,
+  input  logic [11:0] paddr,
+  input  logic [31:0] pwdata,
+  output logic [31:0] prdata,
+  output logic        pready,
+  output logic        pslverr,
+  output logic        req,
+  output logic        req_write,
+  output logic [11:0] req_addr,
+  output logic [31:0] req_wdata,
+  input  logic        ack_async,
+  input  logic [31:0] ack_rdata,
+  input  logic        ack_slverr
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    ISSUE,
+    SETTLE,
+    WAIT,
+    DONE
+  } state_t;
+
+  state_t state_q;
+  state_t state_d;
+  logic   ack_sync;
+  logic   start;
+  logic   finish;
+
+  // synchronize acknowledge
+  moco_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_ack_sync (
+    .clock   (pclk),
+    .reset_n (preset_n),
+    .d       (ack_async),
+    .q       (ack_sync)
+  );
+
+  // Open a request in the setup phase, where paddr, pwrite and pwdata are
+  // already valid, and only once the previous acknowledge has fallen.
+  assign start = (state_q == IDLE) && psel && !ack_sync;
+  assign finish = (state_q == WAIT) && ack_sync;
+
+  // Count only acknowledge samples taken after req rose. A core reset can
+  // make the core serve again an access whose acknowledge was already seen
+  // here. That repeated acknowledge falls within three core_clk cycles
+  // (25 ns) of the old req falling, and the first sample counted for the
+  // next access is taken at least three apb_clk cycles (60 ns) after it.
+  always_comb begin
+    state_d = state_q;
+    unique case (state_q)
+      IDLE:    if (start) state_d = ISSUE;
+      ISSUE:   state_d = SETTLE;
+      SETTLE:  state_d = WAIT;
+      WAIT:    if (finish) state_d = DONE;
+      DONE:    state_d = IDLE;
+      default: state_d = IDLE;
+    endcase
+  end
+
+  always_ff @(posedge pclk or negedge preset_n) begin
+    if (!preset_n) begin
+      state_q <= IDLE;
+    end else begin
+      state_q <= state_d;
+    end
+  end
+
+  // hold req until the answer is taken
+  always_ff @(posedge pclk or negedge preset_n) begin
+    if (!preset_n) begin
+      req <= 1'b0;
+    end else if (start) begin
+      req <= 1'b1;
+    end else if (finish) begin
+      req <= 1'b0;
+    end
+  end
+
+  // Load the held request only at the start of an access. These registers
+  // have no reset, so an APB reset leaves a request seen by the core intact.
+  // They hold by feedback rather than through a clock gate because this unit
+  // has no scan enable for the gate's test input.
+  always_ff @(posedge pclk) begin
+    if (start) begin
+      req_write <= pwrite;
+      req_addr  <= paddr;
+      req_wdata <= pwdata;
+    end
+  end
+
+  // Capture the core's held answer in the cycle after ack_sync is seen.
+  // prdata and pslverr are zero outside the ready cycle.
+  always_ff @(posedge pclk or negedge preset_n) begin
+    if (!preset_n) begin
+      pready  <= 1'b0;
+      pslverr <= 1'b0;
+      prdata  <= '0;
+    end else begin
+      pready  <= finish;
+      pslverr <= finish && ack_slverr;
+      prdata  <= finish ? ack_rdata : '0;
+    end
+  end
+
+endmodule

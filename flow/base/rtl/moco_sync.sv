@@ -1,0 +1,27 @@
+// Two-stage synchronizer
+
+module moco_sync #(
+  parameter bit RESET_VALUE = 1'b0
+) (
+  input  logic clock,
+  input  logic reset_n,
+  input  logic d,
+  output logic q
+);
+
+  logic stage1_q;
+  logic stage2_q;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      stage1_q <= RESET_VALUE;
+      stage2_q <= RESET_VALUE;
+    end else begin
+      stage1_q <= d;
+      stage2_q <= stage1_q;
+    end
+  end
+
+  assign q = stage2_q;
+
+endmodule

@@ -218,9 +218,12 @@ routed database, it reads about 200 Metal1 spacing faults between clock nets,
 which have a double-spacing rule, and the supply rails, and clears them in its
 fourth pass by rerouting those clock nets (closing run 6's trial: 95 nets
 changed, 85 of them clock nets). The flow's ECO stage meets the same faults.
-The sign-off DRC of every final layout passed, so these look like faults of
-the router's reading alone, but that was not shown. The trial was therefore
-changed after release 1.3 to hold every other net's wires (next section).
+The sign-off DRC of every final layout passed, so these looked like faults
+of the router's reading alone; the run record *Clock-net spacing read by the
+router* later showed that they are (each lies between a tapered Via1 pad at a
+clock cell's output and that cell's own supply finger, at no less than the
+kit's spacing). The trial was changed after release 1.3 to hold every other
+net's wires (next section).
 
 Trial with the other wires held
 -------------------------------

@@ -174,12 +174,16 @@ for name, inst in sorted(final_spares.items()):
 report("dont_touch", not problems, listed(problems) if problems else
        "on every gate, tie cell and tie net, on no register or clock gate")
 
-# Find the cluster centres and the farthest logic cell. Fill cells and
-# antenna diodes are left out, since no change takes a spare for them.
+# Find the centres of the free spares of each cluster and the farthest logic
+# cell from them. Tie cells and the spares that a metal change took are left
+# out, and so are fill cells and antenna diodes, since no change takes a
+# spare for them.
 centres = {}
 for cluster, members in clusters.items():
-    points = [centre(inst.getBBox()) for inst in members]
-    centres[cluster] = (sum(x for x, y in points) / len(points), sum(y for x, y in points) / len(points))
+    points = [centre(inst.getBBox()) for inst in members
+              if inst.getName() not in used and inst.getMaster().getName() not in TIE_MASTERS]
+    if points:
+        centres[cluster] = (sum(x for x, y in points) / len(points), sum(y for x, y in points) / len(points))
 farthest = (0.0, None, None)
 counted = 0
 if centres:
@@ -193,7 +197,7 @@ if centres:
             farthest = (distance, inst.getName(), cluster)
 distance = farthest[0] / dbu
 report("reach", bool(centres) and counted > 0 and distance <= reach_limit,
-       "farthest of %d cells %.1f um from a cluster centre (%s, nearest %s), limit %.0f um" %
+       "farthest of %d cells %.1f um from the free spares of a cluster (%s, nearest %s), limit %.0f um" %
        (counted, distance, farthest[1], farthest[2], reach_limit))
 
 if failures:
@@ -209,11 +213,11 @@ with open(arguments.output, "w") as output:
     output.write("# %d clusters, %d cells. Every input of a free spare is tied within its\n" %
                  (len(clusters), len(final_spares)))
     output.write("# cluster and every gate output is open. Every other logic cell lies within\n")
-    output.write("# %.1f um of a cluster centre (limit %.0f um). Places are lower-left corners\n" % (distance, reach_limit))
-    output.write("# in um.\n")
+    output.write("# %.1f um of the centre of a cluster's free spares (limit %.0f um). Places\n" % (distance, reach_limit))
+    output.write("# are lower-left corners in um.\n")
     if used:
         output.write("# Taken by a metal change: %s\n" % " ".join(sorted(used)))
-    output.write("#\n# cluster centre_x centre_y\n")
+    output.write("#\n# cluster free_centre_x free_centre_y\n")
     for cluster in sorted(centres):
         cx, cy = centres[cluster]
         output.write("cluster %s %.3f %.3f\n" % (cluster, cx / dbu, cy / dbu))

@@ -7,13 +7,42 @@ you how to connect, power, time, program and test it. The ports and registers
 are given in the interface specification, and the function in the block
 specification.
 
-The block is signed off. Every figure on this page comes from closing run 7
-(variant c7), whose sign-off run ended in SIGNOFF PASS with 29 checks, and
-from the hand-off views built from its database and read back (run record
-*Spare cells and closing run 6*). Release 1.3 was built by ``make release``
-from a clean checkout of commit 1b48480 (run record *Release 1.3*). Take the
-views from the release build. The items that remain open for you are listed
-at the end.
+The block is signed off. Release 1.4 was built by ``make release`` from a
+clean checkout of commit 414d8e4 (run record *Release 1.4*). It is release
+1.3's layout with one change in metal alone: the APB bridge now reads PENABLE
+(see Software and Changed masks). Unless a figure names another run, it comes
+from closing run 7 (variant c7), whose sign-off run ended in SIGNOFF PASS with
+29 checks, and from the hand-off views built from its database and read back
+(run record *Spare cells and closing run 6*). Release 1.4 has the same cells
+in the same places, and its sign-off figures are given beside closing run 7's
+in the run record *Release 1.4*. Take the views from the release build. The items that
+remain open for you are listed at the end.
+
+Changed masks
+-------------
+
+Release 1.4 keeps release 1.3's base layers and placement, which sign-off's
+frozen check holds to release 1.3's database. A layer-by-layer comparison of
+the two GDS files (``flow/eco/mask_diff.py``, run by ``make release``) finds
+nine layers changed, all of them metal and via:
+
+================ ======== ==================================================
+layer            GDS      what changed
+================ ======== ==================================================
+Metal1           8/0      Via1 landing pads only, no Metal1 wire
+Via1             19/0     new and removed Via1 cuts
+Metal2           10/0     wires
+Via2             29/0     cuts
+Metal3           30/0     wires
+Via3             49/0     cuts
+Metal4           50/0     wires
+Via4             66/0     cuts
+Metal5           67/0     wires
+================ ======== ==================================================
+
+The other 26 layers of the file are equal, the pin and text layers
+included. A chip that already has release 1.3's masks needs these nine
+again, and no front-end mask.
 
 Views
 -----
@@ -291,6 +320,15 @@ flat.
 Software
 --------
 
+From release 1.4 the bridge reads PENABLE. It opens a request in the setup
+phase and raises PREADY only in the access phase of the transfer that it
+answers, so a setup phase of any length is taken once. A transfer that the
+master abandons (PSEL falls before PREADY, as in a master reset) is still
+carried out at the core and its answer is dropped, so an abandoned write
+lands. The normal access still takes 5 to 8 apb_clk cycles. The interface
+specification gives the length after a long setup phase or an abandoned
+access, and what happens to an access phase without a setup phase.
+
 Program WINDOW, THRESHOLD, GAIN and LOCK_TOL before traffic starts, or at any
 time later. Each TDM cycle uses the values in force when its first beat is
 accepted. Read PHASE and STATUS after each cycle to follow the loop, and
@@ -377,7 +415,9 @@ are dont_touch in the database, so clear dont_touch on the cell and the tie
 net that a change takes. To use a spare, disconnect its inputs from the tie
 net, connect them and its output to the nets of the change, and route only the
 touched nets. Given the routed database, OpenROAD's detailed router also
-reroutes about 85 clock nets that it reads as too close to the rails, so
+reroutes about 90 clock nets whose tapered pin pads it reads back under their
+double-spacing rule (faults of its reading, not of the layout: run record
+*Clock-net spacing read by the router*), so
 ``make spare-trial`` routes the touched nets in a scratch session in which
 every other net is special wiring, releases only a neighbour that blocks
 them, and loads the new wires back (``flow/eco/spare_route.tcl``,
@@ -387,6 +427,13 @@ sign-off's frozen check with the base layers and placement held, and every
 other sign-off check on the changed database (run record *Spare cells and
 closing run 6*, section *Trial with the other wires held*). A register
 that a change takes must be stitched into a chain if it is to be tested.
+
+Release 1.4 took 25 spares of clusters c05, c18 and c19 for its change
+(``flow/eco/penable_patch.json``): 22 gates, a buffer for each of apb_psel and
+apb_penable, and the register of c18, which is on scan chain 0. Some of them
+stand in for another type with an input left on their own cluster's tie net
+(an o21ai as a nor2, a nand2 as an inverter). ``moco_spare_cells.txt`` marks
+them ``used``, and its reach figure counts the 588 free spares alone.
 
 Open items
 ----------
@@ -400,7 +447,10 @@ Open items
 - Sign-off left out the kit's extra DRC rules, as a release run does in a
   design of over 10,000 cells. Run apart with the sign-off command, they
   found nothing on release 1.3's layout, the latch-up rules LU.c and LU.c1
-  included. The block carries no metal or Activ fill. The
+  included. On release 1.4's layout the decks that read its changed
+  metal and via layers ran again: the metal and via deck and LU.d1 found
+  nothing, and the front-end deck had not ended when this was written (record
+  *The kit's extra DRC rules*). The block carries no metal or Activ fill. The
   kit's density rules, run apart on closing run 1's GDS, fail on global
   Activ, Metal1 to Metal5 and TopMetal1 density and on the 800 um window
   coverage of Metal1 to Metal5, so you must fill the block's area at chip
@@ -417,5 +467,5 @@ Open items
   have run on the same database. ``make handoff`` refuses maps older than the
   database.
 - The figures on this page were measured on closing run 7 (variant c7),
-  and the release run's comparison with it is in the run record *Release
-  1.3*.
+  and the release runs' comparisons with it are in the run records *Release
+  1.3* and *Release 1.4*.

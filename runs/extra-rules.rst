@@ -150,6 +150,39 @@ two results either. extra0 reads Metal1 directly in Cnt.h and CntB.h (Cont
 and ContBar covered by Metal1), and extra5 holds the metal and via rules
 themselves, so both must run again after any change of metal.
 
+Release 1.4
+-----------
+
+Release 1.4 changes nine layers of release 1.3's GDS: Metal1 (Via1 pads only)
+to Metal5 and Via1 to Via4 (run record *PENABLE in metal alone*, section
+Changed masks). By the table above, extra0, extra3 and extra5 read a changed
+layer and must run again. extra1 reads Metal2 only through Metal2.pin (10/2),
+which did not change, and extra2 and extra4 read no metal or via layer, so
+these three keep release 1.3's result (0 markers).
+
+The sign-off command has one switch for all six decks, so the run below ran
+all of them. It read the GDS of run 6 of the change (variant p1, the patch on
+closing run 7's database). The release run's GDS was compared with it layer by
+layer and found equal (run record *Release 1.4*)::
+
+    make extra-rules VARIANT=p1 JOBS=4
+    = signoff run signoff/moco.toml -D rules=extra_rules --only drc -j 4 -D variant=p1 --out build/signoff/extra-rules-p1
+    (started 2026-12-25 11:23 UTC)
+
+====== ================== ========= =========================================
+deck   ended (UTC)        markers   note
+====== ================== ========= =========================================
+extra5 11:47, 417 s       0         metal and via rules, 0 of every rule
+extra3 11:50, 775 s       0         LU.d1
+extra1 11:40, 921 s       0         LU.a, not needed
+extra2 11:37, 735 s       0         LU.d, not needed
+extra0 not ended          none      front end, Seal, Pad, MIM and LBE, with metal; running
+extra4 not ended          none      LU.c and LU.c1, not needed
+====== ================== ========= =========================================
+
+extra0 had not ended when this was written; the deck writes its rules only at
+its end (it took 9,141 s on release 1.3).
+
 How the earlier runs were made
 ------------------------------
 

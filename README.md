@@ -10,38 +10,42 @@ single-port SRAM macros and two rotator lanes.
 
 ![Routed layout](doc/routed.png)
 
-Release 1.3 is commit 1b48480. `make release` from a clean checkout of that
-commit, in one piece at 8 threads (00:45 to 02:28 UTC), ran the flow to GDS,
-`signoff run signoff/moco.toml --release`, the project's own checks and `make
-handoff`, and ended in **SIGNOFF PASS** (29 checks, the record check
-included), with every own check passed and every hand-off view read back
-(runs/release-1.3.rst). Release 1.3 adds 36 clusters of spare cells to the
-base layers for later changes in metal alone, hand-off timing models with the
-sign-off's on-chip variation, and a spare cell list among the views
-(runs/spare-cells.rst). `signoff/pending` is empty. Release 1.2 (commit
-ff877c9, runs/release-1.2.rst) stays buildable from its commit.
+Release 1.4 is commit 414d8e4. It changes the APB bridge, which now reads
+PENABLE (doc/design_review.rst, DR-14), and it makes that change in metal
+alone on release 1.3's base layers. `make release` from a clean checkout
+rebuilds release 1.3's layout from release 1.3's own RTL (`flow/base/rtl`,
+with the stage checksums of release 1.3 but for the global route's, whose
+content was compared instead), derives the patch from the
+changed RTL, joins 24 spare gates and a spare register by their wires alone,
+and runs `signoff run signoff/moco.toml --release` with the frozen check on
+the base layers and the placement, the project's own checks and `make
+handoff` (runs/release-1.4.rst, runs/eco-penable.rst). Nine masks change:
+Metal1 to Metal5 and Via1 to Via4. `signoff/pending` is empty. Release 1.3
+(commit 1b48480, runs/release-1.3.rst) and release 1.2 (commit ff877c9)
+stay buildable from their commits.
 
 ## Targets and results
 
-Every figure comes from closing run 7 (variant c7, runs/spare-cells.rst),
-which the release run repeated (runs/release-1.3.rst), unless the run column
-names another.
+Every figure comes from run 6 of the metal-only change (variant p1 on closing
+run 7's database, runs/eco-penable.rst), which the release run repeated
+(runs/release-1.4.rst), unless the run column names another.
 
 | target | limit | result | run |
 |---|---|---|---|
 | throughput, cycles_per_beat x lanes | at most 4 | 2 x 2 = 4 | sign-off bench |
 | correction latency | at most 111 cycles | 61 (104 after a sink stall), 63 with one lane | sign-off bench, `make lanes` (full pass 3, same RTL) |
-| bench, coverage | all pass, 90% | 16 of 16 items, 99.70% lines, 99.13% branches | sign-off bench, coverage |
+| bench, coverage | all pass, 90% | 17 of 17 items (12 runs), 99.70% lines, 99.14% branches | sign-off bench, coverage |
+| APB phases | PREADY only in the access phase of the answered transfer | protocol check in every run; long setup, abandoned, back-to-back and no-setup transfers pass; 7 of 7 bridge mutants killed | `+test=apb_phases`, `make apb-mutants` |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off mutants |
-| gate-level bench | all pass | 22 of 22 on both netlists | sign-off gatesim |
-| cells | about 32,000 logic cells | 32,622 logic, 41,671 synthesized, 44,950 placed with 612 spares | sign-off size, `flow/checks/utilization.tcl` |
+| gate-level bench | all pass | 24 of 24 on both netlists | sign-off gatesim |
+| cells | about 32,000 logic cells | 32,770 logic, 41,760 synthesized from the changed RTL; 44,950 placed with 612 spares, 25 of them taken | sign-off size, `flow/checks/utilization.tcl` |
 | outline | die at most 3,250,000 um2 | 3,804.00 x 854.28 um, 3,249,681 um2 | sign-off goals |
 | utilization | 53% | 52.16% of 3,796.32 x 846.72 um | `flow/checks/utilization.tcl` |
-| spare cells | every cell within about 200 um of a cluster | 36 clusters of 17, 612 cells, 7,838 um2; farthest cell 180.9 um | `flow/handoff/spare_cells.py` |
+| spare cells | every cell within about 200 um of a cluster | 36 clusters of 17, 612 cells, 7,838 um2; 588 free; farthest cell 181.7 um from a cluster's free spares | `flow/handoff/spare_cells.py` |
 | setup, slow corner, max RC | 0 ns | +0.257 ns | sign-off slack |
 | setup, typical and fast | 0 ns | +1.825 and +2.728 ns | sign-off slack |
-| hold, func, capture and bist | 0 ns | +0.059 ns (fast corner) | sign-off slack |
-| shift mode | 0 ns | setup +1.923 ns, hold +0.065 ns at a register | sign-off slack |
+| hold, func, capture and bist | 0 ns | +0.060 ns func and bist, +0.059 ns capture (fast corner) | sign-off slack |
+| shift mode | 0 ns | setup +1.921 ns, hold +0.065 ns at a register | sign-off slack |
 | slew, capacitance, fanout, port buffers | clean | clean | sign-off electrical |
 | skew within core_clk, each shift group | 0.6 ns | 0.415 ns (macros 0.282 ns), 0.179 to 0.253 ns | `flow/checks/skew.tcl` |
 | port registers against mean clock arrival | 0.5 ns | passed, port skew 0.135 ns (capture 0.226 ns) | sign-off clocks |
@@ -51,11 +55,11 @@ names another.
 | static IR drop, shift at 1.25 x power | at most 2% | 0.26% VDD, 0.27% VSS | `flow/checks/shift_ir.tcl`, maps in doc/ir |
 | static IR drop, workload at 1.25 x power | at most 2% | 0.44% VDD, 0.46% VSS | `flow/checks/shift_ir.tcl -mode func`, maps in doc/ir |
 | routing, antenna, LVS, DRC | clean | 0 router faults, passed, passed, 0 markers | sign-off |
-| scan chains | 8, within 5% | 8 x 538 to 540, shift and capture pass, 4,313 of 4,313 registers captured, spares on no chain | `tests/scan/run.sh` |
+| scan chains | 8, within 5% | 8 x 539 to 540, shift and capture pass, 4,314 of 4,314 registers captured, the taken spare register on chain 0, free spares on none | `tests/scan/run.sh` |
 | memory test | passes, fault found | passes, both injected faults found | `tests/mbist/run.sh` |
 | write bus | repeaters at each bank and on the trunks | passed | `flow/checks/write_bus.tcl` |
-| hand-off views | read back | every view read back; late and early models within 2.2 ps of the flat block with 5% OCV | `make handoff` |
-| metal-only change | base layers and placement kept | frozen check passed on a spare buffer joined into a live net, 4 nets rerouted; SIGNOFF PASS on the changed database (trial c7trial2 on closing run 7) | `make spare-trial` |
+| hand-off views | read back | every view read back; 396 port arcs of the models within 10 ps of the flat block, the late and early models with 5% OCV | `make handoff` |
+| metal-only change | base layers and placement kept | release 1.4: frozen check passed against the rebuilt release 1.3, 0 cells added, removed, resized or moved, 48 nets rerouted; masks Metal1 to Metal5 and Via1 to Via4 | `make release`, `flow/eco/mask_diff.py` |
 
 ## Documents
 
@@ -66,7 +70,7 @@ names another.
 | doc/integration.rst | views, supply, clocks, software, memory test and scan test |
 | doc/constraints.rst | the constraints of each mode and their budgets |
 | doc/verification.rst | reference model, bench cases, testbench runs, survivors |
-| doc/design_review.rst | the review table DR-1 to DR-13 |
+| doc/design_review.rst | the review table DR-1 to DR-14 |
 | runs/ | the run table and a record of each run that decided something |
 | signoff/pending | open sign-off items with their figures and causes (empty at release 1.2) |
 
@@ -90,15 +94,24 @@ global placement with its floorplan, scan and spare cell check
 (`flow/check_placed.py`), and `signoff run --early` on the placed database.
 It takes about 12 minutes.
 
-`make signoff` rebuilds the design from a clean checkout to GDS, runs
-`signoff run signoff/moco.toml` and then the project's own checks (`make
-checks`): utilization, hold buffer area, clock skew, the write-bus repeaters,
-the scan and memory-test simulations on the final netlist, and the static
-drop of the shift and functional workloads with their maps. `make release` runs the same with the
-release bars (`--release`) and then `make handoff`, which builds the views
-for chip integration into `build/handoff/VARIANT` and reads each one back
-(`tests/handoff/run.sh`). At 8 threads release 1.3 took 67 minutes for the
-flow, 13 for the sign-off run, 18 for the own checks and 6 for the views.
+`make release` builds release 1.4 from a clean checkout in one piece
+(`flow/eco/eco.mk`): release 1.3's layout from release 1.3's RTL in
+`flow/base/rtl` (variant base13, at the thread count of release 1.3), the
+changed RTL's netlist, the patch derived again and held to the committed
+`flow/eco/penable_patch.json`, the patch applied to a copy of the base's
+routed database with only the changed nets routed (at a pinned 4 threads),
+the final reports and GDS, and the layers on which the GDS differs from the
+base's. It then runs `signoff run signoff/moco.toml --release`, whose frozen
+check holds the base layers and placement to variant base13, the project's
+own checks (`make checks`: utilization, hold buffer area, clock skew, the
+write-bus repeaters, the scan and memory-test simulations on the final
+netlist, and the static drop of the shift and functional workloads with their
+maps) and `make handoff`, which builds the views for chip integration into
+`build/handoff/VARIANT` and reads each one back (`tests/handoff/run.sh`).
+At 8 threads release 1.4 took 72 minutes for the base, 9 for the patch, 15 for
+the sign-off run, 22 for the own checks and 7 for the views. `make signoff` still runs the whole flow from the RTL to GDS
+for a variant, with the sign-off run and the own checks, for a release that
+may change the base layers.
 `make spare-trial VARIANT=NAME` joins a spare buffer into a live net on a
 copy of that variant's routed database by its wires alone, routing the
 changed nets in a scratch session that holds every other wire
@@ -107,6 +120,12 @@ layers and placement held (`signoff/spare_trial.toml`);
 `make -f flow/eco/spare_trial.mk spare-trial-full SPARE_BASE=NAME` runs every
 sign-off check on the trial's database, and `make wire-transfer-test
 VARIANT=NAME` tests the transfer of the routed wires between sessions.
+`make -f flow/eco/eco.mk eco-test` runs the patch derivation on bad inputs and
+on the good ones (`tests/eco/derive_patch.sh`), `make apb-mutants` runs the
+bench against mutants of the bridge's phase qualification, and `make
+extra-rules VARIANT=NAME` runs the kit's extra DRC decks on a variant's GDS
+through the sign-off command (`-D rules=extra_rules`), which takes about five
+hours for the latch-up deck.
 
 Other targets: `make cases` regenerates the bench cases from the model,
 `make bench`, `make mutants`, `make lanes` (one-lane latency), and the flow's
@@ -126,7 +145,9 @@ gives the estimate's error at the registers (runs/clock-skew.rst).
 
 ## Status
 
-RTL freeze stands; no RTL change was made after it. The outline is fixed from
+RTL freeze stands. The one RTL change after it is release 1.4's APB bridge
+(doc/design_review.rst, DR-14), made in metal alone on release 1.3's base
+layers. The outline is fixed from
 the measured cell area, as derived in the specification's Floorplan section:
 core 3,796.32 x 846.72 um, die 3,804.00 x 854.28 um.
 
@@ -165,9 +186,14 @@ Open and weak points, none of them a sign-off item:
 - The kit's extra DRC rules are left out of sign-off, as a release leaves
   them out over 10,000 cells; a release run and the latch-up deck do not fit
   in one working session. What stands in is the sign-off command's own run of
-  them apart, on release 1.3's GDS: all six decks found nothing, LU.c and
-  LU.c1 included, the latch-up deck in 5 hours on one thread
-  (runs/extra-rules.rst). Releases 1.1 and 1.2 were not run.
+  them apart (`make extra-rules`): on release 1.3's GDS all six decks found
+  nothing, LU.c and LU.c1 included, the latch-up deck in 5 hours on one
+  thread. On release 1.4, whose change touches nine metal and via layers, the
+  decks that read those layers ran on its GDS: extra5 (metal and via rules)
+  and extra3 found nothing, and extra0 had not ended when this was written;
+  extra1, extra2 and the latch-up deck read no changed layer
+  (runs/extra-rules.rst). Releases 1.1 and 1.2 were not
+  run.
 - The hand-off GDS has no transistor-level comparison with `moco_supply.v`.
   `flow/handoff/lvs_netlist.py` writes a SPICE netlist from it for the kit's
   LVS deck; a first deep-mode run on release 1.3's `moco.gds` had not ended
@@ -176,13 +202,18 @@ Open and weak points, none of them a sign-off item:
 - The block carries no fill, so the kit's density rules, which sign-off does
   not run, fail on every metal layer and Activ. The fill of the block's area
   is left to the chip (doc/integration.rst).
-- The metal-only trial holds every other net as special wiring in a scratch
-  session and reroutes only the changed nets and a neighbour that blocks
-  them (4 nets on closing run 7's base, against 92 before). In the trial's
-  own session the detailed router reads about 200 Metal1 spacing faults
-  between clock nets and the rails on taking up a routed database, and would
-  reroute about 85 clock nets; whether those faults are real was not shown,
-  since the sign-off DRC of every final layout passed (runs/spare-cells.rst).
+- The detailed router reads about 200 Metal1 spacing faults between clock
+  nets and VDD or VSS whenever it takes up a routed database. They are not
+  real: every one lies between a tapered Via1 pad at a clock buffer's or
+  clock gate's output pin and that cell's own supply finger, 0.180 to 0.300
+  um apart against the kit's 0.18 um, and the router applies the clock
+  rule's 0.36 um to the pad because the taper mark is not read back
+  (runs/clock-spacing.rst). The metal-only change routes its nets with every
+  other wire held, so it leaves the clock nets alone.
+- Release 1.4 needs three gates of a third spare cluster, 458 um from the
+  bridge, as the patch does not fit the two nearest (runs/eco-penable.rst).
+  The patch reads the APB inputs through spare buffers of its own at the
+  ports.
 - The scan test's gate-opening loads drive in_valid high and out_ready low in
   capture. The capture values are predicted from the netlist's own D pins,
   so the logic itself is left to the equivalence check.

@@ -447,10 +447,9 @@ Open items
 - Sign-off left out the kit's extra DRC rules, as a release run does in a
   design of over 10,000 cells. Run apart with the sign-off command, they
   found nothing on release 1.3's layout, the latch-up rules LU.c and LU.c1
-  included. On release 1.4's layout the decks that read its changed
-  metal and via layers ran again: the metal and via deck and LU.d1 found
-  nothing, and the front-end deck had not ended when this was written (record
-  *The kit's extra DRC rules*). The block carries no metal or Activ fill. The
+  included. On release 1.4's layout the three decks that read its
+  changed metal and via layers ran again and found nothing; the other three
+  read none of them (record *The kit's extra DRC rules*). The block carries no metal or Activ fill. The
   kit's density rules, run apart on closing run 1's GDS, fail on global
   Activ, Metal1 to Metal5 and TopMetal1 density and on the 800 um window
   coverage of Metal1 to Metal5, so you must fill the block's area at chip

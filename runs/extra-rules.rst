@@ -176,12 +176,16 @@ extra5 11:47, 417 s       0         metal and via rules, 0 of every rule
 extra3 11:50, 775 s       0         LU.d1
 extra1 11:40, 921 s       0         LU.a, not needed
 extra2 11:37, 735 s       0         LU.d, not needed
-extra0 not ended          none      front end, Seal, Pad, MIM and LBE, with metal; running
-extra4 not ended          none      LU.c and LU.c1, not needed
+extra0 14:02, 9,457 s     0         front end, Seal, Pad, MIM and LBE, with metal
+extra4 not ended          none      LU.c and LU.c1, not needed; ended with the work
 ====== ================== ========= =========================================
 
-extra0 had not ended when this was written; the deck writes its rules only at
-its end (it took 9,141 s on release 1.3).
+Every deck that reads a changed layer found nothing: extra0 (``Number of DRC
+errors for maximum rule set: 0``, 9,457 s against 9,141 s on release 1.3),
+extra3 and extra5, whose 93 rule lines all read 0. The latch-up deck extra4
+reads none of the changed layers and keeps release 1.3's result; it was still
+running when the work stopped, so the run gave no verdict, and the table's
+results are read from each deck's own log.
 
 How the earlier runs were made
 ------------------------------

@@ -23,3 +23,4 @@ trial-2,e9abc1a,metal-only trial on closing run 7 (c7trial2): frozen and full si
 extra-rules-1.3,1b48480,kit extra DRC decks on the release 1.3 GDS (signoff --only drc with extra_rules),,,,,0 (LU.c and LU.c1 0),,extra-rules.rst
 eco-penable-p1,99a34b4,metal-only change on closing run 7 (p1): 25 spares joined; full sign-off with the frozen check (--record) own checks and hand-off,+0.257 (sign-off),0.0,+0.059 (capture) / +0.065 (shift),0,0,719878 std cells,eco-penable.rst
 release-1.4,414d8e4,make release from a clean checkout: base rebuilt from release 1.3's RTL; metal-only patch; sign-off (--release) with the frozen check; own checks and hand-off,+0.257 (sign-off),0.0,+0.059 (capture) / +0.065 (shift),0,0,719878 std cells,release-1.4.rst
+extra-rules-1.4,414d8e4,kit extra DRC decks on the changed layers of release 1.4 (GDS of p1; equal to the release's on every layer),,,,,0 (extra0 extra3 extra5),,extra-rules.rst

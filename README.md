@@ -189,10 +189,10 @@ Open and weak points, none of them a sign-off item:
   them apart (`make extra-rules`): on release 1.3's GDS all six decks found
   nothing, LU.c and LU.c1 included, the latch-up deck in 5 hours on one
   thread. On release 1.4, whose change touches nine metal and via layers, the
-  decks that read those layers ran on its GDS: extra5 (metal and via rules)
-  and extra3 found nothing, and extra0 had not ended when this was written;
-  extra1, extra2 and the latch-up deck read no changed layer
-  (runs/extra-rules.rst). Releases 1.1 and 1.2 were not
+  decks that read those layers ran on its GDS and found nothing: extra0
+  (front end with metal, 2.6 hours), extra3 and extra5 (metal and via rules).
+  extra1, extra2 and the latch-up deck read no changed layer and keep release
+  1.3's result (runs/extra-rules.rst). Releases 1.1 and 1.2 were not
   run.
 - The hand-off GDS has no transistor-level comparison with `moco_supply.v`.
   `flow/handoff/lvs_netlist.py` writes a SPICE netlist from it for the kit's

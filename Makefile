@@ -9,7 +9,7 @@ RESULTS = build/flow/results/ihp-sg13g2/moco/$(VARIANT)
 PLACED = $(RESULTS)/3_3_place_gp.odb
 FINAL = $(RESULTS)/6_final.odb
 
-.PHONY: cases model-test bench mutants apb-mutants lanes xcheck synth floorplan place cts route gds reports ci-flow early ci checks signoff release eco layer-rc correlate spare-trial wire-transfer-test
+.PHONY: cases model-test bench mutants apb-mutants lanes xcheck synth floorplan place cts route gds reports ci-flow early ci checks signoff release layer-rc correlate spare-trial wire-transfer-test equiv14
 
 # reference model and bench cases
 cases:
@@ -95,20 +95,33 @@ signoff:
 	$(MAKE) -k checks VARIANT=$(VARIANT) || status=1; \
 	exit $$status
 
-# Release 1.4: release 1.3's layout rebuilt from its own RTL, the metal-only
-# patch of the changed RTL on it, the sign-off run with the release bars and
-# the frozen check, the own checks, and the hand-off views
+# Release: the whole flow from the RTL, the sign-off run with the release
+# bars, equivalence with release 1.4's netlist, the own checks and the
+# hand-off views. Every step runs, and the target fails if any failed.
 release:
-	$(MAKE) -f flow/eco/eco.mk ECO_BASE_CORES=$(JOBS) ECO_VARIANT=$(VARIANT) eco
+	$(FLOW) gds
 	status=0; \
 	$(SIGNOFF) --release -D variant=$(VARIANT) --out build/signoff/full || status=1; \
+	$(MAKE) equiv14 VARIANT=$(VARIANT) || status=1; \
 	$(MAKE) -k checks VARIANT=$(VARIANT) || status=1; \
 	$(MAKE) -j 4 handoff VARIANT=$(VARIANT) || status=1; \
 	exit $$status
 
-# The base and the metal-only patch alone
-eco:
-	$(MAKE) -f flow/eco/eco.mk ECO_BASE_CORES=$(JOBS) ECO_VARIANT=$(VARIANT) eco
+# Equivalence of VARIANT's final netlist with the netlist of release 1.4's
+# RTL (flow/base/rtl), synthesized as variant r14. The run must end in SIGNOFF
+# PARTIAL with equiv passed.
+EQUIV14_OUT = build/signoff/equiv14-$(VARIANT)
+equiv14:
+	$(MAKE) -f flow/Makefile NUM_CORES=$(JOBS) FLOW_VARIANT=r14 RTL_DIR=$(CURDIR)/flow/base/rtl synth
+	@mkdir -p build/signoff
+	signoff run signoff/equiv14.toml --only equiv -j $(JOBS) -D variant=$(VARIANT) --out $(EQUIV14_OUT) 2>&1 | tee $(EQUIV14_OUT).log
+	@verdict=$$(tail -n 1 $(EQUIV14_OUT).log | cut -d ' ' -f 1-2); \
+	equiv=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["checks"]["equiv"]["status"])' \
+	  $(EQUIV14_OUT)/report.json 2>/dev/null || echo missing); \
+	if [ "$$verdict" != "SIGNOFF PARTIAL" ] || [ "$$equiv" != pass ]; then \
+	  echo "equiv14: FAIL for $(VARIANT), $$verdict with equiv $$equiv"; exit 1; fi; \
+	echo "equiv14: PASS for $(VARIANT), $$verdict with equiv passed"
+
 # Trial of a metal-only change: a spare buffer joined into a live net on a
 # copy of the routed database, and the frozen check against it
 spare-trial:

@@ -4,7 +4,8 @@ Design review
 The block plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second review of the plan followed and
 added DR-9 to DR-13. DR-14 is a fault of release 1.3's APB bridge, fixed in
-release 1.4. Each row gives the failing case, its severity, the fix and
+release 1.4. DR-15 to DR-19 are faults found in the plan of release 1.5's
+clock work before it began. Each row gives the failing case, its severity, the fix and
 the bench run or flow check that covers it. Bench runs are named by their
 ``+test=`` argument (see the verification guide, section Testbench).
 
@@ -152,3 +153,46 @@ the bench run or flow check that covers it. Bench runs are named by their
        abandon_sweep, back_to_back and no_setup, the PREADY phase check in
        every run, ``reset_apb`` and ``reset_min`` (a transfer under way when
        apb_rst_n rises), and ``tests/apb/mutants.sh``
+   * - DR-15
+     - A clock-tree trial judged for skew on the placement estimate is
+       chosen by the estimate's error: the estimate at the tree stage read
+       0.177 ns where the routed tree of the same run gave 0.411 ns.
+     - medium
+     - Trials are judged for power at the tree and global-route stages, with
+       the workload's activity on each database, and for skew and insertion
+       delay only on a detailed-routed extraction.
+     - runs/clock-power.rst, section Trials; ``flow/diagnose/clock_power.tcl``
+   * - DR-16
+     - A new clock gate that takes one term of a register's load enable
+       passes the bench, equiv and rtl, since all three read the new RTL.
+     - high
+     - The final netlist is also proved equivalent to the netlist
+       synthesized from release 1.4's RTL, with clock gates proved as
+       enables.
+     - ``make equiv14`` (``signoff/equiv14.toml``), seen to fail on release
+       1.3's layout
+   * - DR-17
+     - In capture the APB bridge's registers take core_clk through their own
+       multiplexer and branch, and no skew figure covered them, while
+       capture has the block's lowest hold.
+     - medium
+     - The skew check judges capture over every sink of core_clk against the
+       func limit.
+     - ``flow/checks/skew.tcl`` (capture), 0.447 ns on release 1.4
+   * - DR-18
+     - The routed-database ECO stops at its own margins of +0.25 and +0.065
+       ns and sign-off has read up to 6 ps lower, so bars at those figures
+       fail with no design change.
+     - medium
+     - The ECO's margins are +0.26 ns setup and +0.075 ns hold, 10 ps above
+       the bars.
+     - ``flow/config.mk`` (ECO_SETUP_SLACK_MARGIN, ECO_HOLD_SLACK_MARGIN)
+   * - DR-19
+     - Taking the frozen section out of the main configuration leaves the
+       spare trial's configuration, which only includes it, with nothing to
+       judge (N/A rather than PASS).
+     - medium
+     - The frozen section and the base variable are in the spare trial's
+       configuration.
+     - ``signoff/spare_trial.toml``; ``--only frozen`` passes on release
+       1.4's layout against base13 and is N/A from ``signoff/moco.toml``

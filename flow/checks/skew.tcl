@@ -6,7 +6,14 @@ exec env CHECK_ARGUMENTS="$(printf '%s\n' "$@")" openroad -exit -no_init -no_spl
 # Without a SPEF, a routed database is extracted and a placed one is
 # estimated from placement.
 
-set limit_ns 0.6
+# Release 1.5's targets
+set core_register_limit_ns 0.293
+set core_macro_limit_ns 0.282
+set shift_register_limit_ns 0.253
+
+# The specification's limit, which alone holds the shift clocks at the macros
+set shift_macro_limit_ns 0.6
+
 set checks [file dirname [file normalize [info script]]]
 set constraints [file join [file dirname $checks] constraints]
 set arguments [split [string trimright $::env(CHECK_ARGUMENTS) "\n"] "\n"]
@@ -23,11 +30,11 @@ foreach path [list $database $spef] {
 }
 
 # Run each mode in a session of its own, so that no constraint of one mode
-# stays in force in the other.
+# stays in force in the next.
 if {![info exists ::env(SKEW_MODE)]} {
   set start [clock seconds]
   set failed {}
-  foreach mode {func shift} {
+  foreach mode {func capture shift} {
     set ::env(SKEW_MODE) $mode
     if {[catch {exec openroad -exit -no_init -no_splash -threads 2 [info script] >@ stdout 2>@ stderr}]} {
       lappend failed $mode
@@ -38,13 +45,13 @@ if {![info exists ::env(SKEW_MODE)]} {
     puts "skew: FAIL in [join $failed {, }] ($seconds s)"
     exit 1
   }
-  puts "skew: PASS, every clock within $limit_ns ns ($seconds s)"
+  puts "skew: PASS in func, capture and shift ($seconds s)"
   exit 0
 }
 set mode $::env(SKEW_MODE)
 set failures {}
 
-# Report one figure against its limit
+# Report one figure against its limit, unrounded
 proc judge {name value limit unit} {
   global failures
   if {$value > $limit} {
@@ -53,15 +60,25 @@ proc judge {name value limit unit} {
   } else {
     set verdict pass
   }
-  puts [format "skew: %-44s %8.3f %s, limit %.3f %s  %s" $name $value $unit $limit $unit $verdict]
+  puts [format "skew: %-44s %8.4f %s, limit %.3f %s  %s" $name $value $unit $limit $unit $verdict]
 }
 
-# Latest arrival of the edge that a pin's register or macro takes
-proc arrival {pin falling} {
+# Latest arrival of the edge that a pin's register or macro takes, from
+# that edge at the clock's source
+proc latency {pin clock falling} {
+  global clock_edges
   if {$falling} {
-    return [get_property $pin arrival_max_fall]
+    set arrival [get_property $pin arrival_max_fall]
+  } else {
+    set arrival [get_property $pin arrival_max_rise]
   }
-  return [get_property $pin arrival_max_rise]
+
+  # Read the edges after an arrival: the timer gives a generated clock its
+  # waveform only when it times the design.
+  if {![info exists clock_edges($clock)]} {
+    set clock_edges($clock) [lmap time [[get_clocks $clock] waveform] {expr {$time * 1e9}}]
+  }
+  return [expr {$arrival - [lindex $clock_edges($clock) [expr {$falling ? 1 : 0}]]}]
 }
 
 # Spread of a list of {arrival pin} pairs
@@ -70,6 +87,38 @@ proc spread {sinks} {
   set earliest [lindex $sorted 0]
   set latest [lindex $sorted end]
   return [list [expr {[lindex $latest 0] - [lindex $earliest 0]}] $earliest $latest]
+}
+
+# Register and macro clock pins that a net's clock reaches through buffers,
+# inverters, clock gates and multiplexers
+proc clock_sinks {net} {
+  global seen
+  set sinks {}
+  set pending [list $net]
+  set visited([$net getName]) 1
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      # The database escapes the brackets that the timer's names hold plain.
+      set instance [$iterm getInst]
+      set name [string map {\\ {}} "[$instance getName]/[[$iterm getMTerm] getName]"]
+      if {[info exists seen($name)]} {
+        lappend sinks $name
+        continue
+      }
+      foreach output [$instance getITerms] {
+        set next [$output getNet]
+        if {[$output getIoType] eq "OUTPUT" && $next ne "NULL" && ![info exists visited([$next getName])]} {
+          set visited([$next getName]) 1
+          lappend pending $next
+        }
+      }
+    }
+  }
+  return $sinks
 }
 
 # Read the slow corner, the database and the mode's constraints
@@ -116,10 +165,10 @@ if {$spef ne ""} {
 }
 
 # Sort the clock pins of registers and macros by clock
-if {$mode eq "func"} {
-  set judged {core_clk}
-} else {
+if {$mode eq "shift"} {
   set judged {shift_clk0 shift_clk1 shift_clk2 shift_clk3}
+} else {
+  set judged {core_clk}
 }
 foreach clock [all_clocks] {
   set name [get_full_name $clock]
@@ -154,7 +203,7 @@ foreach pin $register_pins {
     continue
   }
   set clock [get_full_name [lindex $clocks 0]]
-  set value [arrival $pin [info exists falling($name)]]
+  set value [latency $pin $clock [info exists falling($name)]]
   if {[get_property [get_cells -of_objects $pin] is_memory]} {
     lappend macros($clock) [list $value $name]
   } else {
@@ -162,16 +211,16 @@ foreach pin $register_pins {
   }
 }
 
-# Every register has one clock. In func the shift clock divider alone
-# rests on the stopped test_clk, and the spare registers have their clock
-# pins tied low in every mode.
+# Every register has one clock. In func and capture the shift clock divider
+# alone rests on the stopped test_clk, and the spare registers have their
+# clock pins tied low in every mode.
 set stray {}
 foreach entry $unclocked {
   lassign $entry name count
   if {$count == 0 && [regexp {^spare_c[0-9]+_(dff|icg)[0-9]+/CLK$} $name]} {
     continue
   }
-  if {!($mode eq "func" && $count == 0 && [string match u_shift_clocks.* $name])} {
+  if {!($mode ne "shift" && $count == 0 && [string match u_shift_clocks.* $name])} {
     lappend stray $entry
   }
 }
@@ -188,17 +237,60 @@ foreach clock $judged {
     puts "skew: FAIL, no register takes $clock"
     continue
   }
-  foreach kind {registers macros} {
+  if {$clock eq "core_clk"} {
+    set limits [list registers $core_register_limit_ns macros $core_macro_limit_ns]
+  } else {
+    set limits [list registers $shift_register_limit_ns macros $shift_macro_limit_ns]
+  }
+  foreach {kind limit} $limits {
     set sinks [set ${kind}($clock)]
     if {[llength $sinks] == 0} {
       puts "skew: $clock reaches no $kind"
       continue
     }
     lassign [spread $sinks] value earliest latest
-    judge "$clock at [llength $sinks] [string trimright $kind s] clock pins" $value $limit_ns ns
-    set early [get_property [get_pins [lindex $earliest 1]] arrival_min_rise]
+    judge "$clock at [llength $sinks] [string trimright $kind s] clock pins" $value $limit ns
+    set early [expr {[get_property [get_pins [lindex $earliest 1]] arrival_min_rise] - [lindex $clock_edges($clock) 0]}]
     puts [format "skew:   earliest %.3f ns at %s (early arrival %.3f ns)" {*}$earliest $early]
     puts [format "skew:   latest   %.3f ns at %s" {*}$latest]
+  }
+
+  # Report the insertion delay at the registers
+  set total 0.0
+  foreach sink $registers($clock) {
+    set total [expr {$total + [lindex $sink 0]}]
+  }
+  lassign [spread $registers($clock)] value earliest latest
+  puts [format "skew: %s insertion delay in %s at the registers: earliest %.3f ns, mean %.3f ns, latest %.3f ns" \
+    $clock $mode [lindex $earliest 0] [expr {$total / [llength $registers($clock)]}] [lindex $latest 0]]
+}
+
+# Find the APB bridge's registers behind their own multiplexer, which must
+# all take core_clk in capture
+if {$mode eq "capture"} {
+  set apb_multiplexer [[ord::get_db_block] findInst u_apb_clock_mux.u_shift_mux]
+  if {$apb_multiplexer eq "NULL"} {
+    set behind {}
+  } else {
+    set behind [clock_sinks [[$apb_multiplexer findITerm X] getNet]]
+  }
+  foreach sink $registers(core_clk) {
+    set on_core([lindex $sink 1]) 1
+  }
+  set missing {}
+  foreach name $behind {
+    if {![info exists on_core($name)]} {
+      lappend missing $name
+    }
+  }
+  puts "skew: [llength $behind] register clock pins behind u_apb_clock_mux, all judged with core_clk above"
+  if {[llength $behind] == 0} {
+    lappend failures apb_multiplexer
+    puts "skew: FAIL, no register found behind u_apb_clock_mux"
+  }
+  judge "APB bridge clock pins without core_clk" [llength $missing] 0 pins
+  foreach name [lrange $missing 0 9] {
+    puts "skew:   $name"
   }
 }
 foreach clock [lsort [array names registers]] {
@@ -208,27 +300,34 @@ foreach clock [lsort [array names registers]] {
   }
 }
 
-# Latency of core_clk at the group multiplexers
-if {$mode eq "func"} {
+# Latency of core_clk at the group multiplexers, whose A1 input takes it in
+# capture
+if {$mode ne "shift"} {
+  set input [expr {$mode eq "func" ? "A0" : "A1"}]
   set multiplexers [get_cells -hierarchical *u_core_clock_mux.u_mode_mux]
   if {[llength $multiplexers] != 4} {
     lappend failures multiplexers
     puts "skew: FAIL, [llength $multiplexers] group multiplexers found, not 4"
   }
+  if {$mode eq "capture"} {
+    lappend multiplexers {*}[get_cells u_apb_clock_mux.u_mode_mux]
+  }
   set latencies {}
   foreach cell $multiplexers {
     set name [get_full_name $cell]
     set group_output [string map {u_mode_mux u_shift_mux} $name]/X
-    set input_latency [get_property [get_pins $name/A0] arrival_max_rise]
+    set input_latency [get_property [get_pins $name/$input] arrival_max_rise]
     set output_latency [get_property [get_pins $group_output] arrival_max_rise]
     lappend latencies [list $input_latency $name]
-    puts [format "skew: core_clk latency %.3f ns at %s/A0, %.3f ns at %s" $input_latency $name $output_latency $group_output]
+    puts [format "skew: core_clk latency %.3f ns at %s/%s, %.3f ns at %s" $input_latency $name $input $output_latency $group_output]
   }
   if {[llength $latencies] > 0} {
-    puts [format "skew: core_clk spread over the group multiplexers %.3f ns" [lindex [spread $latencies] 0]]
+    puts [format "skew: core_clk spread over the multiplexers %.3f ns" [lindex [spread $latencies] 0]]
   }
+}
 
-  # A macro's clock must not come later than its read registers' clock
+# A macro's clock must not come later than its read registers' clock
+if {$mode eq "func"} {
   if {[llength $macro_cells] == 0} {
     lappend failures macros
     puts "skew: FAIL, no macro found"

@@ -1,4 +1,9 @@
-# Metal-only change on the base layers of release 1.3
+# Metal-only change on the base layers of a full-flow release
+
+# This is release 1.4's recipe: the PENABLE patch on release 1.3's layout,
+# rebuilt from release 1.3's RTL in flow/base/rtl as variant base13. It runs
+# as released at commit 414d8e4. Since then flow/base/rtl holds release 1.4's
+# RTL, so a next change needs its own patch file and base variant here.
 
 ECO_MAKEFILE := $(lastword $(MAKEFILE_LIST))
 ECO_BASE ?= base13
@@ -28,7 +33,7 @@ eco:
 	$(ECO_MAKE) eco-final
 	$(ECO_MAKE) eco-masks
 
-# Release 1.3's layout, rebuilt from its own RTL
+# The base layout, rebuilt from the base RTL in flow/base
 eco-base:
 	$(MAKE) --no-print-directory -f flow/Makefile NUM_CORES=$(ECO_BASE_CORES) FLOW_VARIANT=$(ECO_BASE) RTL_DIR=$(abspath flow/base/rtl) gds
 

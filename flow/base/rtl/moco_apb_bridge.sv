@@ -31,8 +31,10 @@ module moco_apb_bridge (
   state_t state_q;
   state_t state_d;
   logic   ack_sync;
+  logic   other_q;
   logic   start;
   logic   finish;
+  logic   drop;
 
   // synchronize acknowledge
   moco_sync #(
@@ -44,10 +46,33 @@ module moco_apb_bridge (
     .q       (ack_sync)
   );
 
+  // other_q: the master's transfer is not the access in service. It is set
+  // when a setup phase (PSEL high, PENABLE low) is seen in the idle state
+  // while the previous acknowledge has not fallen, so that the request is
+  // opened later in that transfer's access phase; and when PSEL falls while
+  // an access is in service, which the master has then abandoned (a master
+  // reset). Taking a request clears it. It is set at reset, because the
+  // reset synchronizer can hide the setup phase of a transfer that starts
+  // just after apb_rst_n rises.
+  always_ff @(posedge pclk or negedge preset_n) begin
+    if (!preset_n) begin
+      other_q <= 1'b1;
+    end else if (start) begin
+      other_q <= 1'b0;
+    end else if ((state_q == IDLE) ? (psel && !penable) : !psel) begin
+      other_q <= 1'b1;
+    end
+  end
+
   // Open a request in the setup phase, where paddr, pwrite and pwdata are
-  // already valid, and only once the previous acknowledge has fallen.
-  assign start = (state_q == IDLE) && psel && !ack_sync;
-  assign finish = (state_q == WAIT) && ack_sync;
+  // already valid, and only once the previous acknowledge has fallen. An
+  // access phase opens one only when its setup phase went by unanswered
+  // (other_q); the protocol holds paddr, pwrite and pwdata through it.
+  assign start = (state_q == IDLE) && psel && (!penable || other_q) && !ack_sync;
+  // Answer only in the access phase of the access in service. An abandoned
+  // access is finished at the core and its answer dropped.
+  assign finish = (state_q == WAIT) && ack_sync && psel && penable && !other_q;
+  assign drop = (state_q == WAIT) && ack_sync && other_q;
 
   // Count only acknowledge samples taken after req rose. A core reset can
   // make the core serve again an access whose acknowledge was already seen
@@ -61,6 +86,7 @@ module moco_apb_bridge (
       ISSUE:   state_d = SETTLE;
       SETTLE:  state_d = WAIT;
       WAIT:    if (finish) state_d = DONE;
+               else if (drop) state_d = IDLE;
       DONE:    state_d = IDLE;
       default: state_d = IDLE;
     endcase
@@ -80,7 +106,7 @@ module moco_apb_bridge (
       req <= 1'b0;
     end else if (start) begin
       req <= 1'b1;
-    end else if (finish) begin
+    end else if (finish || drop) begin
       req <= 1'b0;
     end
   end

@@ -113,8 +113,19 @@ export SCAN_GROUPS = 4
 # counts the registers it finds no path to as clocked at 0 and pads the wrong
 # branches, so clock_balance.tcl balances the tree instead.
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/clock_place.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 -sink_clustering_size 8 -no_insertion_delay
+#
+# Without a buffer list the tree builder takes sg13g2_buf_16 at every level,
+# and buffers every 100 um put the leaves 18 to 27 levels below the port
+# (runs/clock-power.rst). Trees of sg13g2_buf_2 to buf_8 with buffers every
+# 300 um, no dummy loads, and the leaves sized to their loads afterwards.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 300 -sink_clustering_size 8 \
+  -no_insertion_delay -dont_use_dummy_load -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 \
+  -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4
+export CLOCK_SIZE_SCOPE = leaves
+export CLOCK_SIZE_LOAD_FF = 23
 export CLOCK_BALANCE_TOLERANCE_NS = 0.15
+export CLOCK_BALANCE_DRIVER = sg13g2_buf_4
+export CLOCK_BALANCE_MACRO_DRIVER = sg13g2_buf_8
 
 # Repair after the tree from the constraints, read again once the tree
 # gives the port budgets
@@ -127,10 +138,14 @@ export MACRO_CLOCK_LEAD_NS = 0.2
 # the kit's fanout limit, which the ECO stage holds on the clock tree too
 export CLOCK_MAX_FANOUT = 8
 
-# Margins of the ECO on the routed database, whose extraction is within
-# about 10 ps of sign-off's (runs/spare-cells.rst)
-export ECO_SETUP_SLACK_MARGIN = 0.25
-export ECO_HOLD_SLACK_MARGIN = 0.065
+# Margins of the ECO on the routed database. Sign-off has read up to 6 ps
+# below the ECO's own figures (runs/spare-cells.rst), so the margins sit
+# 10 ps above the release bars of +0.25 ns setup and +0.065 ns shift hold.
+export ECO_SETUP_SLACK_MARGIN = 0.26
+export ECO_HOLD_SLACK_MARGIN = 0.075
+# Tolerance of the clock balancing on the routed database's extraction, in
+# the ECO's first round (0 leaves it out)
+export ECO_CLOCK_BALANCE_NS = 0.1
 
 # Repair at global route with room for the coupling that the estimate
 # leaves out (runs/spare-cells.rst), and report the worst endpoints for the

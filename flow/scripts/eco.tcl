@@ -75,6 +75,11 @@ set nets_before [net_pins $block]
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
+# Balance core_clk again on the extracted arrivals, in the first round only
+if {$::env(ECO_CLOCK_BALANCE_NS) > 0 && $eco_output eq "5_2_eco1"} {
+  source $::env(MOCO_FLOW_DIR)/scripts/clock_rebalance.tcl
+}
+
 # Repair to the ECO's own margins. Repair stops once every endpoint is above
 # its margin, so the routed block ends a little above the margins whatever
 # the earlier stages left; the ECO's margins set the sign-off slack.

@@ -172,3 +172,73 @@ hold buffer area                        2.32%                  reported
 
 The total's target is release 1.4's total less a quarter of its clock group
 (43.885 - 4.271 mW).
+
+Trials
+------
+
+Each trial ran from the placement of variant n0, the flow of release 1.4 on
+release 1.4's RTL at 4 threads (2026-12-25, 14:48 to 15:40 UTC), and
+changed only the clock-tree stage and what follows. Power is
+``clock_power.tcl`` with the workload's VCD on each database's own netlist
+(``func_activity.sh``), on the placement estimate after the tree stage and
+on the global route's estimate after global route. On n0 the global route's
+figures were 16.902 mW for the clock group and 43.152 mW in all, against
+17.086 mW and 43.885 mW that sign-off gave release 1.4, whose flow n0
+repeats: the estimate reads about 1% low on the clock and 2% low in all.
+Insertion delay and spread are the clock balancer's own, on the placement
+estimate at the slow corner, and are not taken as skew (see below). Setup
+and hold are the global route's worst endpoints after its repair.
+
+===== =========================================== ============ ============ ============== ========= ==========
+trial change                                      clock, tree  clock, GRT   core_clk after  setup,    hold,
+                                                  (total) mW   (total) mW   balance, ns    GRT ns    GRT ns
+===== =========================================== ============ ============ ============== ========= ==========
+n0    release 1.4's flow                          17.203       16.902       3.690 to 3.921 +0.263    +0.049
+                                                  (43.591)     (43.152)     (0.231)
+t1    buffer list sg13g2_buf_2, 4, 8 (root        11.475       11.185       4.027 to 4.483 +0.111    +0.050
+      buf_16, tree buf_8, leaf clusters buf_4);   (37.837)     (37.405)     (0.456)
+      balance chains end in buf_4, buf_8 at
+      macros
+t2    t1 with buffers every 300 um in place of    11.298       not run      3.144 to 3.582 not run   not run
+      100 um                                      (37.657)                  (0.438)
+t3    t2 with up to three balance passes          not run      not run      3.632 to 3.980 +0.225    +0.050
+                                                                            (0.347)
+t4    t3 with each chain ahead of the branch's    11.516       11.242       3.211 to 3.414 +0.152    +0.048
+      own buffer or gate                          (37.878)     (37.468)     (0.202)
+t5    t4 with every clock buffer sized to 20 fF   stopped      stopped      3.927 to 4.093 stopped   stopped
+      per unit of drive, no dummy loads                                     (0.166)
+t6    t5 at 40 fF per unit of drive               stopped      stopped      3.034 to 5.092 stopped   stopped
+                                                                            before balance
+t7    t4 with the leaves alone sized at 23 fF per  see below   6.701        3.205 to 3.358 +0.184    +0.050
+      unit of drive, no dummy loads                            (32.829)     (0.153)
+===== =========================================== ============ ============ ============== ========= ==========
+
+What each trial showed and what the next one changed:
+
+- n0 repeats release 1.4's tree: sg13g2_buf_16 throughout, leaves 18 to 27
+  levels deep.
+- t1 gave the tree builder a buffer list. The clock group fell by a third,
+  but the builder still took buf_16 at the ends of its trees (514 leaf
+  buffers), and the smaller branch buffers made the raw tree slower (2.42 to
+  4.30 ns before balancing), which the balancer left at 0.456 ns: its chains
+  end in a buffer that drives the branch's loads more slowly than the stage
+  it replaced.
+- t2 spaced the buffers at 300 um. The leaves rose to 12 to 18 levels below
+  the port and the raw tree's latest register came 0.94 ns earlier (3.36 ns).
+- t3 repeated the balancer's pass on the new arrivals. Each pass overshot
+  again, so the latest register rose by 0.2 ns a pass and the spread stayed
+  at 0.35 ns, with 732 cells.
+- t4 puts each chain ahead of the branch's own driver, so a chain drives
+  one pin at its cells' own delays and the branch keeps its driver. Three
+  passes ended at 0.202 ns, with the latest register at 3.414 ns.
+- t5 sized every clock buffer to its load. The raw tree's latest register
+  moved from 3.36 to 4.05 ns, since every level got slower, and the run
+  stopped at the end of the tree stage on a variable that the sizing script
+  shared with the flow's own (since kept in a procedure of its own). t6, at
+  twice the load per drive, put the latest register at 5.09 ns and was
+  stopped.
+- t7 sizes the leaves alone, since a leaf adds its delay once while an upper
+  level adds it to every path below, and drops the tree builder's dummy
+  loads. Of 1,272 clock buffers, 943 became buf_2. The raw tree came out
+  faster than t4's (1.97 to 3.32 ns), since the leaves' inputs load the
+  levels above less, and the clock group fell to 6.70 mW at global route.

@@ -96,13 +96,15 @@ signoff:
 	exit $$status
 
 # Release: the whole flow from the RTL, the sign-off run with the release
-# bars that records its figures in runs/signoff.csv, equivalence with
-# release 1.4's netlist, the own checks and the hand-off views. Every step
-# runs, and the target fails if any failed.
+# bars, equivalence with release 1.4's netlist, the own checks and the
+# hand-off views. Every step runs, and the target fails if any failed. The
+# sign-off command compares a release's figures with runs/signoff.csv and
+# refuses to record them in the same run, so a development run of the same
+# flow records them first (signoff run ... --record).
 release:
 	$(FLOW) gds
 	status=0; \
-	$(SIGNOFF) --release --record -D variant=$(VARIANT) --out build/signoff/full || status=1; \
+	$(SIGNOFF) --release -D variant=$(VARIANT) --out build/signoff/full || status=1; \
 	$(MAKE) equiv14 VARIANT=$(VARIANT) || status=1; \
 	$(MAKE) -k checks VARIANT=$(VARIANT) || status=1; \
 	$(MAKE) -j 4 handoff VARIANT=$(VARIANT) || status=1; \

@@ -47,7 +47,7 @@ set usage {shift_ir: usage: shift_ir.tcl DATABASE [-activity FILE] [-scope SCOPE
 set arguments [split [string trimright $::env(CHECK_ARGUMENTS) "\n"] "\n"]
 set database [lindex $arguments 0]
 set options [dict create -mode shift -activity "" -scope "" -spef "" -maps [file join $root build checks] \
-  -config [file join $root signoff moco.toml]]
+  -config [file join $root signoff block.toml]]
 foreach {option value} [lrange $arguments 1 end] {
   if {![dict exists $options $option] || $value eq ""} {
     puts $usage

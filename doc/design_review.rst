@@ -5,7 +5,8 @@ The block plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second review of the plan followed and
 added DR-9 to DR-13. DR-14 is a fault of release 1.3's APB bridge, fixed in
 release 1.4. DR-15 to DR-19 are faults found in the plan of release 1.5's
-clock work before it began. Each row gives the failing case, its severity, the fix and
+clock work before it began, and DR-20 one found in its first release run.
+Each row gives the failing case, its severity, the fix and
 the bench run or flow check that covers it. Bench runs are named by their
 ``+test=`` argument (see the verification guide, section Testbench).
 
@@ -196,3 +197,13 @@ the bench run or flow check that covers it. Bench runs are named by their
        configuration.
      - ``signoff/spare_trial.toml``; ``--only frozen`` passes on release
        1.4's layout against base13 and is N/A from ``signoff/moco.toml``
+   * - DR-20
+     - The routed database's ECO timed the port budgets against the
+       reference pin that the tree stage had chosen as the register nearest
+       the mean clock arrival. After the ECO's clock balancing, sign-off
+       chose another register and read hold +0.052 ns on in_data ports where
+       the ECO had repaired to +0.075 ns (trial t7).
+     - medium
+     - The ECO starts from the placement's constraints and sources the flow's
+       constraints once the extraction is read, as the tree stage does.
+     - runs/release-1.5.rst; sign-off hold of trial t8

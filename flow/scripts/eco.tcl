@@ -3,7 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_2_drt"}]
 set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_2_route"}]
-load_design $eco_input.odb 5_1_grt.sdc
+load_design $eco_input.odb 3_place.sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
@@ -18,6 +18,26 @@ proc read_corner_parasitics {database stem} {
   set ::env(ECO_PARASITICS_STEM) $::env(RESULTS_DIR)/$stem
   exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit \
     $::env(MOCO_FLOW_DIR)/scripts/eco_parasitics.tcl >@ stdout 2>@ stderr
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/${stem}_$corner.spef
+  }
+}
+
+# Measure the port budgets from the routed tree. The constraints name the
+# register nearest the mean clock arrival as each port's reference pin, and
+# the constraints stored after the tree stage hold the register that the
+# tree stage chose, which sign-off no longer chooses once the tree has
+# changed: on trial t7 the ECO read hold +0.075 ns where sign-off read
+# +0.052 ns on in_data ports. So the session starts from the placement's
+# constraints, which have no reference pins, and sources the flow's
+# constraints once the extraction is read, as the tree stage does. Sourcing
+# them again over reference pins stops the timer (signal 11 in
+# enqueueRefPinInputDelays). The constraints set port loads, so the
+# parasitics are read again after.
+proc eco_port_budgets {stem} {
+  set ::clock_tree_built 1
+  source $::env(MOCO_SDC)
+  set_propagated_clock [all_clocks]
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/${stem}_$corner.spef
   }
@@ -66,6 +86,7 @@ proc net_pins {block} {
 
 # Time the routed database at the corners' RC
 read_corner_parasitics $::env(RESULTS_DIR)/$eco_input.odb $eco_input
+eco_port_budgets $eco_input
 lassign [report_eco_timing before] setup_before hold_before
 set cells_before [cell_places $block]
 set nets_before [net_pins $block]

@@ -178,7 +178,9 @@ Trials
 
 Each trial ran from the placement of variant n0, the flow of release 1.4 on
 release 1.4's RTL at 4 threads (2026-12-25, 14:48 to 15:40 UTC), and
-changed only the clock-tree stage and what follows. Power is
+changed only the clock-tree stage and what follows, with the scripts of the
+work tree that led to commit b2194c4 and the settings on the command line.
+t7 is that commit's flow as committed. Power is
 ``clock_power.tcl`` with the workload's VCD on each database's own netlist
 (``func_activity.sh``), on the placement estimate after the tree stage and
 on the global route's estimate after global route. On n0 the global route's
@@ -242,3 +244,144 @@ What each trial showed and what the next one changed:
   loads. Of 1,272 clock buffers, 943 became buf_2. The raw tree came out
   faster than t4's (1.97 to 3.32 ns), since the leaves' inputs load the
   levels above less, and the clock group fell to 6.70 mW at global route.
+
+Routed trees
+~~~~~~~~~~~~
+
+The estimate at the tree stage does not predict the routed spread: t4's
+balancer ended at 0.202 ns and its routed tree read 0.372 ns, t7's 0.153 ns
+and 0.423 ns (the ECO's slow-corner extraction of ``5_2_drt``, over the
+4,224 func registers). An error of 0.17 to 0.27 ns is more than the
+0.05 ns within which the estimate would have to predict the routed skew,
+so skew and insertion delay are judged on routed extractions only, and no
+trial is chosen on the estimate's spread.
+
+The routed database's ECO therefore balances again
+(``flow/scripts/clock_rebalance.tcl``, in its first round, before the timing
+repair): the same balancer on the extracted arrivals, one pass, with the
+chains ahead of each early branch's driver. On closing run 7's routed
+database it took the spread from 0.435 to 0.193 ns with 145 cells, and two
+more passes reached only 0.172 ns while raising the latest register by
+0.09 ns, so one pass is kept.
+
+Both routed trials ran through the flow's own ECO (margins +0.26 and +0.075
+ns) to the final database. Skew is ``flow/checks/skew.tcl`` (the tool's
+extraction, slow corner), power ``clock_power.tcl`` on the final database
+with its own workload VCD and the tool's extraction.
+
+================================= ================= ================= ===================
+figure                            release 1.4       t4                t7
+================================= ================= ================= ===================
+routed spread before / after the  0.435 / 0.193     0.372 / 0.184     0.423 / 0.151
+ECO's balancing (ns)              (closing run 7)
+cells the ECO's balancing added   145               231               411
+ECO result, setup / hold (ns)     +0.257 / +0.065   +0.301 / +0.069   +0.413 / +0.075
+core_clk skew, func registers     0.415             0.243             0.188
+core_clk skew, capture registers  0.447             0.261             0.198
+core_clk skew, macros             0.282             0.189             0.265
+shift groups                      0.179 to 0.253    0.177 to 0.213    0.125 to 0.170
+core_clk insertion, func, slow    3.607 to 4.021    3.248 to 3.491    3.274 to 3.462
+clock group (mW)                  17.086            11.827            7.320
+total (mW)                        43.728            38.416            33.822
+================================= ================= ================= ===================
+
+(Release 1.4's column is its final database measured the same way; its
+routed-spread row is the ECO's balancing tried in a scratch session on
+closing run 7's ``5_2_drt``, whose tree release 1.4 has.) t7 meets every
+target on these figures and became release 1.5's flow.
+
+Release 1.5's candidate
+-----------------------
+
+A first ``make release`` repeated t7 byte for byte and showed that its ECO
+had timed the port budgets against a stale reference pin, so sign-off read
+hold +0.052 ns where the target is +0.059 ns (runs/release-1.5.rst,
+doc/design_review.rst DR-20). Trial t8 is t7's routed database
+(``5_2_drt``) taken through the fixed ECO and the rest of the flow
+(2026-12-25, 18:38 to 19:03 UTC), which is what the next release run will
+build. Its tree is t7's; the ECO added 483 and 24 cells in its two rounds,
+against 471 and 33.
+
+The clock network after the change (``clock_power.py`` on t8's final
+database with its own workload VCD and the tool's extraction):
+
+============== ==================== ====== ======== =========
+part           cell                 count  internal switching
+============== ==================== ====== ======== =========
+leaf           sg13g2_buf_2 to 16     976    0.648     1.150
+branch         sg13g2_buf_2 to 16     295    1.271     1.112
+trunk          sg13g2_buf_8, buf_16     6    0.081     0.131
+balance chain  sg13g2_buf_2          1174    1.097     0.421
+balance chain  sg13g2_buf_4, buf_8     56    0.306     0.324
+balance chain  sg13g2_dlygate4sd*      95    0.367     0.063
+clock gate     sg13g2_slgcp_1          91    0.269     0.040
+multiplexer    sg13g2_mux2_2           10    0.027     0.024
+test_clk tree  sg13g2_buf_2 to 16      10    0.039     0.027
+all                                  2713    4.104     3.291
+============== ==================== ====== ======== =========
+
+(mW.) The leaves sit 12 to 22 levels below the port, 18 to 19 for 80% of
+them. The balance chains are now a fifth of the group (2.3 mW): the price of
+a raw tree whose gated branches run 1.3 ns deeper than its free ones. The
+registers' and macros' own clock-pin power was not taken apart again for t8.
+
+Sign-off on t8 (``signoff run signoff/moco.toml -D variant=t8 --only
+slack,clocks,electrical,power,ir``, 19:03 to 19:12 UTC, every item passed)
+and the own skew check, against the targets:
+
+======================================= ============== ============== =========
+figure                                  release 1.4    t8             target
+======================================= ============== ============== =========
+clock group (clock_power_mw)            17.086 mW      7.320 mW       12.814 mW
+total power (power_mw)                  43.885 mW      33.987 mW      39.613 mW
+core_clk skew at registers, func        0.415 ns       0.188 ns       0.293 ns
+core_clk skew at registers, capture     0.447 ns       0.198 ns       0.293 ns
+core_clk skew at macros                 0.282 ns       0.265 ns       0.282 ns
+shift groups                            0.179 to       0.125 to       0.253 ns
+                                        0.253 ns       0.169 ns
+core_clk insertion, slow, skew check    3.607 to       3.274 to       below
+                                        4.021 ns       3.462 ns
+setup, slow                             +0.257 ns      +0.268 ns      +0.25 ns
+hold, func, capture, bist (fast)        +0.059 ns      +0.069 ns      +0.059 ns
+hold, shift (fast)                      +0.065 ns      +0.070 ns      +0.065 ns
+static IR drop                          0.37%          0.31%          1.6%
+======================================= ============== ============== =========
+
+The clock group is 57% below release 1.4's and the total 23% below. In the
+integration notes' terms, the hand-off models of t8 (``make
+handoff-tables VARIANT=t8``, 19:40 UTC) give core_clk an insertion delay of
+2.58 to 3.31 ns at the slow corner, mean 3.30 ns, against release 1.4's
+3.07 to 3.94 ns, mean 3.70 ns; 1.60 to 2.10 ns at typical and 1.06 to 1.40
+ns at fast.
+
+The rest of the release's checks on t8
+--------------------------------------
+
+``signoff run signoff/moco.toml -D variant=t8 --record -j 8`` (19:14 to
+19:28 UTC) passed 27 checks, lock, bench, coverage, mutants, gatesim, equiv,
+rtl, routing, antenna, slack, clocks, power and ir among them, and wrote its
+17 main figures to ``runs/signoff.csv`` for the release run to compare with
+(the record check is not applicable in a recording run). Its drc and lvs
+checks stopped with an error, because the variant's GDS had not been
+written yet; they ran again on the GDS in a run of their own (below).
+
+``make -k checks VARIANT=t8``: utilization 50.474% (limit 53%), hold buffers
+2.20% of the standard-cell area (release 1.4: 2.32%), skew in func, capture
+and shift as above, the write bus, scan (chains of 538 to 540, every
+register captured), the memory test and the shift workload's drop passed.
+
+``make spare-trial VARIANT=t8`` joined spare_c24_buf0 into net ``_14207_``
+(12.1 um from pin to pin) on a copy of t8's routed database and its frozen
+check passed: 0 changes to the base layers, 0 to the placement.
+``signoff run signoff/moco.toml -D variant=t8 --only drc,lvs -j 8``
+(19:29 to 19:39 UTC) passed both once the GDS was written, and ``make
+equiv14 VARIANT=t8`` proved t8's final netlist equivalent to release 1.4's
+synthesized RTL. ``make handoff VARIANT=t8`` read every view back, with the
+396 port arcs of the models within 10 ps of the flat block. Every
+spare cell is free again in t8, 612 in 36 clusters, and the farthest cell is
+183.1 um from a cluster's free spares (limit 200 um). The ``spare_trial``
+rows of ``runs/signoff.csv`` were not renewed: they still hold the full
+trial on release 1.3's base (closing run 7), since only the frozen check ran
+on t8.
+
+The layout picture of t8 is ``doc/candidate_t8.png``.

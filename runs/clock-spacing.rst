@@ -359,3 +359,44 @@ Not checked
   UTC). It prints no count and was not tried on a database with a known
   fault, so it is not counted as evidence.
 - The sign-off DRC was not run again for this record.
+
+
+Release 1.5's final database
+----------------------------
+
+Release 1.5 rebuilt every layer with a new clock tree (runs/clock-power.rst).
+The same reading ran on the final database of trial t7 (``6_final.odb``,
+whose flow release 1.5 repeats) in ``build/clock-spacing15``, with 4
+threads, from 17:21:48 to 17:27:30 UTC on 2026-12-25. Both iterations found::
+
+    [INFO DRT-0199]   Number of violations = 314.
+    Viol/Layer      Metal1 Metal2
+    Metal Spacing      163    151
+
+The new tree has 201 nets with the non-default rule, against 267, and 951
+Metal1 pads on them, 274 of them tapered. By the nets that each marker names:
+
+======== ==================================== =======
+layer    between                              markers
+======== ==================================== =======
+Metal1   a clock net and VDD or VSS           132
+Metal1   a clock net and a cell (inst:)       29
+Metal1   VDD and a signal net                 2
+Metal2   a clock net and itself               61
+Metal2   two clock nets                       47
+Metal2   a clock net and a signal net         43
+======== ==================================== =======
+
+``clock_rail_spacing.py`` measured 134 of the Metal1 markers, on 55 nets:
+each lies between a clock pad and the supply finger of the clock cell that
+the pad sits on (92 measured from the clock pin itself), none against a
+rail, at 0.180 to 0.300 um, so none is under the kit's 0.18 um. The script
+then failed, as it must, on the 29 markers that name a cell rather than a
+net ("no net with a non-default rule"), which it cannot measure; these and
+the two VDD-to-signal markers were not measured.
+
+The Metal2 markers were classified only. Their boxes are 0.05 to 0.29 um
+across, which is not the distance between the two shapes, and no script of
+the project measures Metal2 edge to edge. The kit's deck is the judge of
+those shapes: see the sign-off DRC of release 1.5 (run record *Release
+1.5*).

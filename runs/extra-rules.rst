@@ -187,6 +187,34 @@ reads none of the changed layers and keeps release 1.3's result; it was still
 running when the work stopped, so the run gave no verdict, and the table's
 results are read from each deck's own log.
 
+Release 1.5's first attempt
+---------------------------
+
+Release 1.5 changes every layer. All six decks ran on the GDS of trial t7,
+whose DEF and netlist the first ``make release`` of release 1.5 repeated
+byte for byte (run record *Release 1.5*)::
+
+    make -f flow/checks/extra_rules.mk extra-rules VARIANT=t7 JOBS=6
+    = signoff run signoff/moco.toml -D rules=extra_rules --only drc -j 6 -D variant=t7 --out build/signoff/extra-rules-t7
+    (started 2026-12-25 17:19 UTC)
+
+====== ================== ========= =========================================
+deck   ended (UTC)        markers   note
+====== ================== ========= =========================================
+extra2 17:28              0         LU.d
+extra1 17:31              0         LU.a
+extra5 17:39              0         metal and via rules
+extra3 17:46              0         LU.d1
+extra0 19:31, 7,893 s     0         front end, Seal, Pad, MIM and LBE, with metal
+extra4 not ended          none      LU.c and LU.c1; ended with the work
+====== ================== ========= =========================================
+
+The markers are the items of each deck's report database, and the main
+decks (front, back and wells) found none either. The release that follows
+will differ from t7 in the ECO's hold buffers (trial t8), so every deck has
+to run again on its GDS; the latch-up deck takes about five hours and was
+not started on t8.
+
 How the earlier runs were made
 ------------------------------
 

@@ -24,3 +24,13 @@ extra-rules-1.3,1b48480,kit extra DRC decks on the release 1.3 GDS (signoff --on
 eco-penable-p1,99a34b4,metal-only change on closing run 7 (p1): 25 spares joined; full sign-off with the frozen check (--record) own checks and hand-off,+0.257 (sign-off),0.0,+0.059 (capture) / +0.065 (shift),0,0,719878 std cells,eco-penable.rst
 release-1.4,414d8e4,make release from a clean checkout: base rebuilt from release 1.3's RTL; metal-only patch; sign-off (--release) with the frozen check; own checks and hand-off,+0.257 (sign-off),0.0,+0.059 (capture) / +0.065 (shift),0,0,719878 std cells,release-1.4.rst
 extra-rules-1.4,414d8e4,kit extra DRC decks on the changed layers of release 1.4 (GDS of p1; equal to the release's on every layer),,,,,0 (extra0 extra3 extra5),,extra-rules.rst
+n0,before b2194c4,global route: release 1.4's flow on release 1.4's RTL at 4 threads (placement of every clock trial),+0.263 (GRT),,+0.049 (GRT),0,not run,,clock-power.rst
+t1,before b2194c4,global route: clock buffer list sg13g2_buf_2/4/8,+0.111 (GRT),,+0.050 (GRT),0,not run,,clock-power.rst
+t2,before b2194c4,clock tree: buffers every 300 um,,,,,not run,,clock-power.rst
+t3,before b2194c4,global route: balance passes,+0.225 (GRT),,+0.050 (GRT),0,not run,,clock-power.rst
+t4,before b2194c4,final database: balance chains ahead of the branch driver; routed rebalance in the ECO,+0.301 (ECO),,+0.069 (ECO),0,not run,,clock-power.rst
+t5,before b2194c4,clock tree (stopped): every clock buffer sized at 20 fF per drive,,,,,not run,,clock-power.rst
+t6,before b2194c4,clock tree (stopped): every clock buffer sized at 40 fF per drive,,,,,not run,,clock-power.rst
+t7,b2194c4,final database: leaves sized at 23 fF per drive; no dummy loads (release 1.5's flow),+0.413 (ECO),,+0.075 (ECO),0,not run,,clock-power.rst
+release-1.5-attempt,243c746,make release at 4 threads: flow to GDS (equal to t7); sign-off stopped (record refused); equiv14 passed; drop checks failed (config path); hand-off stopped,,,,0,not run,,release-1.5.rst
+t8,09c427b,final database: t7's routed database through the ECO with port budgets from the routed tree; sign-off slack/clocks/electrical/power/ir passed,+0.268 (sign-off),0.0,+0.069 (sign-off),0,,,clock-power.rst

@@ -10,25 +10,41 @@ single-port SRAM macros and two rotator lanes.
 
 ![Routed layout](doc/routed.png)
 
-Release 1.4 is commit 414d8e4. It changes the APB bridge, which now reads
-PENABLE (doc/design_review.rst, DR-14), and it makes that change in metal
-alone on release 1.3's base layers. `make release` from a clean checkout
-rebuilds release 1.3's layout from release 1.3's own RTL (`flow/base/rtl`,
-with the stage checksums of release 1.3 but for the global route's, whose
-content was compared instead), derives the patch from the
-changed RTL, joins 24 spare gates and a spare register by their wires alone,
-and runs `signoff run signoff/moco.toml --release` with the frozen check on
-the base layers and the placement, the project's own checks and `make
-handoff` (runs/release-1.4.rst, runs/eco-penable.rst). Nine masks change:
-Metal1 to Metal5 and Via1 to Via4. `signoff/pending` is empty. Release 1.3
-(commit 1b48480, runs/release-1.3.rst) and release 1.2 (commit ff877c9)
-stay buildable from their commits.
+Release 1.4 (commit 414d8e4) is the block's signed-off release. It changes
+the APB bridge, which now reads PENABLE (doc/design_review.rst, DR-14), in
+metal alone on release 1.3's base layers (runs/release-1.4.rst,
+runs/eco-penable.rst), and the table below gives its figures. Build it from
+its own commit: on main, `make release` now runs release 1.5's flow.
+Releases 1.3 and 1.2 (commits 1b48480 and ff877c9) also stay buildable from
+their commits.
+
+Release 1.5 is under way on main. It rebuilds every layer from release
+1.4's RTL with a new clock tree: buffers of sg13g2_buf_2 to buf_8 every 300
+um in place of sg13g2_buf_16 every 100 um, leaf buffers sized to their
+loads, the balancer's delay chains ahead of each branch's own driver, and a
+second balancing on the routed extraction in the ECO (runs/clock-power.rst).
+On its candidate layout (trial t7, which a first `make release` from a clean
+checkout repeated byte for byte) sign-off read 33.98 mW against 43.88 mW and
+7.32 mW for the clock network against 17.09 mW, setup +0.413 ns, and the own
+skew check 0.188 ns within core_clk against 0.415 ns. That release run is
+not a release (runs/release-1.5.rst): its sign-off step stopped, since the
+sign-off command does not record figures in a release run, its drop check
+read the power sources from the wrong file, and sign-off's hold in func was
++0.052 ns against the target of +0.059 ns, because the ECO timed the ports
+against a stale reference. All three are fixed on main. Trial t8, t7's routed
+database taken through the fixed ECO, reads in sign-off's timing, power and
+drop checks hold +0.069 ns, setup +0.268 ns, 33.99 mW and 7.32 mW for the
+clock network, and its figures are what `runs/signoff.csv` now records for
+the release run to compare with. `make release` from a clean checkout is
+the step still to run for release 1.5. `signoff/pending` is empty.
 
 ## Targets and results
 
-Every figure comes from run 6 of the metal-only change (variant p1 on closing
-run 7's database, runs/eco-penable.rst), which the release run repeated
-(runs/release-1.4.rst), unless the run column names another.
+Every figure is release 1.4's and comes from run 6 of the metal-only change
+(variant p1 on closing run 7's database, runs/eco-penable.rst), which the
+release run repeated (runs/release-1.4.rst), unless the run column names
+another. Release 1.5's candidate figures (trial t8) are given where they
+are the subject of release 1.5 (runs/clock-power.rst).
 
 | target | limit | result | run |
 |---|---|---|---|
@@ -47,10 +63,10 @@ run 7's database, runs/eco-penable.rst), which the release run repeated
 | hold, func, capture and bist | 0 ns | +0.060 ns func and bist, +0.059 ns capture (fast corner) | sign-off slack |
 | shift mode | 0 ns | setup +1.921 ns, hold +0.065 ns at a register | sign-off slack |
 | slew, capacitance, fanout, port buffers | clean | clean | sign-off electrical |
-| skew within core_clk, each shift group | 0.6 ns | 0.415 ns (macros 0.282 ns), 0.179 to 0.253 ns | `flow/checks/skew.tcl` |
+| skew within core_clk, each shift group | 0.6 ns; release 1.5 targets 0.293 ns at registers in func and capture, 0.282 ns at macros, 0.253 ns a shift group | 0.415 ns (capture 0.447 ns, macros 0.282 ns), 0.179 to 0.253 ns; release 1.5 candidate t8: 0.188 ns (capture 0.198 ns, macros 0.265 ns), 0.125 to 0.169 ns | `flow/checks/skew.tcl` |
 | port registers against mean clock arrival | 0.5 ns | passed, port skew 0.135 ns (capture 0.226 ns) | sign-off clocks |
 | hold buffer area | at most 8% | 2.32% | `flow/checks/hold_buffers.tcl` |
-| power, workload | | 43.9 mW | sign-off power |
+| power, workload | | 43.9 mW, clock network 17.1 mW; release 1.5 candidate t8: 34.0 mW, 7.3 mW | sign-off power |
 | static IR drop, workload | at most 1.6% | 0.37% | sign-off ir |
 | static IR drop, shift at 1.25 x power | at most 2% | 0.26% VDD, 0.27% VSS | `flow/checks/shift_ir.tcl`, maps in doc/ir |
 | static IR drop, workload at 1.25 x power | at most 2% | 0.44% VDD, 0.46% VSS | `flow/checks/shift_ir.tcl -mode func`, maps in doc/ir |
@@ -70,9 +86,9 @@ run 7's database, runs/eco-penable.rst), which the release run repeated
 | doc/integration.rst | views, supply, clocks, software, memory test and scan test |
 | doc/constraints.rst | the constraints of each mode and their budgets |
 | doc/verification.rst | reference model, bench cases, testbench runs, survivors |
-| doc/design_review.rst | the review table DR-1 to DR-14 |
+| doc/design_review.rst | the review table DR-1 to DR-20 |
 | runs/ | the run table and a record of each run that decided something |
-| signoff/pending | open sign-off items with their figures and causes (empty at release 1.2) |
+| signoff/pending | open sign-off items with their figures and causes (empty at release 1.5) |
 
 ## Tools
 
@@ -94,24 +110,27 @@ global placement with its floorplan, scan and spare cell check
 (`flow/check_placed.py`), and `signoff run --early` on the placed database.
 It takes about 12 minutes.
 
-`make release` builds release 1.4 from a clean checkout in one piece
-(`flow/eco/eco.mk`): release 1.3's layout from release 1.3's RTL in
-`flow/base/rtl` (variant base13, at the thread count of release 1.3), the
-changed RTL's netlist, the patch derived again and held to the committed
-`flow/eco/penable_patch.json`, the patch applied to a copy of the base's
-routed database with only the changed nets routed (at a pinned 4 threads),
-the final reports and GDS, and the layers on which the GDS differs from the
-base's. It then runs `signoff run signoff/moco.toml --release`, whose frozen
-check holds the base layers and placement to variant base13, the project's
-own checks (`make checks`: utilization, hold buffer area, clock skew, the
-write-bus repeaters, the scan and memory-test simulations on the final
-netlist, and the static drop of the shift and functional workloads with their
-maps) and `make handoff`, which builds the views for chip integration into
-`build/handoff/VARIANT` and reads each one back (`tests/handoff/run.sh`).
-At 8 threads release 1.4 took 72 minutes for the base, 9 for the patch, 15 for
-the sign-off run, 22 for the own checks and 7 for the views. `make signoff` still runs the whole flow from the RTL to GDS
-for a variant, with the sign-off run and the own checks, for a release that
-may change the base layers.
+`make release` builds release 1.5 from a clean checkout in one piece: the
+whole flow from the RTL to GDS (variant base), `signoff run
+signoff/moco.toml --release`, which compares the main figures with
+`runs/signoff.csv` (a development run of the same flow records them first,
+with `--record`), `make equiv14`, which synthesizes release 1.4's RTL
+(`flow/base/rtl`) and proves the final netlist equivalent to it with clock
+gates taken as enables (`signoff/equiv14.toml`), the project's own checks
+(`make checks`: utilization, hold buffer area, clock skew in func, capture and
+shift, the write-bus repeaters, the scan and memory-test simulations on the
+final netlist, and the static drop of the shift and functional workloads with
+their maps) and `make handoff`, which builds the views for chip integration
+into `build/handoff/VARIANT` and reads each one back (`tests/handoff/run.sh`).
+The first attempt ran at 4 threads from 17:17 to 18:34 UTC up to its drop
+check and hand-off, which stopped (runs/release-1.5.rst). `make signoff` runs the flow, the
+sign-off run and the own checks for any variant. Release 1.4's metal-only
+recipe (`flow/eco/eco.mk`) runs as released at commit 414d8e4; its tools
+(`flow/eco/derive_patch.py`, `patch_eco.tcl`, `spare_route.tcl`,
+`mask_diff.py`) are kept for the next metal-only change.
+`flow/diagnose/clock_power.tcl` and `clock_power.py` take the clock
+network's power apart, from a sign-off folder or from a flow database with
+the workload's VCD (`flow/checks/func_activity.sh`).
 `make spare-trial VARIANT=NAME` joins a spare buffer into a live net on a
 copy of that variant's routed database by its wires alone, routing the
 changed nets in a scratch session that holds every other wire
@@ -120,8 +139,10 @@ layers and placement held (`signoff/spare_trial.toml`);
 `make -f flow/eco/spare_trial.mk spare-trial-full SPARE_BASE=NAME` runs every
 sign-off check on the trial's database, and `make wire-transfer-test
 VARIANT=NAME` tests the transfer of the routed wires between sessions.
-`make -f flow/eco/eco.mk eco-test` runs the patch derivation on bad inputs and
-on the good ones (`tests/eco/derive_patch.sh`), `make apb-mutants` runs the
+At commit 414d8e4, `make -f flow/eco/eco.mk eco-test` runs the patch
+derivation on bad inputs and on the good ones (`tests/eco/derive_patch.sh`);
+since `flow/base/rtl` now holds release 1.4's RTL it has no change to derive
+there. `make apb-mutants` runs the
 bench against mutants of the bridge's phase qualification, and `make
 extra-rules VARIANT=NAME` runs the kit's extra DRC decks on a variant's GDS
 through the sign-off command (`-D rules=extra_rules`), which takes about five
@@ -147,7 +168,8 @@ gives the estimate's error at the registers (runs/clock-skew.rst).
 
 RTL freeze stands. The one RTL change after it is release 1.4's APB bridge
 (doc/design_review.rst, DR-14), made in metal alone on release 1.3's base
-layers. The outline is fixed from
+layers. Release 1.5 changes no RTL: its clock work is in the flow, and the
+bench and its cases are locked as they stood in release 1.4. The outline is fixed from
 the measured cell area, as derived in the specification's Floorplan section:
 core 3,796.32 x 846.72 um, die 3,804.00 x 854.28 um.
 
@@ -166,6 +188,10 @@ Closure fixed each class of miss of full pass 3 at its cause:
 | tie cells | up to 835 um from their registers | moved to their loads | runs/write-bus.rst |
 | skew within core_clk | clock wire resistance of the placement estimate counted every via into each micron (2.31 ohm/um), so long clock wires read up to 0.4 ns slow and the balancer padded the wrong branches | clock wire resistance fitted with a via term (0.44 ohm/um) | runs/clock-skew.rst |
 | setup and hold margin | the ECO repaired to the flow's margins (0.1 and 0.05 ns) and stopped, so sign-off's slack was what placement left above them | the ECO has margins of its own, 0.25 and 0.065 ns | runs/spare-cells.rst |
+| clock power (release 1.5) | the tree builder, given no buffer list, took sg13g2_buf_16 at every level, buffered every 100 um (leaves 18 to 27 levels deep), and the balancer's chains ended in buf_16 | buffer list buf_2 to buf_8 every 300 um, leaves sized to their loads, chains ahead of each branch's driver | runs/clock-power.rst |
+| skew (release 1.5) | the placement estimate's clock error (0.17 to 0.27 ns on the new trees) is beyond what the tree stage can balance | the ECO balances the tree again on the routed extraction | runs/clock-power.rst |
+| port hold in the ECO (release 1.5) | the ECO timed the port budgets against the tree stage's reference register | the ECO sources the constraints on the routed tree | runs/release-1.5.rst |
+| ECO margins (release 1.5) | sign-off reads up to 6 ps below the ECO | margins of 0.26 and 0.075 ns, 10 ps above the bars | doc/design_review.rst, DR-18 |
 
 Open and weak points, none of them a sign-off item:
 
@@ -179,10 +205,15 @@ Open and weak points, none of them a sign-off item:
   at fault carry less than 60% of their limit. A coupling term in the
   fitted layer capacitance was not tried. `make correlate` fails
   (runs/corners.rst).
-- The skew within core_clk rose from 0.293 ns in release 1.2 to 0.415 ns
-  (limit 0.6 ns). The spares moved the placement and the tree, and on this
-  tree the placement estimate's clock error spreads over 0.295 ns, from
-  east to west along the trunk (runs/spare-cells.rst).
+- Release 1.5 is not yet released. Its candidate (trial t8) met every
+  target of the clock work in development runs, but no `make release` of
+  its commit has run; the first attempt stopped on three faults that are
+  fixed (runs/release-1.5.rst). The skew within core_clk of release 1.4,
+  0.415 ns, stays until then.
+- The extra balance chains that keep the skew down are a fifth of the new
+  clock network's power (2.3 of 7.3 mW on t8), because the gated branches of
+  the raw tree run 1.3 ns deeper than the free ones. A tree planned for the
+  strip, with the gates' own trees built to a common depth, was not tried.
 - The kit's extra DRC rules are left out of sign-off, as a release leaves
   them out over 10,000 cells; a release run and the latch-up deck do not fit
   in one working session. What stands in is the sign-off command's own run of
@@ -193,7 +224,10 @@ Open and weak points, none of them a sign-off item:
   (front end with metal, 2.6 hours), extra3 and extra5 (metal and via rules).
   extra1, extra2 and the latch-up deck read no changed layer and keep release
   1.3's result (runs/extra-rules.rst). Releases 1.1 and 1.2 were not
-  run.
+  run. Release 1.5 changes every layer: on trial t7's GDS, which differs from
+  the candidate t8 in the ECO's hold buffers only, extra0, extra1, extra2,
+  extra3 and extra5 found nothing, and the latch-up deck had not ended at
+  hand-in. All six must run on release 1.5's own GDS.
 - The hand-off GDS has no transistor-level comparison with `moco_supply.v`.
   `flow/handoff/lvs_netlist.py` writes a SPICE netlist from it for the kit's
   LVS deck; a first deep-mode run on release 1.3's `moco.gds` had not ended
@@ -209,7 +243,11 @@ Open and weak points, none of them a sign-off item:
   um apart against the kit's 0.18 um, and the router applies the clock
   rule's 0.36 um to the pad because the taper mark is not read back
   (runs/clock-spacing.rst). The metal-only change routes its nets with every
-  other wire held, so it leaves the clock nets alone.
+  other wire held, so it leaves the clock nets alone. On release 1.5's
+  candidate tree the router reads 163 Metal1 and 151 Metal2 such faults;
+  134 of the Metal1 ones measure as above, while 29 between a clock net and
+  a cell, 2 between VDD and a signal net and all Metal2 ones were not
+  measured, and stand on the kit's deck alone.
 - Release 1.4 needs three gates of a third spare cluster, 458 um from the
   bridge, as the patch does not fit the two nearest (runs/eco-penable.rst).
   The patch reads the APB inputs through spare buffers of its own at the

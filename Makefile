@@ -9,7 +9,7 @@ RESULTS = build/flow/results/ihp-sg13g2/moco/$(VARIANT)
 PLACED = $(RESULTS)/3_3_place_gp.odb
 FINAL = $(RESULTS)/6_final.odb
 
-.PHONY: cases model-test bench mutants apb-mutants lanes xcheck synth floorplan place cts route gds reports ci-flow early ci checks signoff release layer-rc correlate spare-trial wire-transfer-test equiv14
+.PHONY: cases model-test bench mutants apb-mutants lanes xcheck synth floorplan place cts route gds reports ci-flow early ci checks signoff release layer-rc correlate spare-trial wire-transfer-test spacing-test equiv14
 
 # reference model and bench cases
 cases:
@@ -135,6 +135,10 @@ spare-trial:
 wire-transfer-test:
 	WIRE_TEST_DB=build/flow/results/ihp-sg13g2/moco/$(VARIANT)/6_final.odb WIRE_TEST_DIR=build/wire-test/$(VARIANT) \
 	  openroad -no_init -no_splash -threads 1 -exit tests/eco/wire_transfer.tcl
+
+# Clock-net spacing script on hand-made cases of known spacing
+spacing-test:
+	tests/spacing/run.sh build/tests/spacing
 
 include flow/handoff/handoff.mk
 include flow/checks/extra_rules.mk

@@ -395,8 +395,162 @@ then failed, as it must, on the 29 markers that name a cell rather than a
 net ("no net with a non-default rule"), which it cannot measure; these and
 the two VDD-to-signal markers were not measured.
 
-The Metal2 markers were classified only. Their boxes are 0.05 to 0.29 um
-across, which is not the distance between the two shapes, and no script of
-the project measures Metal2 edge to edge. The kit's deck is the judge of
-those shapes: see the sign-off DRC of release 1.5 (run record *Release
-1.5*).
+The Metal2 markers of t7 were classified only. Their boxes are 0.05 to
+0.29 um across, which is not the distance between the two shapes. Every
+class was measured on trial t8, below.
+
+Trial t8
+~~~~~~~~
+
+Trial t8 is t7's routed database after the ECO, and it is the candidate
+final database of release 1.5. The same reading ran on it
+(``build/clock-spacing-t8/read.tcl``, 4 threads) from 19:58:33 to 20:03:17
+UTC on 2026-12-25, and both iterations found::
+
+    [INFO DRT-0199]   Number of violations = 295.
+    Viol/Layer      Metal1 Metal2
+    Metal Spacing      163    132
+
+``clock_rail_spacing.py`` measured 134 of the Metal1 markers, on 55 nets
+(92 from the clock pin), at 0.180 to 0.300 um, and failed on the other 29
+(``build/clock-spacing-t8/spacing.log``, written at 20:05 UTC)::
+
+    clock_rail_spacing: FAIL, 29 markers unexplained, such as None Metal Spacing clknet_0_u_correlator.operand_clock at (2350170, 614605, 2351145, 614930): no net with a non-default rule
+
+``flow/diagnose/clock_net_spacing.py`` measures every marker of the report.
+For each marker it takes the shapes of the two sources near the box on the
+marker's layer. A net gives its routed wires, via pads and patches, its
+pins and ports, and its special wiring. A cell named by ``inst:`` gives the
+obstructions of its master and any unconnected pin, placed by the
+instance's transform. The shapes of each source are merged, and KLayout's
+region checks give the closest pair of edges whose gap lies across the box.
+The script reports that pair's Euclidean distance and parallel run
+(negative from corner to corner), and a net named alone is measured against
+itself as a notch or space. The kit's rules are then run on the two sources
+in the form of the kit's deck, so that the wide-metal rules (M1.e, M1.f,
+M2.e, M2.f) apply wherever their width and parallel run are met. The
+spacing of the non-default rule is read from the net's rule in the
+database. The script fails on an unparsed line, a source missing from the
+database, a marker whose box no pair of shapes within the rule's spacing
+crosses, and any distance below the kit's rule::
+
+    openroad -python -threads 4 flow/diagnose/clock_net_spacing.py \
+        <t8 build>/flow/results/ihp-sg13g2/moco/t8/6_final.odb \
+        build/clock-spacing-t8/final_dr0.rpt build/clock-spacing-m2/final_markers.tsv
+
+It ran from 20:20:02 to 20:20:07 UTC (2026-12-25)::
+
+    clock_net_spacing: 295 markers in /var/cache/moco-build/clock-spacing-t8/final_dr0.rpt, 0 unparsed lines
+    clock_net_spacing: 116 sources, 2172 wire, patch, via, port and cell shapes near their markers
+    clock_net_spacing: 4425 pin shapes near their markers
+    clock_net_spacing: searching pairs closer than 0.360 um on Metal1, 0.420 um on Metal2
+    clock_net_spacing: clock-cell: 29 markers on Metal1, 29 measured, 0.225 to 0.290 um (least run), kit rule M1.b 0.180 um, non-default rule 0.360 um
+    clock_net_spacing: clock-clock: 43 markers on Metal2, 43 measured, 0.230 to 0.356 um (least run), kit rule M2.b 0.210 um, non-default rule 0.420 um
+    clock_net_spacing: clock-itself: 52 markers on Metal2, 52 measured, 0.220 to 0.330 um (least notch), kit rule M2.b 0.210 um, non-default rule 0.420 um
+    clock_net_spacing: clock-signal: 37 markers on Metal2, 37 measured, 0.220 to 0.416 um (least run), kit rule M2.b 0.210 um, non-default rule 0.420 um
+    clock_net_spacing: clock-supply: 134 markers on Metal1, 134 measured, 0.180 to 0.300 um (least run), kit rule M1.b 0.180 um, non-default rule 0.360 um
+    clock_net_spacing: PASS, 295 markers measured, none below the kit's rule
+
+A clock net here is any net that the database marks as a clock, with or
+without the rule. In each of the 43 markers between two clock nets only one
+net carries the rule, and the other is a leaf, balance or rebalance net of
+the tree. No pair has a parallel run above 1 um (at most 0.94 um on Metal1
+and 0.795 um on Metal2), so no wide-metal rule applies, and the kit's
+minimum is M1.b or M2.b for every marker.
+
+====== ===================================== ======= ============== ================ =========
+layer  between                               markers distance (um)  kit minimum (um) rule (um)
+====== ===================================== ======= ============== ================ =========
+Metal1 a clock net and VDD or VSS            134     0.180 to 0.300 0.18 (M1.b)      0.36
+Metal1 a clock net and a cell (inst:)        29      0.225 to 0.290 0.18 (M1.b)      0.36
+Metal1 VDD or VSS and a net without the rule 0       none           0.18 (M1.b)      none
+Metal2 a clock net and itself                52      0.220 to 0.330 0.21 (M2.b)      0.42
+Metal2 two clock nets                        43      0.230 to 0.356 0.21 (M2.b)      0.42
+Metal2 a clock net and a signal net          37      0.220 to 0.416 0.21 (M2.b)      0.42
+====== ===================================== ======= ============== ================ =========
+
+The 134 readings between a clock net and a supply are the same, marker by
+marker, as those of ``clock_rail_spacing.py`` on the same report. The whole
+table is ``build/clock-spacing-m2/final_markers.tsv``.
+
+The 29 cell markers lie inside eight clock buffers (``sg13g2_buf_8``). In 28
+of them the marked net drives the buffer's input, and the clock shape is the
+input pin A (14 markers, 0.260 or 0.290 um) or the tapered Via1 pad on it
+(14 markers, 0.225 um). In the last one the net is the buffer's own output,
+and the tapered Via1 pad on pin X is 0.244 um from the corner of the
+internal Metal1. The other shape is always the buffer's internal Metal1,
+which the library's abstract gives as an obstruction, so the router names
+the cell and no net. That obstruction is the cell's layout: a scratch
+KLayout comparison of ``sg13g2_buf_8``'s Metal1 in the kit's LEF (pins and
+obstructions) and GDS gives an empty XOR.
+
+Every one of the 132 Metal2 markers has, at one of its edges, a shape of a
+ruled net's path that the router wrote as ``TAPER``: a wire, a Via1 or Via2
+pad, or a patch. That is the reading described under *Cause*, now on
+Metal2. The 52 markers of a net against itself are notches of one polygon,
+mostly between a via pad and the wire beside it (33 markers at 0.275 or
+0.280 um). The least is 0.220 um (8 notches, 6 of them between two wires of
+the net). Between two nets the other shape is a wire or via pad of the other
+net, 0.220 um away at the least (two runs beside the tie net ``net3248``).
+
+To see the script fail, it was run on a test database built for it
+(``tests/spacing``, run by ``make spacing-test``). ``cases.def`` holds six
+pairs at known spacing, and ``build.tcl`` reads it with the kit's LEF into
+``cases.odb``.
+The report ``cases_bad.rpt`` has one marker at each pair, a copy of the
+first marker moved to an empty area, and a marker that names a net
+(``clk_zz``) not in the database. ``expect.py`` compares the table with the
+values built in:
+
+============ ====== ================================================= ===============================
+sources      layer  built                                             reading
+============ ====== ================================================= ===============================
+clk_a, sig_b Metal2 0.2 um wires 0.200 um apart over 10.2 um          0.200 um run, fails M2.b
+clk_c, sig_d Metal2 wire 0.220 um from a 0.5 um wide patch over 10 um 0.220 um run, fails M2.e
+clk_e        Metal2 U-shaped wire, legs 0.300 um apart                0.300 um notch, 4.0 um run
+clk_f, sig_g Metal2 wire ends 0.15 um and 0.20 um apart               0.250 um corner
+clk_h, buf1  Metal1 patch on pin A of a flipped (FS) buffer           0.225 um run to its obstruction
+clk_j, VDD   Metal1 patch 0.170 um from a 0.44 um rail over 0.8 um    0.170 um run, fails M1.b
+============ ====== ================================================= ===============================
+
+At 20:20:27 UTC it failed, and every reading was as built::
+
+    clock_net_spacing: FAIL, 2 markers not measured, such as net:clk_zz net:sig_b on Metal2 at (5.100 1.900 5.300 12.100): no net clk_zz in the database; 3 markers below the kit's rule, such as net:clk_a net:sig_b at (5.100 1.900 5.300 12.100): 0.200 um against M2.b 0.210 um, flagged by M2.b
+    expect: PASS, 6 of 6 readings as built
+
+On the three passing pairs alone (``cases_good.rpt``, 20:20:26 UTC) it
+passed with ``PASS, 3 markers measured``. On copies of t8's report it failed
+on the first Metal2 marker moved 5 um east (20:20:07 UTC), on the same
+marker with its clock net renamed (20:20:12 UTC), and on that marker's box
+line without its layer (20:20:18 UTC)::
+
+    clock_net_spacing: FAIL, 1 markers not measured, such as net:clknet_0_g_bank\[10\].u_bank.address_clock net:g_bank\[10\].u_bank.macro_addr\[0\] on Metal2 at (213.420 406.025 213.700 407.080): no pair of shapes closer than 0.420 um at its box
+    clock_net_spacing: FAIL, 1 markers not measured, such as net:clknet_0_g_bank\[10\].u_bank.address_clock_renamed net:g_bank\[10\].u_bank.macro_addr\[0\] on Metal2 at (208.420 406.025 208.700 407.080): no net clknet_0_g_bank\[10\].u_bank.address_clock_renamed in the database
+    clock_net_spacing: FAIL, 2 unparsed report lines, such as line 21: bbox = (208.4200, 406.0250) - (208.7000, 407.0800)
+
+At 20:20:25 and 20:20:26 UTC it also failed on a missing database (``no
+database``), a missing report (``cannot read``) and an empty report (``no
+marker``).
+
+None of t8's 295 markers is below the kit's minimum. The least distances
+are 0.180 um on Metal1, exactly M1.b, between a clock cell's own pin and
+its supply finger (40 markers), and 0.220 um on Metal2, 10 nm over M2.b.
+
+The following were not checked for t8:
+
+- The script judges the two sources that a marker names. A third net's
+  shape near the marker is left to the sign-off DRC of release 1.5 (run
+  record *Release 1.5*).
+- The kit's rules are applied as KLayout region checks written after the
+  kit's deck, on the shapes near each marker, and the deck itself was not
+  run. The 45-degree rules (M1.i, M2.i) do not apply, since every shape is
+  orthogonal.
+- The abstract was compared with the layout for ``sg13g2_buf_8`` only, the
+  one master that the cell markers name.
+- ``clock_rail_spacing.py`` reads a patch of a ruled net with
+  ``dbWireDecoder.getRect()``, which this OpenROAD build's Python interface
+  does not serve (it asks for output arguments), so the script would stop on
+  such a patch. It stops with an error, not a pass, and t8 has no such
+  patch. ``clock_net_spacing.py`` reads a patch's offsets from the wire's
+  own data.
+- The sign-off DRC was not run again for this record.

@@ -7,42 +7,28 @@ you how to connect, power, time, program and test it. The ports and registers
 are given in the interface specification, and the function in the block
 specification.
 
-The block is signed off. Release 1.4 was built by ``make release`` from a
-clean checkout of commit 414d8e4 (run record *Release 1.4*). It is release
-1.3's layout with one change in metal alone: the APB bridge now reads PENABLE
-(see Software and Changed masks). Unless a figure names another run, it comes
-from closing run 7 (variant c7), whose sign-off run ended in SIGNOFF PASS with
-29 checks, and from the hand-off views built from its database and read back
-(run record *Spare cells and closing run 6*). Release 1.4 has the same cells
-in the same places, and its sign-off figures are given beside closing run 7's
-in the run record *Release 1.4*. Take the views from the release build. The items that
-remain open for you are listed at the end.
+The block is signed off. Release 1.5 was built by ``make release`` from a
+clean checkout of commit f984e03 (run record *Release 1.5*). It is a new
+base: the whole flow from release 1.4's RTL, with every layer drawn again and
+a new clock tree of smaller buffers and fewer levels, which takes the clock
+network's power from 17.09 to 7.32 mW (run record *Clock power and skew*). The function is release 1.4's,
+the PENABLE change included, which is now synthesized rather than patched in
+metal. Unless a figure names another run, it comes from the release run and
+from the hand-off views built from its database and read back. Take the views
+from the release build. The items that remain open for you are listed at the
+end.
 
 Changed masks
 -------------
 
-Release 1.4 keeps release 1.3's base layers and placement, which sign-off's
-frozen check holds to release 1.3's database. A layer-by-layer comparison of
-the two GDS files (``flow/eco/mask_diff.py``, run by ``make release``) finds
-nine layers changed, all of them metal and via:
-
-================ ======== ==================================================
-layer            GDS      what changed
-================ ======== ==================================================
-Metal1           8/0      Via1 landing pads only, no Metal1 wire
-Via1             19/0     new and removed Via1 cuts
-Metal2           10/0     wires
-Via2             29/0     cuts
-Metal3           30/0     wires
-Via3             49/0     cuts
-Metal4           50/0     wires
-Via4             66/0     cuts
-Metal5           67/0     wires
-================ ======== ==================================================
-
-The other 26 layers of the file are equal, the pin and text layers
-included. A chip that already has release 1.3's masks needs these nine
-again, and no front-end mask.
+Release 1.5 is a new base, so a chip that has release 1.3's or 1.4's masks
+needs a new set. A layer-by-layer comparison of release 1.4's GDS with
+release 1.5's (``flow/eco/mask_diff.py``) finds 19 of the file's 35 layers
+changed: every front-end layer that the standard cells draw (Activ, GatPoly,
+Cont, pSD, NWell), Metal1 to Metal5 with Via1 to Via4, the Metal1 pin and
+text layers, the antenna diode marker and the cell boundary. The SRAM
+macros, TopVia1, TopMetal1 and the pin and text layers of Metal2 to Metal4
+and TopMetal1 are equal, so the pins and supply taps have not moved.
 
 Views
 -----
@@ -55,7 +41,7 @@ database of a variant and ``make checks`` has drawn its drop maps::
 The target writes the views into ``build/handoff/base`` and then reads each
 one back with the tool that will use it (``tests/handoff/run.sh``). Every
 OpenROAD session uses one thread, so ``-j 4`` runs four at a time. The
-read-back alone took 110 s for closing run 7 (variant c7).
+read-back alone took 79 s in the release run.
 
 ============================== ==================================================================
 view                           content
@@ -141,16 +127,15 @@ The hand-off test times chosen ports of each interface in every mode and
 corner, 396 arcs in all, through the models in a one-instance top and flat
 from ``moco.v``, the SPEF and the hand-off SDC without its input drivers,
 port delays and uncertainty, with 10 fF on each output.
-In the hand-off build of closing run 7 (variant c7) the results were these,
-as in that of closing run 5 (run record *Hand-off timing models with on-chip
-variation*):
+In the release's hand-off build the results were these (the method is in
+the run record *Hand-off timing models with on-chip variation*):
 
 =============================== ========================= ===================
 models                          flat block                difference
 =============================== ========================= ===================
-late and early models           with the SDC's derates    at most 2.2 ps
-model without variation         without derates           at most 2.0 ps
-model without variation         with the SDC's derates    up to 276 ps
+late and early models           with the SDC's derates    at most 1.2 ps
+model without variation         without derates           at most 1.1 ps
+model without variation         with the SDC's derates    up to 261 ps
 =============================== ========================= ===================
 
 The second row leaves out the earliest clock to output, which that model
@@ -164,7 +149,7 @@ and hold, its latest clock to output is earlier and its earliest is later.
 Keep in mind what a model leaves out:
 
 - ``moco_MODE_CORNER.lib`` has one clock-to-output table, the latest. Its
-  earliest clock to output is therefore up to 8.4 ps late on the compared
+  earliest clock to output is therefore up to 8.7 ps late on the compared
   ports, which makes hold at your registers look better than it is. The
   early model has its own table.
 - Read each model, or each late and early pair, in a session of its own.
@@ -178,7 +163,7 @@ Keep in mind what a model leaves out:
 
 ``moco_supply.v`` links against the cells' LEF with every supply pin on VDD or
 VSS. The standard-cell Liberty has no supply pins, so a timer that reads it
-drops those connections. Use ``moco.v`` for timing. Both netlists hold the 91
+drops those connections. Use ``moco.v`` for timing. Both netlists hold the 66
 antenna diodes of the layout and leave out the fill cells.
 
 Placement and pins
@@ -211,7 +196,7 @@ The pin centres lie on a grid of 0.48 um in x (Metal2) and 0.42 um in y
 pitches (``flow/scripts/tracks.tcl`` does this) and put the block's origin on
 that grid. With the block so placed in a test top, OpenROAD's pin access found
 an access point on every one of the 390 signal pins (1,170 access points)
-in the read-back of closing run 7 (variant c7).
+in the release's read-back.
 
 The abstract obstructs Metal1 to TopMetal1 over the whole outline, except one
 routing pitch around each pin on its own layer, so your router reaches a pin
@@ -239,13 +224,13 @@ VSS    x = 636 to 642 um     x = 1,904 to 1,910 um x = 3,172 to 3,178 um
 
 Join every tap from your TopMetal2 straps through TopVia2. The block's own
 static drop is held to 1.6% of the supply at its sign-off power, which is 2%
-at 1.25 times that power. In closing run 7 (variant c7) sign-off found
-43.88 mW on the sustained workload at the typical corner, and a drop of
-0.35% (VDD) and 0.37% (VSS) at that power. The block's own checks at the slow
-corner found 35.32 mW for the functional workload and 21.62 mW for random data
-shifted through all chains. At 1.25 times those powers the drop was 0.44%
-(VDD) and 0.46% (VSS) in functional mode and 0.26% (VDD) and 0.27% (VSS) in
-shift. The
+at 1.25 times that power. In the release run sign-off found 33.99 mW on the
+sustained workload at the typical corner (release 1.4: 43.88 mW), of which the
+clock network took 7.32 mW, and a drop of 0.29% (VDD) and 0.31% (VSS) at that
+power. The block's own checks at the slow corner found 27.54 mW for the
+functional workload and 17.16 mW for random data shifted through all chains.
+At 1.25 times those powers the drop was 0.36% (VDD) and 0.38% (VSS) in
+functional mode and 0.22% (VDD) and 0.23% (VSS) in shift. The
 maps show where it falls. The drop of your grid adds to the block's, so share
 out your own limit with that in mind.
 
@@ -255,22 +240,26 @@ Clocks and resets
 Drive core_clk at 120 MHz and apb_clk at up to 50 MHz from independent
 sources, and test_clk at up to 100 MHz in shift only. The insertion delay
 below runs from the clock pin to the block's register clock pins, as the
-models give it (closing run 7, variant c7). The port budgets count from the
+models of the release give it. The port budgets count from the
 mean arrival at the registers, which is given with sg13g2_buf_4 driving the
 clock pin, as the constraints assume.
 
 ========== ============================ ============================ ============================
 clock      slow: insertion, mean        typical: insertion, mean     fast: insertion, mean
 ========== ============================ ============================ ============================
-core_clk   3.07 to 3.94 ns, 3.70 ns     1.96 to 2.55 ns, 2.36 ns     1.35 to 1.74 ns, 1.60 ns
-apb_clk    2.64 to 2.90 ns, 2.68 ns     1.65 to 1.82 ns, 1.68 ns     1.11 to 1.21 ns, 1.13 ns
-test_clk   0.21 to 4.00 ns              0.14 to 2.48 ns              0.10 to 1.65 ns
-shift_clk  3.14, 3.98, 3.78, 3.87 ns    1.99, 2.47, 2.37, 2.44 ns    1.36, 1.62, 1.58, 1.63 ns
+core_clk   2.58 to 3.31 ns, 3.30 ns     1.60 to 2.10 ns, 2.06 ns     1.06 to 1.40 ns, 1.36 ns
+apb_clk    2.31 to 2.47 ns, 2.37 ns     1.44 to 1.54 ns, 1.48 ns     0.97 to 1.01 ns, 0.99 ns
+test_clk   0.27 to 3.79 ns              0.17 to 2.34 ns              0.12 to 1.54 ns
+shift_clk  3.10, 3.69, 3.82, 3.80 ns    1.93, 2.26, 2.34, 2.36 ns    1.28, 1.46, 1.52, 1.55 ns
 ========== ============================ ============================ ============================
 
 The earliest test_clk arrival is at the shift clock divider. The shift_clk
 row gives the mean arrival of groups 0 to 3 from the test_clk edge that
-starts each shift clock.
+starts each shift clock. Release 1.4's core_clk insertion was 3.07 to
+3.94 ns at the slow corner, so rebalance your tree to the new figures. Within
+the block, core_clk's skew is 0.188 ns at the registers in functional mode
+and 0.198 ns in capture, and 0.265 ns at the macros; each shift group is
+within 0.169 ns (``flow/checks/skew.tcl`` in the release run's own checks).
 
 Both resets are asserted asynchronously and can be asserted at any time
 without a clock. Hold each low for at least two cycles of its own clock
@@ -288,22 +277,21 @@ link, 10 ns for APB and 16 ns of the 40 ns shift period for the scan ports,
 each counted from the mean clock arrival. The models without variation give
 the block's side of them against the clock edge at the clock pin, with 10 fF
 on each output. The table gives the worst bit of each group in
-functional mode, and in shift mode for the scan ports (closing run 7, variant
-c7).
+functional mode, and in shift mode for the scan ports (release run).
 
 ==================== ============ ============ ============ ============
 pins                 arc          slow ns      typical ns   fast ns
 ==================== ============ ============ ============ ============
-input link           setup, hold  -0.41, 2.74  -0.43, 1.79  -0.40, 1.26
-out_ready            setup, hold  0.00, 2.56   -0.10, 1.66  -0.19, 1.16
-APB inputs           setup, hold  0.57, 1.64   0.32, 1.03   0.16, 0.69
-in_ready             clock to out 4.32 to 4.37 2.73 to 2.76 1.85 to 1.87
-output link          clock to out 3.94 to 4.70 2.50 to 2.94 1.70 to 1.95
-APB outputs          clock to out 3.14 to 3.33 1.97 to 2.07 1.32 to 1.38
-bist_done, bist_fail clock to out 4.17 to 4.41 2.66 to 2.79 1.82 to 1.89
-scan_in (shift)      setup, hold  -1.74, 3.22  -1.14, 2.01  -0.82, 1.34
-scan_out (shift)     clock to out 3.55 to 5.51 2.25 to 3.41 1.54 to 2.22
-test_phase (shift)   clock to out 1.16 to 1.25 0.69 to 0.75 0.44 to 0.47
+input link           setup, hold  0.43, 2.37   0.17, 1.51   -0.01, 1.02
+out_ready            setup, hold  0.43, 2.33   0.17, 1.46   0.01, 0.98
+APB inputs           setup, hold  0.53, 1.34   0.29, 0.83   0.16, 0.55
+in_ready             clock to out 4.02 to 4.09 2.48 to 2.53 1.63 to 1.65
+output link          clock to out 3.55 to 4.12 2.21 to 2.55 1.46 to 1.66
+APB outputs          clock to out 2.84 to 3.29 1.77 to 2.02 1.18 to 1.32
+bist_done, bist_fail clock to out 3.78 to 4.01 2.35 to 2.48 1.56 to 1.63
+scan_in (shift)      setup, hold  -1.75, 2.90  -1.13, 1.78  -0.76, 1.15
+scan_out (shift)     clock to out 3.58 to 5.27 2.22 to 3.25 1.47 to 2.12
+test_phase (shift)   clock to out 1.05 to 1.10 0.64 to 0.67 0.41 to 0.42
 ==================== ============ ============ ============ ============
 
 The table's figures come from ``make handoff-tables``
@@ -314,7 +302,7 @@ figures are large for the same reason, so data from a register near the block
 must be delayed to meet them, or the clock at the block must be advanced by
 your tree. Balance your tree to the insertion delays above. The table leaves
 out on-chip variation, which moved the compared ports' figures by up to
-0.28 ns at the slow corner, 0.17 ns at typical and 0.11 ns at fast, so time the boundary with the late and early models (see Views) or
+0.26 ns at the slow corner, 0.16 ns at typical and 0.11 ns at fast, so time the boundary with the late and early models (see Views) or
 flat.
 
 Software
@@ -349,8 +337,8 @@ Scan test
 ---------
 
 Full scan runs in eight chains, two for each of four shift groups along the
-strip, with 4,313 scan registers in chains of 538 to 540 in closing run 7
-(variant c7). The spare registers are on no chain. Chains 2g and 2g+1 run on shift clock g. The block divides
+strip, with 4,314 scan registers in chains of 538 to 540. The spare
+registers are on no chain. Chains 2g and 2g+1 run on shift clock g. The block divides
 test_clk by four into shift_clk0 to shift_clk3, whose rising edges come 10 ns
 apart. ``scan_chains.txt`` lists each chain's ports and registers from
 scan_in to scan_out, and the four ring counter registers of the divider, which
@@ -371,8 +359,8 @@ The four shift clocks rest low whenever test_clk is stopped low. To capture,
 stop test_clk low, lower scan_en, wait one shift period, and give core_clk
 pulses with test_mode still high. A register behind a clock gate captures only
 when its enable is high. Some of those enables decode in_valid and out_ready.
-The loads with which the block's own scan test opened all 88 gates in closing
-run 7 (variant c7) drive in_valid high and out_ready low in capture, so your
+The six loads with which the block's own scan test opened all 87 gates in
+the release run drive in_valid high and out_ready low in capture, so your
 test access must be able to drive both ports in capture.
 
 scan_en holds A_MEN and A_BIST_MEN of every macro low, so a shift neither
@@ -393,7 +381,8 @@ Spare cells
 The base layers hold 36 clusters of 17 spare cells for a functional change in
 metal alone, one every 292 um along the block, two in the band between the
 bank rows and one more above and below it in the middle region. Every cell
-of the block lies within 181 um of a cluster centre. A cluster has a scan
+of the block lies within 184 um of a cluster centre (183.1 um in the
+release's database). A cluster has a scan
 register with asynchronous reset (sg13g2_sdfrbpq_1), a clock gate
 (sg13g2_slgcp_1), two each of nand2 and inv, one each of nand3, nor2, xnor2,
 a21oi, a22oi, o21ai and buf_2, and two tielo and two tiehi cells. The
@@ -421,19 +410,15 @@ double-spacing rule (faults of its reading, not of the layout: run record
 ``make spare-trial`` routes the touched nets in a scratch session in which
 every other net is special wiring, releases only a neighbour that blocks
 them, and loads the new wires back (``flow/eco/spare_route.tcl``,
-``flow/eco/wire_transfer.tcl``). On a copy of closing run 7's database it
-joined one spare buffer into a live net, rerouted 4 nets, and passed
-sign-off's frozen check with the base layers and placement held, and every
-other sign-off check on the changed database (run record *Spare cells and
-closing run 6*, section *Trial with the other wires held*). A register
-that a change takes must be stitched into a chain if it is to be tested.
+``flow/eco/wire_transfer.tcl``). On a copy of the routed database of
+development trial t8, whose layout the release repeats, it joined one spare
+buffer into a live net, rerouted 3 nets, and passed sign-off's frozen check
+with the base layers and placement held (run record *Release 1.5*). A
+register that a change takes must be stitched into a chain if it is to be
+tested.
 
-Release 1.4 took 25 spares of clusters c05, c18 and c19 for its change
-(``flow/eco/penable_patch.json``): 22 gates, a buffer for each of apb_psel and
-apb_penable, and the register of c18, which is on scan chain 0. Some of them
-stand in for another type with an input left on their own cluster's tie net
-(an o21ai as a nor2, a nand2 as an inverter). ``moco_spare_cells.txt`` marks
-them ``used``, and its reach figure counts the 588 free spares alone.
+Every spare of release 1.5 is free. The change of release 1.4, which took 25
+spares, is part of the RTL and is synthesized like the rest of the logic.
 
 Open items
 ----------
@@ -445,15 +430,15 @@ Open items
 - In capture, the scan loads drive in_valid high and out_ready low (see Scan
   test).
 - Sign-off left out the kit's extra DRC rules, as a release run does in a
-  design of over 10,000 cells. Run apart with the sign-off command, they
-  found nothing on release 1.3's layout, the latch-up rules LU.c and LU.c1
-  included. On release 1.4's layout the three decks that read its
-  changed metal and via layers ran again and found nothing; the other three
-  read none of them (record *The kit's extra DRC rules*). The block carries no metal or Activ fill. The
-  kit's density rules, run apart on closing run 1's GDS, fail on global
-  Activ, Metal1 to Metal5 and TopMetal1 density and on the 800 um window
-  coverage of Metal1 to Metal5, so you must fill the block's area at chip
-  level (record *The kit's extra DRC rules*).
+  design of over 10,000 cells. Run apart with the sign-off command on the
+  GDS of development trial t8, which equals release 1.5's on every layer,
+  extra1, extra2, extra3 and extra5 wrote no marker, and extra0 and the
+  latch-up deck (extra4) had not ended when this page was written (record
+  *The kit's extra DRC rules*). The block carries no metal or
+  Activ fill. The kit's density rules, run apart on closing run 1's GDS, fail
+  on global Activ, Metal1 to Metal5 and TopMetal1 density and on the 800 um
+  window coverage of Metal1 to Metal5, so you must fill the block's area at
+  chip level (record *The kit's extra DRC rules*).
 - The hand-off test did not run LVS of ``moco.gds`` against
   ``moco_supply.v``. ``moco.gds`` is a byte copy of the flow's final GDS
   (``flow/handoff/gds.py`` checks it and copies it), which sign-off's LVS
@@ -465,6 +450,6 @@ Open items
 - The drop maps are copied from the own checks (``make checks``), which must
   have run on the same database. ``make handoff`` refuses maps older than the
   database.
-- The figures on this page were measured on closing run 7 (variant c7),
-  and the release runs' comparisons with it are in the run records *Release
-  1.3* and *Release 1.4*.
+- The figures on this page come from the release run unless they name
+  another. The development trial t8 gave the same layout and the same sign-off
+  figures (run record *Release 1.5*).

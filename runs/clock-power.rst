@@ -193,7 +193,7 @@ and hold are the global route's worst endpoints after its repair.
 
 ===== =========================================== ============ ============ ============== ========= ==========
 trial change                                      clock, tree  clock, GRT   core_clk after  setup,    hold,
-                                                  (total) mW   (total) mW   balance, ns    GRT ns    GRT ns
+\                                                 (total) mW   (total) mW   balance, ns    GRT ns    GRT ns
 ===== =========================================== ============ ============ ============== ========= ==========
 n0    release 1.4's flow                          17.203       16.902       3.690 to 3.921 +0.263    +0.049
                                                   (43.591)     (43.152)     (0.231)
@@ -211,7 +211,7 @@ t5    t4 with every clock buffer sized to 20 fF   stopped      stopped      3.92
       per unit of drive, no dummy loads                                     (0.166)
 t6    t5 at 40 fF per unit of drive               stopped      stopped      3.034 to 5.092 stopped   stopped
                                                                             before balance
-t7    t4 with the leaves alone sized at 23 fF per  see below   6.701        3.205 to 3.358 +0.184    +0.050
+t7    t4 with only the leaves sized at 23 fF per  see below    6.701        3.205 to 3.358 +0.184    +0.050
       unit of drive, no dummy loads                            (32.829)     (0.153)
 ===== =========================================== ============ ============ ============== ========= ==========
 
@@ -384,4 +384,4 @@ rows of ``runs/signoff.csv`` were not renewed: they still hold the full
 trial on release 1.3's base (closing run 7), since only the frozen check ran
 on t8.
 
-The layout picture of t8 is ``doc/candidate_t8.png``.
+The layout picture of t8 is that of release 1.5, ``doc/routed.png`` (the two are equal byte for byte).

@@ -1,8 +1,106 @@
 Release 1.5
 ===========
 
-Release 1.5 is not yet released. This record holds the first attempt at
-``make release`` and what it found.
+Release 1.5 was built by ``make release`` from a clean clone of commit
+f984e03. It repeats the candidate trial t8 exactly and signs off. The first
+attempt, at commit 243c746, found three faults, which are given below with
+their fixes.
+
+Release run
+-----------
+
+It ran from a clean clone of commit f984e03, with an empty build folder and
+an empty home folder, in one command at 4 threads::
+
+    git clone <repository> src && cd src
+    HOME=<empty folder> make release JOBS=4
+
+on 2026-12-25 from 19:57:41 to 21:47:20 (UTC), with exit status 0.
+
+=================================== ======== ===============================================
+step                                result   what happened
+=================================== ======== ===============================================
+flow to GDS                         done     19:57:41 to 21:04:36: placement at 20:02:55,
+                                             tree stage at 20:10:40, global route at
+                                             20:14:41, detailed route at 20:35:11, ECO and
+                                             fill to 21:01:25
+``signoff run ... --release``       PASS     SIGNOFF PASS, 29 passed, not applicable lock,
+                                             frozen, rebuilt, levels and faults; record 19
+                                             of 19 within the tolerance of
+                                             ``runs/signoff.csv``
+``make equiv14``                    PASS     SIGNOFF PARTIAL with equiv passed (6 of 6
+                                             items, 22 s) against release 1.4's synthesized
+                                             RTL
+``make checks``                     PASS     every own check, below
+``make handoff``                    PASS     every view of ``build/handoff/base`` read back
+                                             (79 s), 396 arcs within 10 ps
+=================================== ======== ===============================================
+
+The final DEF, netlist and SDC are equal byte for byte to trial t8's, and
+the SPEF differs only in its date line. The GDS differs in 1,368 bytes of
+its headers, and ``flow/eco/mask_diff.py`` finds 0 of 35 layers changed
+between the two files (``build/mask15/t8-rel15.txt``). Every one of the 125
+figures of the sign-off report equals t8's recorded run
+(``build/signoff/t8-record``) but the RTL simulation's time (11.1 against
+9.4 s) and the DRC count, which the record run did not reach.
+
+======================================= ==================== ==================== ==============
+figure                                  release 1.4          release 1.5          target
+======================================= ==================== ==================== ==============
+power, workload (power_mw)              43.885 mW            33.987 mW            at most 39.613
+clock network (clock_power_mw)          17.086 mW            7.320 mW             at most 12.814
+setup, slow corner                      +0.257 ns            +0.268 ns            at least 0.25
+hold, func and bist, fast corner        +0.060 ns            +0.069 ns            at least 0.059
+hold, capture, fast corner              +0.059 ns            +0.069 ns            at least 0.059
+hold, shift, fast corner                +0.065 ns            +0.070 ns            at least 0.065
+core_clk skew at registers, func        0.415 ns             0.188 ns             at most 0.293
+core_clk skew at registers, capture     0.447 ns             0.198 ns             at most 0.293
+core_clk skew at macros                 0.282 ns             0.265 ns             at most 0.282
+shift group skew                        0.179 to 0.253 ns    0.125 to 0.169 ns    at most 0.253
+core_clk insertion, slow, models        3.07 to 3.94 ns      2.58 to 3.31 ns      below 1.4's
+IR drop, workload (sign-off)            0.37%                0.31%                at most 1.6%
+hold buffer area                        2.32%                2.20%                reported
+utilization                             52.16%               50.47%               53%
+======================================= ==================== ==================== ==============
+
+The skew rows come from ``flow/checks/skew.tcl`` in the release's own
+checks, the insertion delay from the hand-off models (``make
+handoff-tables`` on ``build/handoff/base``, whose tables equal t8's), and the
+rest from the sign-off run. Release 1.4's figures are from its own record
+and from runs/clock-power.rst.
+
+The own checks of the release run:
+
+- utilization 50.474% of the core (limit 53%), hold buffers 14,615 um2,
+  2.20% of the standard-cell area;
+- skew PASS in func, capture and shift (above);
+- write bus PASS, longest hop 479 um (limit 600 um);
+- scan: 8 chains of 538 to 540, 4,314 registers, 0 mismatches in the flush,
+  shift and every capture, 87 of 87 clock gates opened by 6 loads;
+- memory test: bist_done after 10,250 cycles with good macros, both injected
+  faults (A_DOUT[7] of bank 7, cell 280 bit 5 of bank 11) found with the
+  right BIST register;
+- drop at 1.25 times the power, slow corner: shift 17.16 mW, 0.220% (VDD)
+  and 0.230% (VSS); functional workload 27.54 mW, 0.362% and 0.384%.
+
+The release's layout picture is ``doc/routed.png`` and its drop maps are in
+``doc/ir``, both from the release build.
+
+Not part of the release run
+---------------------------
+
+- ``signoff lock`` passes on the same commit and was run apart.
+- The kit's extra DRC rules run apart from sign-off, on t8's GDS, which
+  equals the release's on every layer (runs/extra-rules.rst).
+- The spare trial's frozen check ran on t8 (``make spare-trial
+  VARIANT=t8``): frozen PASS, one spare buffer joined into a live net, 3 nets
+  rerouted, farthest cell 183.1 um from a cluster's free spares.
+- The router's clock-net spacing markers were read on t8's final database
+  and measured (runs/clock-spacing.rst).
+- The mask comparison with release 1.4 ran on t8's GDS: 19 of 35 layers
+  differ, every drawn layer of the cells and of Metal1 to Metal5 with their
+  vias, while the SRAM, TopVia1, TopMetal1 and the pin layers of Metal2 to
+  Metal4 and TopMetal1 are equal (``build/mask15/rel14-t8.txt``).
 
 First attempt
 -------------
@@ -24,8 +122,8 @@ placement at the same thread count.
 step                                result   what happened
 =================================== ======== ===============================================
 flow to GDS                         done     equal to trial t7
-``signoff run ... --release         ERROR    "CI and releases compare figures with the record;
---record``                                   write it in a run of your own": no check ran
+sign-off with ``--release``         ERROR    "CI and releases compare figures with the record;
+and ``--record``                             write it in a run of your own": no check ran
 ``make equiv14``                    PASS     the final netlist against release 1.4's
                                              synthesized RTL, equiv passed, 41 s with the
                                              synthesis
@@ -99,5 +197,4 @@ equiv14``, every own check, ``make handoff`` and the spare trial's frozen
 check, and it meets every target of the clock work (runs/clock-power.rst,
 sections Release 1.5's candidate and The rest of the release's checks on
 t8). Its figures are the ones recorded in ``runs/signoff.csv``. The release
-run of the commit that holds the fixes should repeat t8 at 4 threads, as
-the first attempt repeated t7; it has not run.
+run of the commit that holds the fixes repeated t8 at 4 threads (Release run, above).

@@ -10,72 +10,64 @@ single-port SRAM macros and two rotator lanes.
 
 ![Routed layout](doc/routed.png)
 
-Release 1.4 (commit 414d8e4) is the block's signed-off release. It changes
-the APB bridge, which now reads PENABLE (doc/design_review.rst, DR-14), in
-metal alone on release 1.3's base layers (runs/release-1.4.rst,
-runs/eco-penable.rst), and the table below gives its figures. Build it from
-its own commit: on main, `make release` now runs release 1.5's flow.
-Releases 1.3 and 1.2 (commits 1b48480 and ff877c9) also stay buildable from
-their commits.
+Release 1.5 (commit f984e03) is the block's signed-off release. It is a new
+base: the whole flow from release 1.4's RTL, every layer drawn again, and a
+new clock tree with buffers of sg13g2_buf_2 to buf_8 every 300 um in place
+of sg13g2_buf_16 every 100 um, leaf buffers sized to their loads, the
+balancer's delay chains ahead of each branch's own driver, and a second
+balancing on the routed extraction in the ECO (runs/clock-power.rst). Its
+`make release` from a clean checkout at 4 threads (runs/release-1.5.rst)
+ended in SIGNOFF PASS with the release bars and the record, `make equiv14`
+PASS against release 1.4's synthesized RTL, every own check passed and every
+hand-off view read back. Sign-off power is 33.99 mW against release 1.4's
+43.88 mW, the clock network 7.32 mW against 17.09 mW, and the skew within
+core_clk 0.188 ns against 0.415 ns. The table below gives its figures.
+Releases 1.4, 1.3 and 1.2 (commits 414d8e4, 1b48480 and ff877c9) stay
+buildable from their commits.
 
-Release 1.5 is under way on main. It rebuilds every layer from release
-1.4's RTL with a new clock tree: buffers of sg13g2_buf_2 to buf_8 every 300
-um in place of sg13g2_buf_16 every 100 um, leaf buffers sized to their
-loads, the balancer's delay chains ahead of each branch's own driver, and a
-second balancing on the routed extraction in the ECO (runs/clock-power.rst).
-On its candidate layout (trial t7, which a first `make release` from a clean
-checkout repeated byte for byte) sign-off read 33.98 mW against 43.88 mW and
-7.32 mW for the clock network against 17.09 mW, setup +0.413 ns, and the own
-skew check 0.188 ns within core_clk against 0.415 ns. That release run is
-not a release (runs/release-1.5.rst): its sign-off step stopped, since the
-sign-off command does not record figures in a release run, its drop check
-read the power sources from the wrong file, and sign-off's hold in func was
-+0.052 ns against the target of +0.059 ns, because the ECO timed the ports
-against a stale reference. All three are fixed on main. Trial t8, t7's routed
-database taken through the fixed ECO, reads in sign-off's timing, power and
-drop checks hold +0.069 ns, setup +0.268 ns, 33.99 mW and 7.32 mW for the
-clock network, and its figures are what `runs/signoff.csv` now records for
-the release run to compare with. `make release` from a clean checkout is
-the step still to run for release 1.5. `signoff/pending` is empty.
+`signoff/pending` is empty. What stays open is listed under *Open items*.
 
 ## Targets and results
 
-Every figure is release 1.4's and comes from run 6 of the metal-only change
-(variant p1 on closing run 7's database, runs/eco-penable.rst), which the
-release run repeated (runs/release-1.4.rst), unless the run column names
-another. Release 1.5's candidate figures (trial t8) are given where they
-are the subject of release 1.5 (runs/clock-power.rst).
+Every figure is release 1.5's and comes from its `make release` run from a
+clean checkout of commit f984e03 at 4 threads on 2026-12-25
+(runs/release-1.5.rst), unless the run column names another. Release 1.4's
+figure is given beside it where release 1.5 set out to change it
+(runs/clock-power.rst).
 
 | target | limit | result | run |
 |---|---|---|---|
 | throughput, cycles_per_beat x lanes | at most 4 | 2 x 2 = 4 | sign-off bench |
 | correction latency | at most 111 cycles | 61 (104 after a sink stall), 63 with one lane | sign-off bench, `make lanes` (full pass 3, same RTL) |
 | bench, coverage | all pass, 90% | 17 of 17 items (12 runs), 99.70% lines, 99.14% branches | sign-off bench, coverage |
-| APB phases | PREADY only in the access phase of the answered transfer | protocol check in every run; long setup, abandoned, back-to-back and no-setup transfers pass; 7 of 7 bridge mutants killed | `+test=apb_phases`, `make apb-mutants` |
+| APB phases | PREADY only in the access phase of the answered transfer | protocol check in every run; long setup, abandoned, back-to-back and no-setup transfers pass; 7 of 7 bridge mutants killed | `+test=apb_phases`, `make apb-mutants` (release 1.4, same RTL) |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off mutants |
 | gate-level bench | all pass | 24 of 24 on both netlists | sign-off gatesim |
-| cells | about 32,000 logic cells | 32,770 logic, 41,760 synthesized from the changed RTL; 44,950 placed with 612 spares, 25 of them taken | sign-off size, `flow/checks/utilization.tcl` |
+| equivalence with release 1.4 | the final netlist equals release 1.4's synthesized RTL | passed, clock gates taken as enables | `make equiv14` |
+| cells | about 32,000 logic cells | 32,770 logic, 41,760 synthesized; 45,416 placed with 612 spares, all free | sign-off size, `flow/checks/utilization.tcl` |
 | outline | die at most 3,250,000 um2 | 3,804.00 x 854.28 um, 3,249,681 um2 | sign-off goals |
-| utilization | 53% | 52.16% of 3,796.32 x 846.72 um | `flow/checks/utilization.tcl` |
-| spare cells | every cell within about 200 um of a cluster | 36 clusters of 17, 612 cells, 7,838 um2; 588 free; farthest cell 181.7 um from a cluster's free spares | `flow/handoff/spare_cells.py` |
-| setup, slow corner, max RC | 0 ns | +0.257 ns | sign-off slack |
-| setup, typical and fast | 0 ns | +1.825 and +2.728 ns | sign-off slack |
-| hold, func, capture and bist | 0 ns | +0.060 ns func and bist, +0.059 ns capture (fast corner) | sign-off slack |
-| shift mode | 0 ns | setup +1.921 ns, hold +0.065 ns at a register | sign-off slack |
-| slew, capacitance, fanout, port buffers | clean | clean | sign-off electrical |
-| skew within core_clk, each shift group | 0.6 ns; release 1.5 targets 0.293 ns at registers in func and capture, 0.282 ns at macros, 0.253 ns a shift group | 0.415 ns (capture 0.447 ns, macros 0.282 ns), 0.179 to 0.253 ns; release 1.5 candidate t8: 0.188 ns (capture 0.198 ns, macros 0.265 ns), 0.125 to 0.169 ns | `flow/checks/skew.tcl` |
-| port registers against mean clock arrival | 0.5 ns | passed, port skew 0.135 ns (capture 0.226 ns) | sign-off clocks |
-| hold buffer area | at most 8% | 2.32% | `flow/checks/hold_buffers.tcl` |
-| power, workload | | 43.9 mW, clock network 17.1 mW; release 1.5 candidate t8: 34.0 mW, 7.3 mW | sign-off power |
-| static IR drop, workload | at most 1.6% | 0.37% | sign-off ir |
-| static IR drop, shift at 1.25 x power | at most 2% | 0.26% VDD, 0.27% VSS | `flow/checks/shift_ir.tcl`, maps in doc/ir |
-| static IR drop, workload at 1.25 x power | at most 2% | 0.44% VDD, 0.46% VSS | `flow/checks/shift_ir.tcl -mode func`, maps in doc/ir |
+| utilization | 53% | 50.47% of 3,796.32 x 846.72 um | `flow/checks/utilization.tcl` |
+| spare cells | every cell within about 200 um of a cluster | 36 clusters of 17, 612 cells, 7,838 um2, all free; farthest cell 183.1 um from a cluster | `flow/handoff/spare_cells.py` |
+| setup, slow corner, max RC | 0 ns; release 1.5 at least +0.25 ns | +0.268 ns (release 1.4: +0.257 ns) | sign-off slack |
+| setup, typical and fast | 0 ns | +1.875 and +2.796 ns | sign-off slack |
+| hold, func, capture and bist | 0 ns; release 1.5 at least +0.059 ns | +0.069 ns in each (fast corner; release 1.4: +0.059 ns) | sign-off slack |
+| shift mode | 0 ns; release 1.5 hold at least +0.065 ns | setup +1.195 ns, hold +0.070 ns at a register | sign-off slack |
+| slew, capacitance, fanout, port buffers | clean | clean, clock slew 113.5 ps | sign-off electrical, clocks |
+| skew within core_clk, each shift group | 0.6 ns; release 1.5 targets 0.293 ns at registers in func and capture, 0.282 ns at macros, 0.253 ns a shift group | 0.188 ns (capture 0.198 ns, macros 0.265 ns), 0.125 to 0.169 ns; release 1.4: 0.415 ns (capture 0.447 ns, macros 0.282 ns), 0.179 to 0.253 ns | `flow/checks/skew.tcl` |
+| core_clk insertion, slow corner | below release 1.4's 3.07 to 3.94 ns | 2.58 to 3.31 ns, mean 3.30 ns | hand-off models, `make handoff-tables` |
+| port registers against mean clock arrival | 0.5 ns | passed, port skew 0.063 ns (capture 0.091 ns) | sign-off clocks |
+| hold buffer area | at most 8% | 2.20% (release 1.4: 2.32%) | `flow/checks/hold_buffers.tcl` |
+| power, workload | release 1.5 at most 39.613 mW | 33.99 mW (release 1.4: 43.88 mW) | sign-off power |
+| clock network power, workload | release 1.5 at most 12.814 mW | 7.32 mW (release 1.4: 17.09 mW) | sign-off power |
+| static IR drop, workload | at most 1.6% | 0.31% (VSS), 0.29% (VDD) | sign-off ir |
+| static IR drop, shift at 1.25 x power | at most 2% | 0.22% VDD, 0.23% VSS | `flow/checks/shift_ir.tcl`, maps in doc/ir |
+| static IR drop, workload at 1.25 x power | at most 2% | 0.36% VDD, 0.38% VSS | `flow/checks/shift_ir.tcl -mode func`, maps in doc/ir |
 | routing, antenna, LVS, DRC | clean | 0 router faults, passed, passed, 0 markers | sign-off |
-| scan chains | 8, within 5% | 8 x 539 to 540, shift and capture pass, 4,314 of 4,314 registers captured, the taken spare register on chain 0, free spares on none | `tests/scan/run.sh` |
+| scan chains | 8, within 5% | 8 x 538 to 540, shift and capture pass, 4,314 of 4,314 registers captured, 87 of 87 clock gates opened, spares on no chain | `tests/scan/run.sh` |
 | memory test | passes, fault found | passes, both injected faults found | `tests/mbist/run.sh` |
-| write bus | repeaters at each bank and on the trunks | passed | `flow/checks/write_bus.tcl` |
+| write bus | repeaters at each bank and on the trunks | passed, longest hop 479 um | `flow/checks/write_bus.tcl` |
 | hand-off views | read back | every view read back; 396 port arcs of the models within 10 ps of the flat block, the late and early models with 5% OCV | `make handoff` |
-| metal-only change | base layers and placement kept | release 1.4: frozen check passed against the rebuilt release 1.3, 0 cells added, removed, resized or moved, 48 nets rerouted; masks Metal1 to Metal5 and Via1 to Via4 | `make release`, `flow/eco/mask_diff.py` |
+| metal-only change ready | a spare trial keeps the base layers and placement | frozen check passed on t8 (equal to the release), one spare buffer joined, 3 nets rerouted | `make spare-trial VARIANT=t8` |
 
 ## Documents
 
@@ -122,8 +114,8 @@ shift, the write-bus repeaters, the scan and memory-test simulations on the
 final netlist, and the static drop of the shift and functional workloads with
 their maps) and `make handoff`, which builds the views for chip integration
 into `build/handoff/VARIANT` and reads each one back (`tests/handoff/run.sh`).
-The first attempt ran at 4 threads from 17:17 to 18:34 UTC up to its drop
-check and hand-off, which stopped (runs/release-1.5.rst). `make signoff` runs the flow, the
+At 4 threads it took 1 hour 50 minutes for release 1.5, 67 minutes of
+them for the flow (runs/release-1.5.rst). `make signoff` runs the flow, the
 sign-off run and the own checks for any variant. Release 1.4's metal-only
 recipe (`flow/eco/eco.mk`) runs as released at commit 414d8e4; its tools
 (`flow/eco/derive_patch.py`, `patch_eco.tcl`, `spare_route.tcl`,
@@ -131,6 +123,10 @@ recipe (`flow/eco/eco.mk`) runs as released at commit 414d8e4; its tools
 `flow/diagnose/clock_power.tcl` and `clock_power.py` take the clock
 network's power apart, from a sign-off folder or from a flow database with
 the workload's VCD (`flow/checks/func_activity.sh`).
+`flow/diagnose/clock_net_spacing.py` measures the detailed router's
+clock-net spacing markers edge to edge against the kit's rules, and `make
+spacing-test` runs it on hand-made cases of known spacing
+(runs/clock-spacing.rst).
 `make spare-trial VARIANT=NAME` joins a spare buffer into a live net on a
 copy of that variant's routed database by its wires alone, routing the
 changed nets in a scratch session that holds every other wire
@@ -168,8 +164,9 @@ gives the estimate's error at the registers (runs/clock-skew.rst).
 
 RTL freeze stands. The one RTL change after it is release 1.4's APB bridge
 (doc/design_review.rst, DR-14), made in metal alone on release 1.3's base
-layers. Release 1.5 changes no RTL: its clock work is in the flow, and the
-bench and its cases are locked as they stood in release 1.4. The outline is fixed from
+layers and synthesized with the rest of the logic from release 1.5 on.
+Release 1.5 changes no RTL: its clock work is in the flow, and the bench and
+its cases are locked as they stood in release 1.4. The outline is fixed from
 the measured cell area, as derived in the specification's Floorplan section:
 core 3,796.32 x 846.72 um, die 3,804.00 x 854.28 um.
 
@@ -205,11 +202,6 @@ Open and weak points, none of them a sign-off item:
   at fault carry less than 60% of their limit. A coupling term in the
   fitted layer capacitance was not tried. `make correlate` fails
   (runs/corners.rst).
-- Release 1.5 is not yet released. Its candidate (trial t8) met every
-  target of the clock work in development runs, but no `make release` of
-  its commit has run; the first attempt stopped on three faults that are
-  fixed (runs/release-1.5.rst). The skew within core_clk of release 1.4,
-  0.415 ns, stays until then.
 - The extra balance chains that keep the skew down are a fifth of the new
   clock network's power (2.3 of 7.3 mW on t8), because the gated branches of
   the raw tree run 1.3 ns deeper than the free ones. A tree planned for the
@@ -244,14 +236,11 @@ Open and weak points, none of them a sign-off item:
   rule's 0.36 um to the pad because the taper mark is not read back
   (runs/clock-spacing.rst). The metal-only change routes its nets with every
   other wire held, so it leaves the clock nets alone. On release 1.5's
-  candidate tree the router reads 163 Metal1 and 151 Metal2 such faults;
-  134 of the Metal1 ones measure as above, while 29 between a clock net and
-  a cell, 2 between VDD and a signal net and all Metal2 ones were not
-  measured, and stand on the kit's deck alone.
-- Release 1.4 needs three gates of a third spare cluster, 458 um from the
-  bridge, as the patch does not fit the two nearest (runs/eco-penable.rst).
-  The patch reads the APB inputs through spare buffers of its own at the
-  ports.
+  layout (trial t8) the router reads 163 Metal1 and 132 Metal2 such faults.
+  `flow/diagnose/clock_net_spacing.py` measured all 295 edge to edge: 0.180
+  to 0.300 um on Metal1 against the kit's 0.18 um (M1.b) and 0.220 to
+  0.416 um on Metal2 against 0.21 um (M2.b), each pair against the two
+  sources that the marker names only.
 - The scan test's gate-opening loads drive in_valid high and out_ready low in
   capture. The capture values are predicted from the netlist's own D pins,
   so the logic itself is left to the equivalence check.

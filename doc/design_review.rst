@@ -171,7 +171,7 @@ the bench run or flow check that covers it. Bench runs are named by their
        synthesized from release 1.4's RTL, with clock gates proved as
        enables.
      - ``make equiv14`` (``signoff/equiv14.toml``), seen to fail on release
-       1.3's layout
+       1.3's layout, passed in release 1.5's release run
    * - DR-17
      - In capture the APB bridge's registers take core_clk through their own
        multiplexer and branch, and no skew figure covered them, while
@@ -179,7 +179,8 @@ the bench run or flow check that covers it. Bench runs are named by their
      - medium
      - The skew check judges capture over every sink of core_clk against the
        func limit.
-     - ``flow/checks/skew.tcl`` (capture), 0.447 ns on release 1.4
+     - ``flow/checks/skew.tcl`` (capture), 0.447 ns on release 1.4 and
+       0.198 ns on release 1.5
    * - DR-18
      - The routed-database ECO stops at its own margins of +0.25 and +0.065
        ns and sign-off has read up to 6 ps lower, so bars at those figures
@@ -187,7 +188,8 @@ the bench run or flow check that covers it. Bench runs are named by their
      - medium
      - The ECO's margins are +0.26 ns setup and +0.075 ns hold, 10 ps above
        the bars.
-     - ``flow/config.mk`` (ECO_SETUP_SLACK_MARGIN, ECO_HOLD_SLACK_MARGIN)
+     - ``flow/config.mk`` (ECO_SETUP_SLACK_MARGIN, ECO_HOLD_SLACK_MARGIN);
+       release 1.5's sign-off read setup +0.268 ns and hold +0.069 ns
    * - DR-19
      - Taking the frozen section out of the main configuration leaves the
        spare trial's configuration, which only includes it, with nothing to
@@ -196,7 +198,8 @@ the bench run or flow check that covers it. Bench runs are named by their
      - The frozen section and the base variable are in the spare trial's
        configuration.
      - ``signoff/spare_trial.toml``; ``--only frozen`` passes on release
-       1.4's layout against base13 and is N/A from ``signoff/moco.toml``
+       1.4's layout against base13 and is N/A from ``signoff/moco.toml``;
+       ``make spare-trial VARIANT=t8`` passed frozen on release 1.5's layout
    * - DR-20
      - The routed database's ECO timed the port budgets against the
        reference pin that the tree stage had chosen as the register nearest
@@ -206,4 +209,5 @@ the bench run or flow check that covers it. Bench runs are named by their
      - medium
      - The ECO starts from the placement's constraints and sources the flow's
        constraints once the extraction is read, as the tree stage does.
-     - runs/release-1.5.rst; sign-off hold of trial t8
+     - runs/release-1.5.rst; sign-off hold of trial t8 and of release 1.5,
+       +0.069 ns

@@ -385,3 +385,15 @@ trial on release 1.3's base (closing run 7), since only the frozen check ran
 on t8.
 
 The layout picture of t8 is that of release 1.5, ``doc/routed.png`` (the two are equal byte for byte).
+
+Release 1.5
+-----------
+
+``make release`` from a clean clone of commit f984e03 at 4 threads
+(19:57:41 to 21:47:20 UTC on 2026-12-25, runs/release-1.5.rst) gave the
+same final DEF and netlist as t8, and its sign-off run, with the release
+bars, read every figure of t8's record run again: 33.987 mW in all, 7.320 mW
+for the clock group, setup +0.268 ns and hold +0.069 ns. Its own checks gave
+the same skew (0.188 ns in func, 0.198 ns in capture, 0.265 ns at the macros,
+0.125 to 0.169 ns in the shift groups), and its hand-off models the same
+insertion delays. Every target of this record is met by the release.

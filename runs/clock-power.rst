@@ -379,10 +379,16 @@ equiv14 VARIANT=t8`` proved t8's final netlist equivalent to release 1.4's
 synthesized RTL. ``make handoff VARIANT=t8`` read every view back, with the
 396 port arcs of the models within 10 ps of the flat block. Every
 spare cell is free again in t8, 612 in 36 clusters, and the farthest cell is
-183.1 um from a cluster's free spares (limit 200 um). The ``spare_trial``
-rows of ``runs/signoff.csv`` were not renewed: they still hold the full
-trial on release 1.3's base (closing run 7), since only the frozen check ran
-on t8.
+183.1 um from a cluster's free spares (limit 200 um). The full trial then
+ran on t8's trial database with ``--record``::
+
+    signoff run signoff/spare_trial.toml -D variant=t8trial -D base=t8 -j 4 --record \
+        --out build/signoff/spare-trial-t8-record
+
+from 22:05:21 to 22:24:08 UTC and ended in SIGNOFF PASS, 30 passed (frozen
+among them), so the ``spare_trial`` rows of ``runs/signoff.csv`` now hold
+release 1.5's base: setup +0.268 ns, hold +0.069 ns, 33.99 mW, the same as
+the block's own rows.
 
 The layout picture of t8 is that of release 1.5, ``doc/routed.png`` (the two are equal byte for byte).
 

@@ -94,7 +94,10 @@ Not part of the release run
   equals the release's on every layer (runs/extra-rules.rst).
 - The spare trial's frozen check ran on t8 (``make spare-trial
   VARIANT=t8``): frozen PASS, one spare buffer joined into a live net, 3 nets
-  rerouted, farthest cell 183.1 um from a cluster's free spares.
+  rerouted, farthest cell 183.1 um from a cluster's free spares. The full
+  trial with ``--record`` on the same database (22:05 to 22:24 UTC) ended in
+  SIGNOFF PASS with 30 checks and renewed the ``spare_trial`` rows of
+  ``runs/signoff.csv`` (runs/clock-power.rst).
 - The router's clock-net spacing markers were read on t8's final database
   and measured (runs/clock-spacing.rst).
 - The mask comparison with release 1.4 ran on t8's GDS: 19 of 35 layers

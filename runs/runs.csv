@@ -35,3 +35,4 @@ t7,b2194c4,final database: leaves sized at 23 fF per drive; no dummy loads (rele
 release-1.5-attempt,243c746,make release at 4 threads: flow to GDS (equal to t7); sign-off stopped (record refused); equiv14 passed; drop checks failed (config path); hand-off stopped,,,,0,not run,,release-1.5.rst
 t8,09c427b,final database: t7's routed database through the ECO with port budgets from the routed tree; sign-off slack/clocks/electrical/power/ir passed,+0.268 (sign-off),0.0,+0.069 (sign-off),0,,,clock-power.rst
 release-1.5,f984e03,"make release from a clean checkout at 4 threads: whole flow from release 1.4's RTL (DEF and netlist equal to t8); SIGNOFF PASS with the release bars and the record; equiv14 passed; own checks and hand-off passed",+0.268 (sign-off),0.0,+0.069 (func/capture/bist) / +0.070 (shift),0,0,665803 std cells,release-1.5.rst
+spare-trial-t8,f984e03,"full sign-off of the spare trial on t8 (spare_c24_buf0 joined into _14207_), --record: SIGNOFF PASS, 30 passed, frozen passed",+0.268 (sign-off),0.0,+0.069 (sign-off),0,0,665803 std cells,clock-power.rst

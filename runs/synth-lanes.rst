@@ -13,12 +13,12 @@ Cell counts from ``synth_stat.txt``. Buffers are the ones that ABC inserts,
 which the floorplan step removes (``REMOVE_ABC_BUFFERS = 1``) and repair adds
 back where they are needed.
 
-====== ============ ======== ============================ ======================
+====== ============ ======== ============================= ======================
 LANES  all cells    buffers  cells without buffers, macros standard-cell area um2
-====== ============ ======== ============================ ======================
-2      41,337       9,201    32,124                       590,300
-1      26,431       1,875    24,544                       377,300
-====== ============ ======== ============================ ======================
+====== ============ ======== ============================= ======================
+2      41,337       9,201    32,124                        590,300
+1      26,431       1,875    24,544                        377,300
+====== ============ ======== ============================= ======================
 
 Both include the 12 macros (956,600 um2). The two-lane build comes nearest
 the planned 32,000 cells (0.4% over, without ABC's buffers), so ``LANES = 2``

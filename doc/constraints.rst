@@ -250,6 +250,13 @@ repeated by release 1.3, holds +0.065 ns in shift at the fast corner, at the
 register ``u_readout.g_entry[1].entry_data[75]$_DFF_P_/SCD``, and +0.059 ns in
 capture, the lowest hold figure of any mode.
 
+Release 1.5 rebuilt every layer with a new clock tree (run record *Release
+1.5*). Its release run passed every timing check in all four modes at the
+three corners: setup +0.268 ns at the slow corner (capture), hold +0.069 ns
+at the fast corner in func, capture and bist, and +0.070 ns in shift at a
+register. The constraints themselves did not change. It timed 41,197 end
+points, 3,198 of them excepted.
+
 The held inputs' own worst hold is now +0.266 ns at the fast corner (in_data[112]
 to ``u_writer.wr_data[112]$_DFF_P_/D``). At each corner the held inputs reach
 the same 215 register and clock gate pins as before, with the same setup and

@@ -321,8 +321,9 @@ all                                  2713    4.104     3.291
 ============== ==================== ====== ======== =========
 
 (mW.) The leaves sit 12 to 22 levels below the port, 18 to 19 for 80% of
-them. The balance chains are now a fifth of the group (2.3 mW): the price of
-a raw tree whose gated branches run 1.3 ns deeper than its free ones. The
+them. The balance chains are now about a third of the group (2.58 mW of the
+rows above). Their cause is taken apart in *Where the balance chains come
+from*, below, which also corrects an earlier reading of it. The
 registers' and macros' own clock-pin power was not taken apart again for t8.
 
 Sign-off on t8 (``signoff run signoff/moco.toml -D variant=t8 --only
@@ -391,6 +392,74 @@ release 1.5's base: setup +0.268 ns, hold +0.069 ns, 33.99 mW, the same as
 the block's own rows.
 
 The layout picture of t8 is that of release 1.5, ``doc/routed.png`` (the two are equal byte for byte).
+
+Where the balance chains come from
+----------------------------------
+
+An earlier version of this record gave the chains' cause as gated branches
+1.3 ns deeper than the free ones. That figure was the whole raw tree's
+spread in t7's tree-stage log, on the placement estimate, and not a gap
+between gated and free branches. The chains were measured on t8's final
+database (equal to release 1.5's) with ``flow/diagnose/clock_chains.tcl``,
+``clock_gate_slack.tcl`` and ``clock_chains.py`` (skew.tcl's session: slow
+corner, func constraints with their 5% derate, the final SPEF), from 23:14:26
+to 23:14:51 UTC on 2026-12-25, with the power of each cell taken from the
+``clock_power.tcl`` table of the same database (workload activity, typical
+corner). A chain cell is one that the balancer named (``clkbalance_*`` at the
+tree stage, ``clkrebalance_*`` in the ECO), and a pin's raw arrival is its
+arrival less the chain delay on its path. The walk reproduces skew.tcl's
+figures (4,224 registers, 3.274 to 3.462 ns).
+
+A gated register's raw path is 0.526 ns longer than a free one's on
+average, not 1.3 ns. The gate's clock pin sits as deep as the free registers
+(its raw arrival is 0.094 ns earlier on average), the gate adds 0.218 ns
+(0.138 to 0.479 ns, by its load), and its subtree adds 0.403 ns (two to
+five levels). Four large gates of the readout and correlator set the latest
+raw arrival (2.947 ns).
+
+========================================= ===== ================ ========
+chain position                            cells passes 1/2/ECO   mW
+========================================= ===== ================ ========
+ahead of free registers only              264   192 / 33 / 39    1.208
+inside a gate's subtree                   856   312 / 237 / 307  0.526
+ahead of macros only                      30    0 / 30 / 0       0.253
+ahead of gates only                       63    29 / 9 / 25      0.216
+ahead of branches of mixed sinks          92    47 / 7 / 38      0.344
+all on core_clk                           1,305 580 / 316 / 409  2.547
+========================================= ===== ================ ========
+
+The 20 chain cells of the APB tree add 0.031 mW. The 262 free registers
+(u_mbist, the banks' address and control registers, the reset synchronizers
+among them) hang on 75 leaf nets of 3.5 registers each, and each carries
+1.33 ns of chain on average, so 264 full-rate cells serve 6% of the
+registers and take half the chain power. The 856 cells inside the gates'
+subtrees run at the gated rate (0.39 edges a cycle against 2.0) and cost
+little each, but they are most of the chain delay (97.7 of 177.6 ns): every
+balancing pass adds cells toward the latest arrival of the moment, and none
+removes any. One pass of the balancer's own rule applied to the measured raw
+tree needs 53.6 ns of chain on the register paths, against 174.3 ns in
+place.
+
+Three changes follow from this for a later tree, none of them built or
+tried:
+
+- Put the free registers behind gates on load enables that the RTL already
+  has, in full clusters. The model gives 0.4 to 1.0 mW net. It is an RTL
+  change and takes a review row and the equivalence with release 1.4's
+  netlist. The reset synchronizers and the gates' own enable registers stay
+  free.
+- Feed each gate from one or two levels higher in its group's tree, as the
+  flow already does for the macros' clock pins: 0.26 to 0.94 mW on the
+  model. The gates' enables have 2.652 ns of setup slack at least (func,
+  slow corner) to give up.
+- Balance once against a fixed target, and let the ECO's pass take chain
+  cells off late branches before it adds any. The gap to one pass is up to
+  1.06 mW.
+
+The model converts chain delay to power linearly (about 24 uW a
+nanosecond at the full rate) and ignores the chains' load on the tree above
+them, added wire, fanout splits and routing. Only func at the slow corner was
+measured.
 
 Release 1.5
 -----------

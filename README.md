@@ -202,10 +202,12 @@ Open and weak points, none of them a sign-off item:
   at fault carry less than 60% of their limit. A coupling term in the
   fitted layer capacitance was not tried. `make correlate` fails
   (runs/corners.rst).
-- The extra balance chains that keep the skew down are a fifth of the new
-  clock network's power (2.3 of 7.3 mW on t8), because the gated branches of
-  the raw tree run 1.3 ns deeper than the free ones. A tree planned for the
-  strip, with the gates' own trees built to a common depth, was not tried.
+- The balance chains that keep the skew down take 2.58 of the clock
+  network's 7.32 mW. Nearly half of that (1.21 mW) is 264 full-rate cells
+  ahead of 262 ungated registers. A gated path is only 0.53 ns longer than
+  a free one, and successive balancing passes stacked 856 cells inside the
+  gates' subtrees (runs/clock-power.rst, *Where the balance chains come
+  from*, which also lists three changes for a later tree). None was tried.
 - The kit's extra DRC rules are left out of sign-off, as a release leaves
   them out over 10,000 cells; a release run and the latch-up deck do not fit
   in one working session. What stands in is the sign-off command's own run of

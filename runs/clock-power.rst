@@ -429,8 +429,8 @@ all on core_clk                           1,305 580 / 316 / 409  2.547
 ========================================= ===== ================ ========
 
 The 20 chain cells of the APB tree add 0.031 mW. The 262 free registers
-(u_mbist, the banks' address and control registers, the reset synchronizers
-among them) hang on 75 leaf nets of 3.5 registers each, and each carries
+(94 in u_mbist, 48 in the banks, the rest in the other units and the reset
+synchronizers) hang on 75 leaf nets of 3.5 registers each, and each carries
 1.33 ns of chain on average, so 264 full-rate cells serve 6% of the
 registers and take half the chain power. The 856 cells inside the gates'
 subtrees run at the gated rate (0.39 edges a cycle against 2.0) and cost

@@ -215,6 +215,32 @@ will differ from t7 in the ECO's hold buffers (trial t8), so every deck has
 to run again on its GDS; the latch-up deck takes about five hours and was
 not started on t8.
 
+Release 1.5
+-----------
+
+All six decks ran again on the GDS of trial t8. ``flow/eco/mask_diff.py``
+finds 0 of 35 layers changed between that file and release 1.5's own GDS
+from its release run, so the result holds for the release (run record
+*Release 1.5*)::
+
+    make -f flow/checks/extra_rules.mk extra-rules VARIANT=t8 JOBS=6
+    = signoff run signoff/moco.toml -D rules=extra_rules --only drc -j 6 -D variant=t8 --out build/signoff/extra-rules-t8
+    (started 2026-12-25 19:58 UTC)
+
+====== ================== ========= =========================================
+deck   ended (UTC)        markers   note
+====== ================== ========= =========================================
+extra2 20:08, 491 s       0         LU.d
+extra1 20:11, 645 s       0         LU.a
+extra5 20:20, 265 s       0         metal and via rules
+extra3 20:26, 471 s       0         LU.d1
+extra0 22:18, 8,252 s     0         front end, Seal, Pad, MIM and LBE, with metal
+EXTRA4ROW
+====== ================== ========= =========================================
+
+The markers are the items of each deck's report database, and the main
+decks (front, back and wells) found none either. EXTRAVERDICT
+
 How the earlier runs were made
 ------------------------------
 

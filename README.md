@@ -123,6 +123,8 @@ recipe (`flow/eco/eco.mk`) runs as released at commit 414d8e4; its tools
 `flow/diagnose/clock_power.tcl` and `clock_power.py` take the clock
 network's power apart, from a sign-off folder or from a flow database with
 the workload's VCD (`flow/checks/func_activity.sh`).
+`flow/diagnose/clock_chains.tcl` and `clock_chains.py` take the clock
+balancer's delay chains apart by position, class of sink and power.
 `flow/diagnose/clock_net_spacing.py` measures the detailed router's
 clock-net spacing markers edge to edge against the kit's rules, and `make
 spacing-test` runs it on hand-made cases of known spacing

@@ -432,9 +432,8 @@ Open items
 - Sign-off left out the kit's extra DRC rules, as a release run does in a
   design of over 10,000 cells. Run apart with the sign-off command on the
   GDS of development trial t8, which equals release 1.5's on every layer,
-  extra1, extra2, extra3 and extra5 wrote no marker, and extra0 and the
-  latch-up deck (extra4) had not ended when this page was written (record
-  *The kit's extra DRC rules*). The block carries no metal or
+  all six decks found nothing, the latch-up rules LU.c and LU.c1 included
+  (record *The kit's extra DRC rules*). The block carries no metal or
   Activ fill. The kit's density rules, run apart on closing run 1's GDS, fail
   on global Activ, Metal1 to Metal5 and TopMetal1 density and on the 800 um
   window coverage of Metal1 to Metal5, so you must fill the block's area at
@@ -442,10 +441,12 @@ Open items
 - The hand-off test did not run LVS of ``moco.gds`` against
   ``moco_supply.v``. ``moco.gds`` is a byte copy of the flow's final GDS
   (``flow/handoff/gds.py`` checks it and copies it), which sign-off's LVS
-  compared with the flow's netlist and passed. A first run of the kit's LVS
-  deck on release 1.3's ``moco.gds`` against a SPICE netlist written from
-  ``moco_supply.v`` (``flow/handoff/lvs_netlist.py``) had not ended at
-  hand-in (record *LVS of the hand-off GDS against the supply netlist*).
+  compared with the flow's netlist and passed. The kit's LVS deck, run apart
+  on release 1.5's ``moco.gds`` against a SPICE netlist written from
+  ``moco_supply.v`` (``flow/handoff/lvs_netlist.py``), matched every
+  standard cell but skipped the top, because the SRAM's dummy delay cell
+  differs between the kit's layout and its CDL (record *LVS of the hand-off
+  GDS against the supply netlist*).
 - The abstract gives no antenna metal area inside the block.
 - The drop maps are copied from the own checks (``make checks``), which must
   have run on the same database. ``make handoff`` refuses maps older than the

@@ -211,9 +211,8 @@ extra4 not ended          none      LU.c and LU.c1; ended with the work
 
 The markers are the items of each deck's report database, and the main
 decks (front, back and wells) found none either. The release that follows
-will differ from t7 in the ECO's hold buffers (trial t8), so every deck has
-to run again on its GDS; the latch-up deck takes about five hours and was
-not started on t8.
+will differ from t7 in the ECO's hold buffers (trial t8), so every deck ran
+again on t8's GDS (section *Release 1.5*).
 
 Release 1.5
 -----------
@@ -235,11 +234,16 @@ extra1 20:11, 645 s       0         LU.a
 extra5 20:20, 265 s       0         metal and via rules
 extra3 20:26, 471 s       0         LU.d1
 extra0 22:18, 8,252 s     0         front end, Seal, Pad, MIM and LBE, with metal
-EXTRA4ROW
+extra4 00:58, 17,891 s    0         LU.c and LU.c1
 ====== ================== ========= =========================================
 
 The markers are the items of each deck's report database, and the main
-decks (front, back and wells) found none either. EXTRAVERDICT
+decks (front, back and wells) found none either. The run ended at 00:58:57
+UTC on 2026-12-26 with the drc check passed (3 of 3 items, 862 KLayout
+rules, 18,052 s) and the verdict SIGNOFF PARTIAL, as a run of one check
+ends. Every deck of the kit's extra rules is therefore clean on release
+1.5's layout, the latch-up rules included. Density was not checked, and the
+SRAM macros are black boxes, as in sign-off.
 
 How the earlier runs were made
 ------------------------------

@@ -35,3 +35,33 @@ devices at 06:01 and nothing after that, and had not ended at hand-in
 ``moco_supply.v``; what stands is sign-off's LVS against the database, from
 which ``moco_supply.v`` is written, and the hand-off test's read-back of the
 supply netlist.
+
+Release 1.5
+-----------
+
+The same run was started on release 1.5's layout, the hand-off views of
+trial t8, whose GDS equals the release's on every layer (run record
+*Release 1.5*). ``lvs_netlist.py`` wrote 45,428 instances, 392 port bits, 8
+joined nets and 468 open pins. The kit's runner in deep mode ran from 20:14:27
+to 23:36:23 UTC on 2026-12-25 (12,116 s, one thread) and, for the first
+time, to its end::
+
+    | Status           | FAIL                                                         |
+    | Outcome          | Comparison mode: FAIL (netlists do not match).               |
+
+It logged nothing between the ESD devices (20:26) and the comparison
+(23:35), which is why the earlier run looked stalled. ``flow/handoff/lvs_xref.py``
+read the cross-reference of the run's database (``moco.lvsdb``)::
+
+    lvs_xref: circuit pairs by status {'Skipped': 2, 'Match': 79, 'NoMatch': 1}
+
+Every standard cell and every sub-cell of the SRAM matched but one. The SRAM's
+dummy delay cell ``RSC_IHPSG13_CDLYX1_DUMMY`` does not match: its layout
+extracts the Metal1 resistor between A and Z as ``res_metal1``, while the
+kit's CDL of the macro gives it as ``R0 Z A lvsres``. The deck therefore
+skipped the SRAM (``RM_IHPSG13_1P_512x32_c2_bm_bist``) and with it the top
+cell ``moco``, so the block's own connections were not compared. The fault
+lies between two views of the kit, not in the block. A netlist that maps the
+CDL's ``lvsres`` to the deck's device, or a deck run with the SRAM as a black
+box, would let the top be compared; neither was tried. Sign-off's LVS
+against the database passed on the same layout.

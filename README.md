@@ -211,24 +211,18 @@ Open and weak points, none of them a sign-off item:
   gates' subtrees (runs/clock-power.rst, *Where the balance chains come
   from*, which also lists three changes for a later tree). None was tried.
 - The kit's extra DRC rules are left out of sign-off, as a release leaves
-  them out over 10,000 cells; a release run and the latch-up deck do not fit
-  in one working session. What stands in is the sign-off command's own run of
-  them apart (`make extra-rules`): on release 1.3's GDS all six decks found
-  nothing, LU.c and LU.c1 included, the latch-up deck in 5 hours on one
-  thread. On release 1.4, whose change touches nine metal and via layers, the
-  decks that read those layers ran on its GDS and found nothing: extra0
-  (front end with metal, 2.6 hours), extra3 and extra5 (metal and via rules).
-  extra1, extra2 and the latch-up deck read no changed layer and keep release
-  1.3's result (runs/extra-rules.rst). Releases 1.1 and 1.2 were not
-  run. Release 1.5 changes every layer: on trial t7's GDS, which differs from
-  the candidate t8 in the ECO's hold buffers only, extra0, extra1, extra2,
-  extra3 and extra5 found nothing, and the latch-up deck had not ended at
-  hand-in. All six must run on release 1.5's own GDS.
-- The hand-off GDS has no transistor-level comparison with `moco_supply.v`.
-  `flow/handoff/lvs_netlist.py` writes a SPICE netlist from it for the kit's
-  LVS deck; a first deep-mode run on release 1.3's `moco.gds` had not ended
-  at hand-in (runs/handoff-lvs.rst). Sign-off's LVS against the database
-  passed.
+  them out over 10,000 cells, and the latch-up deck alone takes 5 hours.
+  What stands in is the sign-off command's own run of them apart (`make -f
+  flow/checks/extra_rules.mk extra-rules`). On the GDS of trial t8, which
+  equals release 1.5's on every layer, all six decks found nothing, LU.c and
+  LU.c1 included (19:58 to 00:58 UTC, runs/extra-rules.rst).
+- The hand-off GDS has no transistor-level comparison with `moco_supply.v`
+  at the top. The kit's LVS deck in deep mode ran to its end for the first
+  time on release 1.5's `moco.gds` (3.4 hours): every standard cell and
+  every SRAM sub-cell matched but one, the SRAM's `RSC_IHPSG13_CDLYX1_DUMMY`,
+  whose layout and the kit's CDL differ, so the deck skipped the SRAM and
+  with it the top (runs/handoff-lvs.rst). Sign-off's LVS against the
+  database passed.
 - The block carries no fill, so the kit's density rules, which sign-off does
   not run, fail on every metal layer and Activ. The fill of the block's area
   is left to the chip (doc/integration.rst).

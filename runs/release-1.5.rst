@@ -90,8 +90,12 @@ Not part of the release run
 ---------------------------
 
 - ``signoff lock`` passes on the same commit and was run apart.
-- The kit's extra DRC rules run apart from sign-off, on t8's GDS, which
-  equals the release's on every layer (runs/extra-rules.rst).
+- The kit's extra DRC rules ran apart from sign-off, on t8's GDS, which
+  equals the release's on every layer: all six decks found nothing, the
+  latch-up deck included (19:58 to 00:58 UTC, runs/extra-rules.rst).
+- The kit's LVS deck on the hand-off GDS against ``moco_supply.v`` ran to
+  its end and skipped the top for a fault between two views of the kit's
+  SRAM (runs/handoff-lvs.rst).
 - The spare trial's frozen check ran on t8 (``make spare-trial
   VARIANT=t8``): frozen PASS, one spare buffer joined into a live net, 3 nets
   rerouted, farthest cell 183.1 um from a cluster's free spares. The full

@@ -262,8 +262,11 @@ and 0.198 ns in capture, and 0.265 ns at the macros; each shift group is
 within 0.169 ns (``flow/checks/skew.tcl`` in the release run's own checks).
 
 Both resets are asserted asynchronously and can be asserted at any time
-without a clock. Hold each low for at least two cycles of its own clock
-(16.7 ns for core_rst_n and 40 ns for apb_rst_n at the nominal clocks).
+without a clock. Hold core_rst_n low for at least two core_clk cycles
+(16.7 ns), which needs no apb_clk. Hold apb_rst_n low for at least two
+apb_clk cycles and three core_clk cycles (40 ns at the nominal clocks) with
+core_clk running, because the core must drop the acknowledge of an old
+access before the bridge leaves reset.
 in_ready and out_valid stay low until two core_clk edges after core_rst_n
 rises. An APB access issued during a core reset waits in PREADY low and
 completes after it. In test mode the reset synchronizers are bypassed, so
@@ -309,13 +312,17 @@ Software
 --------
 
 From release 1.4 the bridge reads PENABLE. It opens a request in the setup
-phase and raises PREADY only in the access phase of the transfer that it
-answers, so a setup phase of any length is taken once. A transfer that the
-master abandons (PSEL falls before PREADY, as in a master reset) is still
-carried out at the core and its answer is dropped, so an abandoned write
-lands. The normal access still takes 5 to 8 apb_clk cycles. The interface
-specification gives the length after a long setup phase or an abandoned
-access, and what happens to an access phase without a setup phase.
+phase and raises PREADY in the access phase of the transfer that it answers,
+so a setup phase of any length is taken once. A transfer that the master
+abandons (PSEL falls before PREADY, as in a master reset) gets no answer. If
+it is abandoned in the cycle before its answer, PREADY can still be high for
+one cycle after PSEL falls, and your master must ignore it. An abandoned
+write lands if the bridge had already opened its request, and not if PSEL
+fell while the core was still finishing the previous access, so assume
+neither outcome. The normal access still takes 5 to 8 apb_clk cycles. The
+interface specification gives the length after a long setup phase, an
+abandoned access or an APB reset, and what happens to an access phase
+without a setup phase.
 
 Program WINDOW, THRESHOLD, GAIN and LOCK_TOL before traffic starts, or at any
 time later. Each TDM cycle uses the values in force when its first beat is

@@ -57,7 +57,9 @@ Both links transfer a beat in each cycle in which valid and ready are both
 high. in_ready and out_valid are register outputs. in_ready is high at most
 once every ``P = 4 / LANES`` cycles, and out_valid, once high, stays high with
 the same beat until out_ready is seen high, except at the entry of a memory
-test, where out_valid falls and the beat is lost.
+test, where out_valid falls and the beat is lost. One beat every ``P`` cycles
+is the output's rate, not its spacing. After out_ready has been low, out_valid
+can give up to 6 beats in consecutive cycles with two lanes and 4 with one.
 
 APB accesses
 ~~~~~~~~~~~~
@@ -65,23 +67,31 @@ APB accesses
 The bridge reads PSEL and PENABLE. It opens a request to the core in the
 setup phase (PSEL high, PENABLE low), or in the access phase when the setup
 phase came while the core was still finishing the previous access. It raises
-PREADY only in the access phase of the transfer that it answers. PRDATA is
+PREADY in the access phase of the transfer that it answers. PREADY can also
+be high for one cycle after PSEL falls, when the master abandons a transfer
+in the cycle before its answer, and that answer goes to no one. PRDATA is
 zero for writes and outside the ready cycle. The length of an access is
 counted in apb_clk cycles from its first setup cycle through its ready cycle.
 The handshake's margins assume apb_clk no faster than 50 MHz and core_clk at
 120 MHz.
 
-========================================== ================================
+========================================== ==================================================
 access                                     length in apb_clk cycles
-========================================== ================================
+========================================== ==================================================
 setup phase of one cycle                   5 to 8
 setup phase of S cycles                    5 to max(8, S + 2)
 first transfer after an abandoned access   at most 16
-========================================== ================================
+first transfer after apb_rst_n rises       7 to 8, counted from the cycle in which apb_rst_n rises
+========================================== ==================================================
+
+The bridge leaves reset at the second apb_clk edge after apb_rst_n rises and
+can open its first request at the third. A transfer that has begun by then
+ends in the 7th or 8th cycle counted from the one in which apb_rst_n rises,
+up to two cycles later than a normal access. A later transfer has the normal
+length.
 
 A transfer is abandoned when PSEL falls before its PREADY, as a master reset
-does. The bridge still carries the access out at the core and drops its
-answer, so software must not assume that an abandoned write was lost. Reads
+does. Where requests meet gives what becomes of an abandoned write. Reads
 have no side effect. The bridge serves the next transfer once the core has
 finished the abandoned access.
 
@@ -111,7 +121,7 @@ offset name        access reset        fields
 0x010  LOCK_TOL    RW     0x00000100   [15:0] largest loop error of a good update
 0x014  PHASE       RO     0x00000000   [15:0] step d of the last update, [31:16] rate r
 0x018  STATUS      RO/W1C 0x00000000   [0] LOCKED, [1] PAIR1 measured, [2] PAIR2 measured, [8] TAG_ERROR (write 1 to clear), [31:16] loop error of the last update
-0x01C  CYCLES      RO     0x00000000   [15:0] loop updates, [31:16] abandoned cycles, both wrapping
+0x01C  CYCLES      RO     0x00000000   [15:0] loop updates, [31:16] cycles abandoned on a tag error, both wrapping. A cycle lost at a memory test entry is not counted
 0x020  BIST        RO     0x00000000   [11:0] fail bit of bank v, [16] DONE
 ====== =========== ====== ============ ===============================================================
 
@@ -121,7 +131,7 @@ that cycle's correlation and its loop update. A write in the middle of a cycle
 reads back at once and applies from the next cycle.
 
 BIST keeps the fail bits and DONE of the last memory test until the next one
-starts.
+starts or a core reset clears them.
 
 Where requests meet
 -------------------
@@ -136,11 +146,11 @@ last input beat against a slow readout      the beat waits until the previous cy
 register write against a running cycle      the cycle keeps the settings of its first beat, the write applies from the next one
 register read against a loop update         the read returns the state before or after the update, never a mixture
 two APB accesses                            one at a time. A transfer that starts before the core has finished the previous access waits with PREADY low until then, and gets its own answer
-APB access abandoned (PSEL falls first)     the access is carried out at the core, so an abandoned write lands, and its answer goes to no one. The next transfer gets its own answer
+APB access abandoned (PSEL falls first)     a write lands only if its request was opened before PSEL fell, and no request is opened while the core is still finishing the previous access, so software must assume neither outcome. The answer goes to no one, and the next transfer gets its own answer
 APB setup phase longer than one cycle       the request opens once, so a write lands once, and PREADY comes only in the access phase
 APB access against a core reset             the access stays open and is carried out after the core leaves reset; one that the core served just before the reset may be served again after it, so a write can land twice with the same value
-APB reset against an open access            an access already seen by the core completes there, the next waits for its acknowledge to fall
-memory test entry against traffic           the cycle in flight is abandoned, out_valid falls, in_ready stays low until exit
+APB reset against an open access            an access already seen by the core completes there and drops its acknowledge within the reset's minimum length, so the next transfer gets its own answer
+memory test entry against traffic           the cycle in flight is lost, out_valid falls, in_ready stays low until exit
 TAG_ERROR write-1 against a new tag error   the flag stays set
 =========================================== =====================================================================
 
@@ -155,7 +165,8 @@ core_rst_n alone         writer hunting, loop state zero, readout empty, registe
 apb_rst_n alone          APB side idle, PREADY low, a request already seen by the core completes there, and a
                          transfer under way when the reset ends is taken in its access phase
 both                     as both above
-minimum length           two cycles of the reset's own clock
+minimum length           core_rst_n two core_clk cycles. apb_rst_n two apb_clk cycles and three core_clk cycles,
+                         with core_clk running
 ======================== =================================================================================
 
 Error and limit cases

@@ -34,6 +34,9 @@ Parameter
 ``LANES`` sets the number of rotator lanes (1 or 2). A lane rotates one complex
 sample each cycle. The schedule period is ``P = 4 / LANES`` cycles, and the
 block takes one beat in and gives one beat out every ``P`` cycles at most.
+For the output this is a rate, not a spacing. After out_ready has been low,
+out_valid can give up to 6 beats in consecutive cycles with two lanes and 4
+with one.
 LANES is set from the first synthesis of the whole design, and the run that set
 it is recorded in ``runs/``.
 
@@ -63,8 +66,8 @@ beat there is a tag error. A tag-error beat is never stored, even when it
 carries slot 0, bin 0.
 
 ``in_ready`` is a register output. It is high only in the cycle of each period
-in which the writer may accept (schedule phase 0), and low while any of the
-following holds:
+in which the writer may accept (schedule phase 0). At that phase it is high
+whenever none of the following holds, whether or not in_valid is high:
 
 - the writer's next position is slot ``s`` of half ``h`` and the readout has not
   yet issued every read of slot ``s`` of the cycle that last used half ``h``,
@@ -245,6 +248,11 @@ service. The bridge sets it in two cases:
   goes to no one. The next transfer waits for that acknowledge to fall and
   gets its own answer.
 
+PREADY is a register output, so it cannot follow PSEL within a cycle. When
+the master abandons a transfer in the cycle before its answer, PREADY and
+PRDATA can be high for one cycle after PSEL falls, and that answer goes to no
+one. The protocol allows any PREADY while PENABLE is low.
+
 Opening a request clears the flag, and an APB reset sets it. An access phase
 opens a request only while the flag is set. After a transfer that the bridge
 has answered the flag is clear, so an access phase that comes without its
@@ -275,10 +283,11 @@ first read of the cycle to the lanes        5      59
 rotation and output register                6      65
 =========================================== ====== =====
 
-The last-beat rule adds at most ``96`` cycles of older beats ahead of the first
-beat, plus the read and rotation pipeline, so the bound holds after a sink
-stall once the backlog has drained. The bench measures the latency of every
-cycle (FIGURE latency_cycles).
+The limit holds for every TDM cycle with out_ready high from its last input
+beat to its first output beat, also when that first beat meets a backlog left
+by a sink stall. The last-beat rule leaves at most ``96`` cycles of older
+beats ahead of it, plus the read and rotation pipeline. The bench measures
+the latency of every TDM cycle (FIGURE latency_cycles).
 
 Clocks, resets and modes
 ------------------------
@@ -333,19 +342,25 @@ core_rst_n until two core_clk edges after its release. An APB access that is
 open at a core reset stays open (PREADY low) and is carried out once the core
 leaves reset. The bank contents are kept but no longer used.
 
-An APB reset alone clears the APB side of the handshake. The held address,
-data and read data have no reset and are loaded only at the start of a new
-access. A request already seen by the core is completed there. The bridge
-starts a new access only after the core's acknowledge of the old one has
-fallen, so PREADY stays low until then. The reset sets the bridge's
+An APB reset alone clears the APB side of the handshake, req and the
+bridge's acknowledge synchronizer included. The held address, data and read
+data have no reset and are loaded only at the start of a new access. A
+request already seen by the core is completed there, and the core drops its
+acknowledge within three core_clk cycles of apb_rst_n falling. That
+acknowledge must have fallen before the reset ends, because the bridge takes
+it as low for two apb_clk cycles after the release and would otherwise
+answer a new access with the old one's data. The reset sets the bridge's
 ``other_q`` flag, because the reset synchronizer can hide the setup phase of
 a transfer that starts just after apb_rst_n rises. The bridge then opens that
 transfer's request in its access phase.
 
-Each reset must be held low for at least two cycles of its own clock. That
-covers the assertion of every asynchronous clear and the release of the
-two-stage synchronizer behind it. Neither reset needs the other clock to run:
-the handshake returns to idle from any state once both sides have left reset.
+The minimum length of core_rst_n is two core_clk cycles, and that of
+apb_rst_n is two apb_clk cycles and three core_clk cycles. Two cycles of a
+reset's own clock cover the assertion of every asynchronous clear and the
+release of the two-stage synchronizer behind it, and the three core_clk
+cycles let the core drop its acknowledge. A core reset needs no apb_clk, and
+an APB reset needs core_clk running. The handshake returns to idle from any
+state once both sides have left reset.
 
 Memory test
 ~~~~~~~~~~~
@@ -363,7 +378,15 @@ fail bit. bist_done rises when the march ends and bist_fail then gives the OR
 of the 12 bits, which APB reads in BIST. From bist_en to bist_done takes
 10,250 core_clk cycles (10,240 March operations). Exit runs the entry steps in reverse
 and restarts the datapath as a core reset does, without clearing the
-registers.
+register file.
+
+A loop update that has not finished at entry is lost with its cycle, and
+PHASE, STATUS and CYCLES do not show it. From entry until the next loop
+update after exit, PHASE and the loop fields of STATUS (LOCKED, PAIR1, PAIR2
+and the loop error) read zero. The settings, TAG_ERROR and CYCLES are kept.
+
+A core reset during a memory test stops it. If bist_en is still high, a full
+memory test starts again after the release.
 
 Units
 -----

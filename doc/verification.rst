@@ -204,8 +204,11 @@ reset_min     ``+test=reset_min``               both resets at their minimum len
                                                 handshake (setup phase to the acknowledge falling), in
                                                 mid-traffic. After each core reset the workload restarts in the
                                                 first cycle and its first cycle must come out correct. Also a
-                                                core reset with apb_clk stopped and an APB reset with core_clk
-                                                stopped.
+                                                core reset with apb_clk stopped, and an APB reset of two apb_clk
+                                                cycles with core_clk stopped between two reads of ID. That APB
+                                                reset is shorter than its minimum length, which counts three
+                                                core_clk cycles, and both reads return the same value, so the
+                                                run shows only that the bridge answers after it.
 modes         ``+test=modes``                   test_phase high in functional mode, a shift sequence under the
                                                 test protocol (test_phase high in one test_clk period of four),
                                                 then a return to functional mode through a reset. A core reset
@@ -633,5 +636,9 @@ Not covered
   after apb_rst_n, which the bridge takes as a transfer. Only the case after
   an answered transfer is driven (part no_setup).
 - A transfer abandoned while the core is in reset.
+- A transfer abandoned in the cycle before its answer, after which PREADY can
+  be high for one cycle with PSEL low. The bench's master drops PSEL half a
+  cycle before the edge at which the bridge would take the answer, so the
+  PREADY phase check never meets that cycle.
 - The one-lane build beyond the workload run. ``tests/lanes/run.sh`` runs only
   that one, and the other runs were started by hand.

@@ -40,7 +40,7 @@ figure is given beside it where release 1.5 set out to change it
 | throughput, cycles_per_beat x lanes | at most 4 | 2 x 2 = 4 | sign-off bench |
 | correction latency | at most 111 cycles | 61 (104 after a sink stall), 63 with one lane | sign-off bench, `make lanes` (full pass 3, same RTL) |
 | bench, coverage | all pass, 90% | 17 of 17 items (12 runs), 99.70% lines, 99.14% branches | sign-off bench, coverage |
-| APB phases | PREADY only in the access phase of the answered transfer | protocol check in every run; long setup, abandoned, back-to-back and no-setup transfers pass; 7 of 7 bridge mutants killed | `+test=apb_phases`, `make apb-mutants` (release 1.4, same RTL) |
+| APB phases | PREADY in the access phase of the answered transfer, or for one cycle after PSEL falls on a transfer abandoned in the cycle before its answer | protocol check in every run; long setup, abandoned, back-to-back and no-setup transfers pass; 7 of 7 bridge mutants killed | `+test=apb_phases`, `make apb-mutants` (release 1.4, same RTL) |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off mutants |
 | gate-level bench | all pass | 24 of 24 on both netlists | sign-off gatesim |
 | equivalence with release 1.4 | the final netlist equals release 1.4's synthesized RTL | passed, clock gates taken as enables | `make equiv14` |

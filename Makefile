@@ -9,7 +9,7 @@ RESULTS = build/flow/results/ihp-sg13g2/moco/$(VARIANT)
 PLACED = $(RESULTS)/3_3_place_gp.odb
 FINAL = $(RESULTS)/6_final.odb
 
-.PHONY: cases model-test bench mutants apb-mutants lanes xcheck synth floorplan place cts route gds reports ci-flow early ci checks signoff release layer-rc correlate spare-trial wire-transfer-test spacing-test equiv14
+.PHONY: cases model-test bench mutants apb-mutants handshake handshake-mutants lanes xcheck synth floorplan place cts route gds reports ci-flow early ci checks signoff release layer-rc correlate spare-trial wire-transfer-test spacing-test equiv14
 
 # reference model and bench cases
 cases:
@@ -29,6 +29,13 @@ mutants:
 apb-mutants:
 	tests/apb/mutants.sh
 
+# the APB handshake against core and APB resets, and mutants that it must catch
+handshake:
+	tests/handshake/run.sh
+
+handshake-mutants:
+	tests/handshake/mutants.sh
+
 # one-lane workload run, for its latency
 lanes:
 	tests/lanes/run.sh
@@ -45,7 +52,7 @@ early: ci-flow
 	$(SIGNOFF) --early $(PLACED) --out build/signoff/early
 
 # CI: function, flow through global placement, constraints and floorplan checks
-ci: model-test xcheck
+ci: model-test xcheck handshake handshake-mutants
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
 	$(FLOW) ci-flow
 	$(SIGNOFF) --early $(PLACED) --out build/signoff/early
@@ -96,8 +103,8 @@ signoff:
 	exit $$status
 
 # Release: the whole flow from the RTL, the sign-off run with the release
-# bars, equivalence with release 1.4's netlist, the own checks and the
-# hand-off views. Every step runs, and the target fails if any failed. The
+# bars, the own checks and the hand-off views. Every step runs, and the
+# target fails if any failed. The
 # sign-off command compares a release's figures with runs/signoff.csv and
 # refuses to record them in the same run, so a development run of the same
 # flow records them first (signoff run ... --record).
@@ -105,14 +112,14 @@ release:
 	$(FLOW) gds
 	status=0; \
 	$(SIGNOFF) --release -D variant=$(VARIANT) --out build/signoff/full || status=1; \
-	$(MAKE) equiv14 VARIANT=$(VARIANT) || status=1; \
 	$(MAKE) -k checks VARIANT=$(VARIANT) || status=1; \
 	$(MAKE) -j 4 handoff VARIANT=$(VARIANT) || status=1; \
 	exit $$status
 
 # Equivalence of VARIANT's final netlist with the netlist of release 1.4's
 # RTL (flow/base/rtl), synthesized as variant r14. The run must end in SIGNOFF
-# PARTIAL with equiv passed.
+# PARTIAL with equiv passed. It proves release 1.5's layout (commit ce7dba9),
+# whose RTL equals release 1.4's. The RTL of the core-ready handshake differs.
 EQUIV14_OUT = build/signoff/equiv14-$(VARIANT)
 equiv14:
 	$(MAKE) -f flow/Makefile NUM_CORES=$(JOBS) FLOW_VARIANT=r14 RTL_DIR=$(CURDIR)/flow/base/rtl synth

@@ -171,14 +171,15 @@ paths                                    bound     reason
 req, req_write, req_addr, req_wdata      8.333 ns  the core's synchronizer shows req one full core_clk
 to core_clk                                        period after it can first sample it, so the held access
                                                    settles before it is used
-ack, ack_rdata, ack_slverr to apb_clk    8.333 ns  the same rule, which is tighter than the APB period
+ack, core_ready, ack_rdata, ack_slverr   8.333 ns  the same rule, which is tighter than the APB period
+to apb_clk
 core_rst_n, apb_rst_n                    8.333 ns  a release reaches every stage it drives within one cycle
                                                    of the fastest clock it meets
 bist_en (bist mode)                      8.333 ns  into the first stage of the synchronizer in moco_mbist
 ======================================== ========= =======================================================
 
 The handshake bounds select the registers by name and count them (46 request
-and 34 answer registers). A netlist in which the names have changed stops the
+and 35 answer registers). A netlist in which the names have changed stops the
 SDC with an error instead of dropping the bound. In shift the resets are held
 released by case analysis, since a reset would clear the chains. In capture
 test_mode bypasses both reset synchronizers, so each reset reaches every

@@ -126,7 +126,13 @@ the bench run or flow check that covers it. Bench runs are named by their
      - The held address, data and read data have no reset and are loaded only
        for a new access, a new access starts only after the old acknowledge
        has fallen, and each reset's outcome and minimum length are specified.
-     - bench ``reset_apb``, ``reset_core``, ``reset_min``
+       After a core reset the core serves no request until it has seen req
+       low (core_ready), and the bridge drops and reopens a request that it
+       has no acknowledge for, so the read data holds from the acknowledge
+       until the bridge has dropped req.
+     - bench ``reset_apb``, ``reset_core``, ``reset_min``; ``make
+       handshake`` (the read data held while the bridge may take it, with
+       core resets swept in length and place) and ``make handshake-mutants``
    * - DR-13
      - Settings written during cycle n reach the correlator's last bins and the
        loop filter of cycle n, which a model by TDM cycle does not do.

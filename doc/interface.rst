@@ -148,7 +148,7 @@ register read against a loop update         the read returns the state before or
 two APB accesses                            one at a time. A transfer that starts before the core has finished the previous access waits with PREADY low until then, and gets its own answer
 APB access abandoned (PSEL falls first)     a write lands only if its request was opened before PSEL fell, and no request is opened while the core is still finishing the previous access, so software must assume neither outcome. The answer goes to no one, and the next transfer gets its own answer
 APB setup phase longer than one cycle       the request opens once, so a write lands once, and PREADY comes only in the access phase
-APB access against a core reset             the access stays open and is carried out after the core leaves reset; one that the core served just before the reset may be served again after it, so a write can land twice with the same value
+APB access against a core reset             the access stays open. One that the core served just before the reset is either answered as it was served, a write then having landed before the reset clears its register, or served again after it, so a write can land twice with the same value. A read returns the value from one side of the reset. Any other access is carried out after the core leaves reset
 APB reset against an open access            an access already seen by the core completes there and drops its acknowledge within the reset's minimum length, so the next transfer gets its own answer
 memory test entry against traffic           the cycle in flight is lost, out_valid falls, in_ready stays low until exit
 TAG_ERROR write-1 against a new tag error   the flag stays set

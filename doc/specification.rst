@@ -226,10 +226,23 @@ The bridge carries each APB transfer to the register file as a request level
 answers with an acknowledge level (ack) and held read data and error. Each
 level crosses through a two-stage synchronizer. The register file serves a
 request once, when it sees req high with ack low, and keeps ack high until it
-sees req fall.
+sees req fall. It loads the read data and error only when it serves, so they
+hold from ack rising until the bridge has dropped req.
+
+A core reset clears ack, but a request that the core served just before the
+reset may still be held high, and its answer may be on its way through the
+bridge. After a core reset the register file therefore serves no request
+until it has seen req low. A third level, core_ready, shows that it has, and
+crosses to the bridge through a two-stage synchronizer. The request
+synchronizer resets high, so only a sample of req taken after the reset
+raises core_ready. When the bridge waits for an acknowledge and sees
+core_ready low, it drops req and opens the same request again once
+core_ready is high, with the held write flag, address and data unchanged.
+An answer that the bridge has already seen is taken as it is.
 
 The bridge opens a request in the setup phase of a transfer (PSEL high,
-PENABLE low), and only once the acknowledge of the previous access has fallen.
+PENABLE low), and only once the acknowledge of the previous access has fallen
+and core_ready is high.
 It loads the write flag, address and data at that edge. It gives the answer
 (PREADY with PRDATA and PSLVERR) in the access phase of the same transfer, in
 the cycle after it sees ack, and drops req. With a setup phase longer than the
@@ -339,8 +352,13 @@ state (``p = r = 0``, not locked), the readout and its coefficient flags, the
 memory test controller, the register file (to the reset values) and the core
 side of the APB handshake. in_ready and out_valid are low from the assertion of
 core_rst_n until two core_clk edges after its release. An APB access that is
-open at a core reset stays open (PREADY low) and is carried out once the core
-leaves reset. The bank contents are kept but no longer used.
+open at a core reset stays open (PREADY low). If the core served it just
+before the reset and the bridge has seen the acknowledge, the bridge answers
+as it was served: a read with the value from before the reset, and a write
+that landed before the reset clears its register. Otherwise the bridge opens
+the request again and the core carries it out once it has left reset, so a
+write served just before the reset can land twice with the same value. The
+bank contents are kept but no longer used.
 
 An APB reset alone clears the APB side of the handshake, req and the
 bridge's acknowledge synchronizer included. The held address, data and read

@@ -341,6 +341,72 @@ setup phase that follows an answered transfer. No transfer that keeps to the
 protocol gives one, since ``other_q`` is set at reset, so only the protocol
 violation of the no_setup part catches it.
 
+Handshake against resets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/handshake/run.sh`` (``make handshake``) checks the rule that the APB
+handshake's held data relies on, which a zero-delay bench cannot show by its
+results, since there every bit takes the old or the new value together. It
+simulates the RTL in Icarus Verilog with the kit's cell and SRAM models,
+core_clk at 120 MHz and apb_clk at 25 MHz (``+apb_half=NS`` sets another
+half period), and watches two rules on every access:
+
+- The core's answer (ack_rdata, ack_slverr) does not change from the
+  bridge's first sample of ack high until one apb_clk edge after req falls.
+- The held request (req_write, req_addr, req_wdata) changes only while the
+  core's request synchronizer and ack are low.
+
+It drives these cases, each with a read of THRESHOLD or a write of GAIN:
+
+============================================ ======================================================
+case                                         trials
+============================================ ======================================================
+core reset 1 ns after the first sample       reset length from 16.67 ns (two core_clk cycles) to
+                                             240 ns in steps of 1 ns
+minimum core reset after the first sample    placed 0.25 to 80 ns after it in steps of 0.5 ns
+core reset after ack rises                   a read and a write at each place from 0 to 120 ns in
+                                             steps of 1.5 ns
+core reset after req rises                   a write at each place from 0 to 80 ns, then at 2 ns
+                                             with lengths up to 400 ns
+APB reset after ack rises                    alone and with a core reset, 0 to 80 ns in steps of
+                                             4 ns
+============================================ ======================================================
+
+A read must return THRESHOLD's value from before the reset or its reset
+value, GAIN must then read the written value or its reset value, and every
+transfer must get PREADY. A write across one core reset may open its request
+at most twice, and over the whole run the requests may exceed the transfers
+by at most the number of resets. The script exits non-zero unless the run
+closes with ``HANDSHAKE PASS``. ``HANDSHAKE_RTL`` names another folder of the
+same RTL files, and ``HANDSHAKE_BUILD`` another build folder.
+
+``tests/handshake/mutants.sh`` (``make handshake-mutants``) runs the test on
+the mutants of ``tests/handshake/mutants.txt``, in the format of the bridge
+mutants with a ``file`` line for the RTL file each one changes. The unchanged
+RTL must pass and every mutant must fail.
+
+======================= =================================================== ====================================
+mutant                  change                                              caught by
+======================= =================================================== ====================================
+serve_before_ready      the core serves without core_ready                  the answer changes under the bridge
+request_sync_resets_low the request synchronizer resets low                 the answer changes under the bridge
+ready_at_reset          core_ready set by the reset                         the answer changes under the bridge
+no_retry                the bridge never drops an unanswered request        no PREADY
+reopen_before_ready     the request opened again before core_ready is high  three requests for one write
+retry_without_ready     the request dropped while core_ready is high        no PREADY
+======================= =================================================== ====================================
+
+The RTL of release 1.5, whose core served a held request again after a core
+reset, fails the test with 150 failures in 724 trials, 41 of them in the
+first case, every one an answer changing while the bridge may take it
+(runs/apb-reset.rst). Not covered: a core reset asserted within the setup
+window of the edge at which the core serves. The answer register's clock
+gate can then load a mixture of the old and the new read data while the
+reset clears ack, and the bridge takes it only if its synchronizer caught
+the shortened ack. That is a reset-domain hazard of the asynchronous reset,
+which no RTL simulation shows, and the sign-off command does not judge
+reset-domain crossings.
+
 Scan and memory test on the netlist
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -64,6 +64,7 @@ module moco #(
   logic [11:0]  req_addr;
   logic [31:0]  req_wdata;
   logic         ack;
+  logic         core_ready;
   logic [31:0]  ack_rdata;
   logic         ack_slverr;
 
@@ -201,6 +202,7 @@ module moco #(
     .req_addr    (req_addr),
     .req_wdata   (req_wdata),
     .ack_async   (ack),
+    .ready_async (core_ready),
     .ack_rdata   (ack_rdata),
     .ack_slverr  (ack_slverr)
   );
@@ -216,6 +218,7 @@ module moco #(
     .req_addr       (req_addr),
     .req_wdata      (req_wdata),
     .ack            (ack),
+    .core_ready     (core_ready),
     .ack_rdata      (ack_rdata),
     .ack_slverr     (ack_slverr),
     .win_lo         (win_lo),

@@ -16,6 +16,7 @@ module moco_apb_bridge (
   output logic [11:0] req_addr,
   output logic [31:0] req_wdata,
   input  logic        ack_async,
+  input  logic        ready_async,
   input  logic [31:0] ack_rdata,
   input  logic        ack_slverr
 );
@@ -25,16 +26,20 @@ module moco_apb_bridge (
     ISSUE,
     SETTLE,
     WAIT,
-    DONE
+    DONE,
+    RETRY
   } state_t;
 
   state_t state_q;
   state_t state_d;
   logic   ack_sync;
+  logic   ready_sync;
   logic   other_q;
   logic   start;
   logic   finish;
   logic   drop;
+  logic   retry;
+  logic   reopen;
 
   // synchronize acknowledge
   moco_sync #(
@@ -44,6 +49,16 @@ module moco_apb_bridge (
     .reset_n (preset_n),
     .d       (ack_async),
     .q       (ack_sync)
+  );
+
+  // synchronize core ready
+  moco_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_ready_sync (
+    .clock   (pclk),
+    .reset_n (preset_n),
+    .d       (ready_async),
+    .q       (ready_sync)
   );
 
   // other_q: the master's transfer is not the access in service. It is set
@@ -65,20 +80,23 @@ module moco_apb_bridge (
   end
 
   // Open a request in the setup phase, where paddr, pwrite and pwdata are
-  // already valid, and only once the previous acknowledge has fallen. An
-  // access phase opens one only when its setup phase went by unanswered
-  // (other_q); the protocol holds paddr, pwrite and pwdata through it.
-  assign start = (state_q == IDLE) && psel && (!penable || other_q) && !ack_sync;
+  // already valid, and only once the previous acknowledge has fallen and the
+  // core is ready. An access phase opens one only when its setup phase went
+  // by unanswered (other_q); the protocol holds paddr, pwrite and pwdata
+  // through it.
+  assign start = (state_q == IDLE) && psel && (!penable || other_q) && !ack_sync && ready_sync;
   // Answer only in the access phase of the access in service. An abandoned
   // access is finished at the core and its answer dropped.
   assign finish = (state_q == WAIT) && ack_sync && psel && penable && !other_q;
   assign drop = (state_q == WAIT) && ack_sync && other_q;
+  // A core reset holds an unacknowledged request until req falls, so drop
+  // req and open the same request again once the core is ready.
+  assign retry = (state_q == WAIT) && !ack_sync && !ready_sync;
+  assign reopen = (state_q == RETRY) && !ack_sync && ready_sync;
 
-  // Count only acknowledge samples taken after req rose. A core reset can
-  // make the core serve again an access whose acknowledge was already seen
-  // here. That repeated acknowledge falls within three core_clk cycles
-  // (25 ns) of the old req falling, and the first sample counted for the
-  // next access is taken at least three apb_clk cycles (60 ns) after it.
+  // Count acknowledge samples only from two cycles after req rises. With each
+  // reset held for its minimum length no earlier acknowledge is left in the
+  // synchronizer by then, so the two cycles are margin.
   always_comb begin
     state_d = state_q;
     unique case (state_q)
@@ -87,7 +105,9 @@ module moco_apb_bridge (
       SETTLE:  state_d = WAIT;
       WAIT:    if (finish) state_d = DONE;
                else if (drop) state_d = IDLE;
+               else if (retry) state_d = RETRY;
       DONE:    state_d = IDLE;
+      RETRY:   if (reopen) state_d = ISSUE;
       default: state_d = IDLE;
     endcase
   end
@@ -104,17 +124,18 @@ module moco_apb_bridge (
   always_ff @(posedge pclk or negedge preset_n) begin
     if (!preset_n) begin
       req <= 1'b0;
-    end else if (start) begin
+    end else if (start || reopen) begin
       req <= 1'b1;
-    end else if (finish || drop) begin
+    end else if (finish || drop || retry) begin
       req <= 1'b0;
     end
   end
 
-  // Load the held request only at the start of an access. These registers
-  // have no reset, so an APB reset leaves a request seen by the core intact.
-  // They hold by feedback rather than through a clock gate because this unit
-  // has no scan enable for the gate's test input.
+  // Load the held request only at the start of an access, not when it is
+  // reopened. These registers have no reset, so an APB reset leaves a
+  // request seen by the core intact. They hold by feedback rather than
+  // through a clock gate because this unit has no scan enable for the
+  // gate's test input.
   always_ff @(posedge pclk) begin
     if (start) begin
       req_write <= pwrite;

@@ -10,6 +10,7 @@ module moco_regs (
   input  logic [11:0] req_addr,
   input  logic [31:0] req_wdata,
   output logic        ack,
+  output logic        core_ready,
   output logic [31:0] ack_rdata,
   output logic        ack_slverr,
   output logic [7:0]  win_lo,
@@ -97,9 +98,10 @@ module moco_regs (
   logic        updates_clock;
   logic        abandoned_clock;
 
-  // synchronize request
+  // Synchronize the request. It resets high, so that core_ready waits for a
+  // sample of req low taken after the reset.
   moco_sync #(
-    .RESET_VALUE (1'b0)
+    .RESET_VALUE (1'b1)
   ) u_req_sync (
     .clock   (clock),
     .reset_n (reset_n),
@@ -107,10 +109,23 @@ module moco_regs (
     .q       (req_sync)
   );
 
+  // Hold requests after a reset until req has been seen low. A request held
+  // through a core reset may have been served just before it, and the bridge
+  // may be taking that answer now, so serving it again would reload the
+  // answer under the bridge. The bridge reopens a request that was not
+  // acknowledged once it sees core_ready high.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      core_ready <= 1'b0;
+    end else if (!req_sync) begin
+      core_ready <= 1'b1;
+    end
+  end
+
   // Serve a request once, when it is seen high with ack low. The bridge
   // holds req_write, req_addr and req_wdata from before req rises until
   // after ack falls, so they are sampled here without a synchronizer.
-  assign access = req_sync && !ack;
+  assign access = req_sync && !ack && core_ready;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -151,8 +166,9 @@ module moco_regs (
     end
   end
 
-  // Load the answer only when serving. It has no reset, so the value that
-  // the bridge samples never changes under it, core reset or not.
+  // Load the answer only when serving. It has no reset, and after a core
+  // reset the core serves only a request opened since, so the answer holds
+  // from its acknowledge until the bridge has dropped req.
   moco_clock_gate u_answer_gate (
     .clock       (clock),
     .enable      (access),

@@ -47,9 +47,14 @@ from = ["req_write", "req_addr", "req_wdata"]
 reason = "loaded with req and held while it is open; the core uses them only after its synchronized req"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["core_ready"]
+reason = "core ready level, taken into the APB domain by moco_sync in moco_apb_bridge"
+
+[[crossing]]
 scheme = "qualified"
 from = ["ack_rdata", "ack_slverr"]
-reason = "loaded before ack rises and held while it is high; the bridge loads them only after its synchronized ack"
+reason = "loaded as ack rises and held until the bridge has dropped req, across a core reset too, since the core then serves nothing until it has seen req low; the bridge loads them only after its synchronized ack"
 
 # Resets
 [[crossing]]

@@ -56,9 +56,9 @@ source [file join $constraints bist_request.sdc]
 # core_clk or back. In capture the same registers share core_clk and keep
 # their hold checks.
 set request_outputs [get_pins {u_apb_bridge.req*/Q}]
-set answer_outputs [get_pins {u_regs.ack*/Q}]
-if {[llength $request_outputs] != 46 || [llength $answer_outputs] != 34} {
-  error "flow.sdc: [llength $request_outputs] request and [llength $answer_outputs] answer registers, not 46 and 34"
+set answer_outputs [get_pins {u_regs.ack*/Q u_regs.core_ready*/Q}]
+if {[llength $request_outputs] != 46 || [llength $answer_outputs] != 35} {
+  error "flow.sdc: [llength $request_outputs] request and [llength $answer_outputs] answer registers, not 46 and 35"
 }
 set_max_delay 8.333 -ignore_clock_latency -from [get_clocks apb_clk] -through $request_outputs -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks apb_clk] -through $request_outputs -to [get_clocks core_clk]

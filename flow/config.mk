@@ -146,6 +146,10 @@ export ECO_HOLD_SLACK_MARGIN = 0.075
 # Tolerance of the clock balancing on the routed database's extraction, in
 # the ECO's first round (0 leaves it out)
 export ECO_CLOCK_BALANCE_NS = 0.1
+# Slew at a register's or macro's clock pin above which the ECO sizes up the
+# net's driver, at the slow corner (0.22 ns reads about 0.13 ns at the
+# typical corner, against sign-off's 150 ps)
+export CLOCK_SLEW_LIMIT_NS = 0.22
 
 # Repair at global route with room for the coupling that the estimate
 # leaves out (runs/spare-cells.rst), and report the worst endpoints for the

@@ -101,6 +101,9 @@ if {$::env(ECO_CLOCK_BALANCE_NS) > 0 && $eco_output eq "5_2_eco1"} {
   source $::env(MOCO_FLOW_DIR)/scripts/clock_rebalance.tcl
 }
 
+# Size up clock drivers over the slew limit
+source $::env(MOCO_FLOW_DIR)/scripts/clock_slew.tcl
+
 # Repair to the ECO's own margins. Repair stops once every endpoint is above
 # its margin, so the routed block ends a little above the margins whatever
 # the earlier stages left; the ECO's margins set the sign-off slack.

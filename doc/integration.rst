@@ -7,28 +7,34 @@ you how to connect, power, time, program and test it. The ports and registers
 are given in the interface specification, and the function in the block
 specification.
 
-The block is signed off. Release 1.5 was built by ``make release`` from a
-clean checkout of commit f984e03 (run record *Release 1.5*). It is a new
-base: the whole flow from release 1.4's RTL, with every layer drawn again and
-a new clock tree of smaller buffers and fewer levels, which takes the clock
-network's power from 17.09 to 7.32 mW (run record *Clock power and skew*). The function is release 1.4's,
-the PENABLE change included, which is now synthesized rather than patched in
-metal. Unless a figure names another run, it comes from the release run and
-from the hand-off views built from its database and read back. Take the views
-from the release build. The items that remain open for you are listed at the
-end.
+The block is signed off. Release 1.6 was built by ``make release`` from a
+clean checkout of commit 9972ba7 (run record *Release 1.6*).
+
+Release 1.6 mends the APB handshake across a core reset. After a core reset
+the register file serves no request until it has seen req low, and a new
+level, core_ready, tells the bridge so. A bridge that is waiting for an
+acknowledge and sees core_ready low drops its request and opens the same
+request again once core_ready is high. The core's answer therefore holds
+while the bridge may take it, and a read across a core reset returns the
+value from one side of the reset (run record *APB read across a core
+reset*). The rest of the function is release 1.5's. The layout is drawn
+again by the whole flow from the new RTL, with release 1.5's settings and
+one more step in the ECO, which sizes up the driver of a clock net whose slew
+is over its limit (``flow/scripts/clock_slew.tcl``).
+
+Unless a figure names another run, it comes from the release run and from the
+hand-off views built from its database and read back. Take the views from the
+release build. The items that remain open for you are listed at the end.
 
 Changed masks
 -------------
 
-Release 1.5 is a new base, so a chip that has release 1.3's or 1.4's masks
-needs a new set. A layer-by-layer comparison of release 1.4's GDS with
-release 1.5's (``flow/eco/mask_diff.py``) finds 19 of the file's 35 layers
-changed: every front-end layer that the standard cells draw (Activ, GatPoly,
-Cont, pSD, NWell), Metal1 to Metal5 with Via1 to Via4, the Metal1 pin and
-text layers, the antenna diode marker and the cell boundary. The SRAM
-macros, TopVia1, TopMetal1 and the pin and text layers of Metal2 to Metal4
-and TopMetal1 are equal, so the pins and supply taps have not moved.
+Release 1.6 is laid out again by the whole flow, so any layer can differ from
+release 1.5's, and a chip that has the masks of release 1.5 or of an earlier
+release needs a new set. Release 1.5's GDS was not rebuilt for this release,
+so no layer-by-layer comparison with it was run. The floorplan scripts are
+unchanged, and the outline, pins and supply taps are where release 1.5 had
+them.
 
 Views
 -----
@@ -41,7 +47,7 @@ database of a variant and ``make checks`` has drawn its drop maps::
 The target writes the views into ``build/handoff/base`` and then reads each
 one back with the tool that will use it (``tests/handoff/run.sh``). Every
 OpenROAD session uses one thread, so ``-j 4`` runs four at a time. The
-read-back alone took 79 s in the release run.
+read-back alone takes about two minutes.
 
 ============================== ==================================================================
 view                           content
@@ -133,9 +139,9 @@ the run record *Hand-off timing models with on-chip variation*):
 =============================== ========================= ===================
 models                          flat block                difference
 =============================== ========================= ===================
-late and early models           with the SDC's derates    at most 1.2 ps
-model without variation         without derates           at most 1.1 ps
-model without variation         with the SDC's derates    up to 261 ps
+late and early models           with the SDC's derates    at most 2.1 ps
+model without variation         without derates           at most 2.0 ps
+model without variation         with the SDC's derates    up to 271 ps
 =============================== ========================= ===================
 
 The second row leaves out the earliest clock to output, which that model
@@ -149,7 +155,7 @@ and hold, its latest clock to output is earlier and its earliest is later.
 Keep in mind what a model leaves out:
 
 - ``moco_MODE_CORNER.lib`` has one clock-to-output table, the latest. Its
-  earliest clock to output is therefore up to 8.7 ps late on the compared
+  earliest clock to output is therefore up to 7.6 ps late on the compared
   ports, which makes hold at your registers look better than it is. The
   early model has its own table.
 - Read each model, or each late and early pair, in a session of its own.
@@ -163,7 +169,7 @@ Keep in mind what a model leaves out:
 
 ``moco_supply.v`` links against the cells' LEF with every supply pin on VDD or
 VSS. The standard-cell Liberty has no supply pins, so a timer that reads it
-drops those connections. Use ``moco.v`` for timing. Both netlists hold the 66
+drops those connections. Use ``moco.v`` for timing. Both netlists hold the 110
 antenna diodes of the layout and leave out the fill cells.
 
 Placement and pins
@@ -224,15 +230,15 @@ VSS    x = 636 to 642 um     x = 1,904 to 1,910 um x = 3,172 to 3,178 um
 
 Join every tap from your TopMetal2 straps through TopVia2. The block's own
 static drop is held to 1.6% of the supply at its sign-off power, which is 2%
-at 1.25 times that power. In the release run sign-off found 33.99 mW on the
-sustained workload at the typical corner (release 1.4: 43.88 mW), of which the
-clock network took 7.32 mW, and a drop of 0.29% (VDD) and 0.31% (VSS) at that
-power. The block's own checks at the slow corner found 27.54 mW for the
-functional workload and 17.16 mW for random data shifted through all chains.
-At 1.25 times those powers the drop was 0.36% (VDD) and 0.38% (VSS) in
-functional mode and 0.22% (VDD) and 0.23% (VSS) in shift. The
-maps show where it falls. The drop of your grid adds to the block's, so share
-out your own limit with that in mind.
+at 1.25 times that power. In the release run sign-off found 33.77 mW on the
+sustained workload at the typical corner, of which the clock network took
+7.34 mW, and a drop of 0.30% (VDD) and 0.33% (VSS) at that power. The block's
+own checks at the slow corner found 27.37 mW for the functional workload and
+17.26 mW for random data shifted through all chains. At 1.25 times those
+powers the drop was 0.375% (VDD) and 0.412% (VSS) in functional mode and
+0.212% (VDD) and 0.225% (VSS) in shift. The maps show where it falls. The
+drop of your grid adds to the block's, so share out your own limit with that
+in mind.
 
 Clocks and resets
 -----------------
@@ -247,19 +253,23 @@ clock pin, as the constraints assume.
 ========== ============================ ============================ ============================
 clock      slow: insertion, mean        typical: insertion, mean     fast: insertion, mean
 ========== ============================ ============================ ============================
-core_clk   2.58 to 3.31 ns, 3.30 ns     1.60 to 2.10 ns, 2.06 ns     1.06 to 1.40 ns, 1.36 ns
-apb_clk    2.31 to 2.47 ns, 2.37 ns     1.44 to 1.54 ns, 1.48 ns     0.97 to 1.01 ns, 0.99 ns
-test_clk   0.27 to 3.79 ns              0.17 to 2.34 ns              0.12 to 1.54 ns
-shift_clk  3.10, 3.69, 3.82, 3.80 ns    1.93, 2.26, 2.34, 2.36 ns    1.28, 1.46, 1.52, 1.55 ns
+core_clk   2.57 to 3.33 ns, 3.28 ns     1.62 to 2.11 ns, 2.05 ns     1.08 to 1.41 ns, 1.35 ns
+apb_clk    2.44 to 2.64 ns, 2.51 ns     1.53 to 1.65 ns, 1.57 ns     1.02 to 1.09 ns, 1.04 ns
+test_clk   0.22 to 4.19 ns              0.14 to 2.56 ns              0.10 to 1.66 ns
+shift_clk  3.00, 3.95, 4.18, 3.78 ns    1.87, 2.41, 2.56, 2.35 ns    1.25, 1.54, 1.66, 1.54 ns
 ========== ============================ ============================ ============================
 
 The earliest test_clk arrival is at the shift clock divider. The shift_clk
 row gives the mean arrival of groups 0 to 3 from the test_clk edge that
-starts each shift clock. Release 1.4's core_clk insertion was 3.07 to
-3.94 ns at the slow corner, so rebalance your tree to the new figures. Within
-the block, core_clk's skew is 0.188 ns at the registers in functional mode
-and 0.198 ns in capture, and 0.265 ns at the macros; each shift group is
-within 0.169 ns (``flow/checks/skew.tcl`` in the release run's own checks).
+starts each shift clock.
+
+Within the block, core_clk's skew at the registers is 0.304 ns in functional
+mode and 0.363 ns in capture, its skew at the macros is 0.175 ns, and the
+shift groups' skew is 0.154 to 0.211 ns (``flow/checks/skew.tcl`` in the
+release run's own checks). The skew at the registers misses that check's
+target of 0.293 ns, which release 1.5 set, so the check reports FAIL in func
+and capture. It is within the specification's limit of 0.6 ns, and
+sign-off's clocks check passed, with a clock skew of 0.333 ns.
 
 Both resets are asserted asynchronously and can be asserted at any time
 without a clock. Hold core_rst_n low for at least two core_clk cycles
@@ -279,50 +289,61 @@ The external budgets are 3.3 ns for the input link, 3.8 ns for the output
 link, 10 ns for APB and 16 ns of the 40 ns shift period for the scan ports,
 each counted from the mean clock arrival. The models without variation give
 the block's side of them against the clock edge at the clock pin, with 10 fF
-on each output. The table gives the worst bit of each group in
-functional mode, and in shift mode for the scan ports (release run).
+on each output. The table gives the worst bit of each group in functional
+mode, and in shift mode for the scan ports, from the release's models.
 
 ==================== ============ ============ ============ ============
 pins                 arc          slow ns      typical ns   fast ns
 ==================== ============ ============ ============ ============
-input link           setup, hold  0.43, 2.37   0.17, 1.51   -0.01, 1.02
-out_ready            setup, hold  0.43, 2.33   0.17, 1.46   0.01, 0.98
-APB inputs           setup, hold  0.53, 1.34   0.29, 0.83   0.16, 0.55
-in_ready             clock to out 4.02 to 4.09 2.48 to 2.53 1.63 to 1.65
-output link          clock to out 3.55 to 4.12 2.21 to 2.55 1.46 to 1.66
-APB outputs          clock to out 2.84 to 3.29 1.77 to 2.02 1.18 to 1.32
-bist_done, bist_fail clock to out 3.78 to 4.01 2.35 to 2.48 1.56 to 1.63
-scan_in (shift)      setup, hold  -1.75, 2.90  -1.13, 1.78  -0.76, 1.15
-scan_out (shift)     clock to out 3.58 to 5.27 2.22 to 3.25 1.47 to 2.12
-test_phase (shift)   clock to out 1.05 to 1.10 0.64 to 0.67 0.41 to 0.42
+input link           setup, hold  0.06, 2.39   -0.05, 1.54  -0.09, 1.04
+out_ready            setup, hold  0.02, 2.42   -0.04, 1.53  -0.11, 1.04
+APB inputs           setup, hold  0.49, 1.52   0.26, 0.95   0.15, 0.63
+in_ready             clock to out 4.02 to 4.07 2.49 to 2.53 1.65 to 1.67
+output link          clock to out 3.57 to 4.50 2.24 to 2.76 1.49 to 1.78
+APB outputs          clock to out 2.96 to 3.46 1.85 to 2.13 1.23 to 1.38
+bist_done, bist_fail clock to out 3.63 to 3.79 2.27 to 2.37 1.52 to 1.58
+scan_in (shift)      setup, hold  -1.75, 3.20  -1.11, 1.94  -0.76, 1.27
+scan_out (shift)     clock to out 3.49 to 5.83 2.17 to 3.56 1.45 to 2.29
+test_phase (shift)   clock to out 1.13 to 1.19 0.67 to 0.71 0.43 to 0.45
 ==================== ============ ============ ============ ============
 
 The table's figures come from ``make handoff-tables``
 (``flow/handoff/tables.py`` on the models and the mean arrivals), which
-writes them to ``build/handoff/VARIANT/tables.txt``. A negative setup means that the data may arrive after the clock edge at the
-pin, because the clock reaches the registers some nanoseconds later. The hold
-figures are large for the same reason, so data from a register near the block
-must be delayed to meet them, or the clock at the block must be advanced by
-your tree. Balance your tree to the insertion delays above. The table leaves
+writes them to ``build/handoff/VARIANT/tables.txt``. A negative setup means
+that the data may arrive after the clock edge at the pin, because the clock
+reaches the registers some nanoseconds later. The hold figures are large for
+the same reason, so data from a register near the block must be delayed to
+meet them, or the clock at the block must be advanced by your tree. Balance your tree to the insertion delays above. The table leaves
 out on-chip variation, which moved the compared ports' figures by up to
-0.26 ns at the slow corner, 0.16 ns at typical and 0.11 ns at fast, so time the boundary with the late and early models (see Views) or
-flat.
+271 ps at the slow corner, 163 ps at typical and 105 ps at fast, so time the
+boundary with the late and early models (see Views) or flat.
 
 Software
 --------
 
-From release 1.4 the bridge reads PENABLE. It opens a request in the setup
-phase and raises PREADY in the access phase of the transfer that it answers,
-so a setup phase of any length is taken once. A transfer that the master
-abandons (PSEL falls before PREADY, as in a master reset) gets no answer. If
-it is abandoned in the cycle before its answer, PREADY can still be high for
-one cycle after PSEL falls, and your master must ignore it. An abandoned
-write lands if the bridge had already opened its request, and not if PSEL
-fell while the core was still finishing the previous access, so assume
-neither outcome. The normal access still takes 5 to 8 apb_clk cycles. The
-interface specification gives the length after a long setup phase, an
-abandoned access or an APB reset, and what happens to an access phase
-without a setup phase.
+The bridge reads PENABLE. It opens a request in the setup phase and raises
+PREADY in the access phase of the transfer that it answers, so a setup phase
+of any length is taken once. A transfer that the master abandons (PSEL falls
+before PREADY, as in a master reset) gets no answer. If it is abandoned in
+the cycle before its answer, PREADY can still be high for one cycle after
+PSEL falls, and your master must ignore it. An abandoned write lands if the
+bridge had already opened its request, and not if PSEL fell while the core
+was still finishing the previous access, so assume neither outcome. The
+normal access takes 5 to 8 apb_clk cycles. The interface specification gives
+the length after a long setup phase, an abandoned access or an APB reset,
+and what happens to an access phase without a setup phase.
+
+An access that is open at a core reset waits with PREADY low until the core
+has left reset. If the bridge had not yet seen the core's acknowledge, it
+drops the request and opens it again, with the same address and data, once
+the core is ready, and the handshake runs a second time, so the access
+takes the length of the reset and of a second handshake more than a normal
+one. No run measures that length. A read across
+a core reset returns the register's value from one side of the reset, either
+from before it or from after it (for a setting, its reset value). The reset
+returns every setting to its reset value, and a write that the core served
+just before the reset is either cleared by it or carried out again after it,
+so program the settings again after every core reset.
 
 Program WINDOW, THRESHOLD, GAIN and LOCK_TOL before traffic starts, or at any
 time later. Each TDM cycle uses the values in force when its first beat is
@@ -344,7 +365,7 @@ Scan test
 ---------
 
 Full scan runs in eight chains, two for each of four shift groups along the
-strip, with 4,314 scan registers in chains of 538 to 540. The spare
+strip, with 4,318 scan registers in chains of 539 to 541. The spare
 registers are on no chain. Chains 2g and 2g+1 run on shift clock g. The block divides
 test_clk by four into shift_clk0 to shift_clk3, whose rising edges come 10 ns
 apart. ``scan_chains.txt`` lists each chain's ports and registers from
@@ -417,15 +438,14 @@ double-spacing rule (faults of its reading, not of the layout: run record
 ``make spare-trial`` routes the touched nets in a scratch session in which
 every other net is special wiring, releases only a neighbour that blocks
 them, and loads the new wires back (``flow/eco/spare_route.tcl``,
-``flow/eco/wire_transfer.tcl``). On a copy of the routed database of
-development trial t8, whose layout the release repeats, it joined one spare
-buffer into a live net, rerouted 3 nets, and passed sign-off's frozen check
-with the base layers and placement held (run record *Release 1.5*). A
-register that a change takes must be stitched into a chain if it is to be
-tested.
+``flow/eco/wire_transfer.tcl``). On a copy of the routed database of the
+development run of commit 9972ba7, whose layout the release repeats, it
+joined one spare buffer into a live net, rerouted 3 nets, and passed
+sign-off's frozen check with the base layers and placement held (run record
+*Release 1.6*). A register that a change takes must be stitched into a chain
+if it is to be tested.
 
-Every spare of release 1.5 is free. The change of release 1.4, which took 25
-spares, is part of the RTL and is synthesized like the rest of the logic.
+Every spare of release 1.6 is free.
 
 Open items
 ----------
@@ -437,27 +457,36 @@ Open items
 - In capture, the scan loads drive in_valid high and out_ready low (see Scan
   test).
 - Sign-off left out the kit's extra DRC rules, as a release run does in a
-  design of over 10,000 cells. Run apart with the sign-off command on the
-  GDS of development trial t8, which equals release 1.5's on every layer,
-  all six decks found nothing, the latch-up rules LU.c and LU.c1 included
-  (record *The kit's extra DRC rules*). The block carries no metal or
-  Activ fill. The kit's density rules, run apart on closing run 1's GDS, fail
-  on global Activ, Metal1 to Metal5 and TopMetal1 density and on the 800 um
-  window coverage of Metal1 to Metal5, so you must fill the block's area at
-  chip level (record *The kit's extra DRC rules*).
+  design of over 10,000 cells. They were run apart with the sign-off command
+  on release 1.5's layout (the GDS of development trial t8, which equals
+  release 1.5's on every layer), where all six decks found nothing, the
+  latch-up rules LU.c and LU.c1 included (record *The kit's extra DRC
+  rules*). They have not been run on release 1.6's GDS. The block carries no
+  metal or Activ fill. The kit's density rules, run apart on closing run 1's
+  GDS, fail on global Activ, Metal1 to Metal5 and TopMetal1 density and on
+  the 800 um window coverage of Metal1 to Metal5, so you must fill the
+  block's area at chip level (record *The kit's extra DRC rules*).
 - The hand-off test did not run LVS of ``moco.gds`` against
   ``moco_supply.v``. ``moco.gds`` is a byte copy of the flow's final GDS
   (``flow/handoff/gds.py`` checks it and copies it), which sign-off's LVS
-  compared with the flow's netlist and passed. The kit's LVS deck, run apart
-  on release 1.5's ``moco.gds`` against a SPICE netlist written from
-  ``moco_supply.v`` (``flow/handoff/lvs_netlist.py``), matched every
-  standard cell but skipped the top, because the SRAM's dummy delay cell
-  differs between the kit's layout and its CDL (record *LVS of the hand-off
-  GDS against the supply netlist*).
+  compared with the flow's netlist and passed. The kit's LVS deck was run
+  apart only on release 1.5's ``moco.gds``, against a SPICE netlist written
+  from its ``moco_supply.v`` (``flow/handoff/lvs_netlist.py``). It matched
+  every standard cell but skipped the top, because the SRAM's dummy delay
+  cell differs between the kit's layout and its CDL (record *LVS of the
+  hand-off GDS against the supply netlist*). It has not been run on release
+  1.6's GDS.
 - The abstract gives no antenna metal area inside the block.
 - The drop maps are copied from the own checks (``make checks``), which must
   have run on the same database. ``make handoff`` refuses maps older than the
   database.
-- The figures on this page come from the release run unless they name
-  another. The development trial t8 gave the same layout and the same sign-off
-  figures (run record *Release 1.5*).
+- A core reset asserted within the setup window of the core_clk edge at
+  which the core serves an APB request can make the answer's clock gate load
+  a mixture of the old and the new read data while the reset cuts ack short.
+  The bridge takes that answer only if its synchronizer catches the
+  shortened ack. This is a reset-domain hazard of the asynchronous reset,
+  which no RTL simulation shows, and the sign-off command does not judge
+  reset-domain crossings (verification guide, *Handshake against resets*).
+  The core serves nothing while no APB transfer is open or still being
+  finished after its master abandoned it, so the hazard cannot arise if you
+  assert core_rst_n only then.

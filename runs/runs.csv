@@ -36,3 +36,5 @@ release-1.5-attempt,243c746,make release at 4 threads: flow to GDS (equal to t7)
 t8,09c427b,final database: t7's routed database through the ECO with port budgets from the routed tree; sign-off slack/clocks/electrical/power/ir passed,+0.268 (sign-off),0.0,+0.069 (sign-off),0,,,clock-power.rst
 release-1.5,f984e03,"make release from a clean checkout at 4 threads: whole flow from release 1.4's RTL (DEF and netlist equal to t8); SIGNOFF PASS with the release bars and the record; equiv14 passed; own checks and hand-off passed",+0.268 (sign-off),0.0,+0.069 (func/capture/bist) / +0.070 (shift),0,0,665803 std cells,release-1.5.rst
 spare-trial-t8,f984e03,"full sign-off of the spare trial on t8 (spare_c24_buf0 joined into _14207_), --record: SIGNOFF PASS, 30 passed, frozen passed",+0.268 (sign-off),0.0,+0.069 (sign-off),0,0,665803 std cells,clock-power.rst
+core-ready-1,4dde550,"whole flow from the core-ready RTL at 4 threads (variant base); sign-off 28 passed, clocks failed: 171.19 ps clock slew at the typical corner on one balancing chain's net",+0.351 (sign-off),0.0,+0.076 (sign-off),0,0,665774 std cells,apb-reset.rst
+core-ready-2,9972ba7,"ECO stage again with clock_slew.tcl (clkbalance_100 to sg13g2_buf_8); SIGNOFF PASS 29, --record; own skew check failed (func 0.304, capture 0.363 ns against 0.293)",+0.355 (sign-off),0.0,+0.076 (sign-off),0,0,665776 std cells,apb-reset.rst

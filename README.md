@@ -10,64 +10,64 @@ single-port SRAM macros and two rotator lanes.
 
 ![Routed layout](doc/routed.png)
 
-Release 1.5 (commit f984e03) is the block's signed-off release. It is a new
-base: the whole flow from release 1.4's RTL, every layer drawn again, and a
-new clock tree with buffers of sg13g2_buf_2 to buf_8 every 300 um in place
-of sg13g2_buf_16 every 100 um, leaf buffers sized to their loads, the
-balancer's delay chains ahead of each branch's own driver, and a second
-balancing on the routed extraction in the ECO (runs/clock-power.rst). Its
-`make release` from a clean checkout at 4 threads (runs/release-1.5.rst)
-ended in SIGNOFF PASS with the release bars and the record, `make equiv14`
-PASS against release 1.4's synthesized RTL, every own check passed and every
-hand-off view read back. Sign-off power is 33.99 mW against release 1.4's
-43.88 mW, the clock network 7.32 mW against 17.09 mW, and the skew within
-core_clk 0.188 ns against 0.415 ns. The table below gives its figures.
-Releases 1.4, 1.3 and 1.2 (commits 414d8e4, 1b48480 and ff877c9) stay
-buildable from their commits.
+Release 1.6 (commit 9972ba7) is the block's signed-off release. It mends
+the APB handshake across a core reset: the core serves no request after a
+reset until it has seen req low (core_ready), and the bridge drops and
+reopens a request that it had no acknowledge for, so the answer holds while
+the bridge may take it and a read returns the value from one side of the
+reset (runs/apb-reset.rst, doc/design_review.rst DR-12). The whole flow laid
+it out again from its RTL with release 1.5's settings, and the ECO now sizes
+up a clock driver whose slew is over its limit. Its `make release` from a
+clean checkout at 4 threads (runs/release-1.6.rst) ended in SIGNOFF PASS
+with the release bars and the record, and every hand-off view read back.
+Every own check passed but the skew check, which misses release 1.5's
+targets (0.304 ns in func and 0.363 ns in capture against 0.293 ns, within
+the specification's 0.6 ns), so the target ended with exit status 1. The
+table below gives its figures, with release 1.5's beside those that moved.
+Releases 1.5, 1.4, 1.3 and 1.2 (commits f984e03, 414d8e4, 1b48480 and
+ff877c9) stay buildable from their commits.
 
 `signoff/pending` is empty. What stays open is listed under *Open items*.
 
 ## Targets and results
 
-Every figure is release 1.5's and comes from its `make release` run from a
-clean checkout of commit f984e03 at 4 threads on 2026-12-25
-(runs/release-1.5.rst), unless the run column names another. Release 1.4's
-figure is given beside it where release 1.5 set out to change it
-(runs/clock-power.rst).
+Every figure is release 1.6's and comes from its `make release` run from a
+clean checkout of commit 9972ba7 at 4 threads on 2026-12-26
+(runs/release-1.6.rst), unless the run column names another. Release 1.5's
+figure (runs/release-1.5.rst) is given beside it where it moved.
 
 | target | limit | result | run |
 |---|---|---|---|
 | throughput, cycles_per_beat x lanes | at most 4 | 2 x 2 = 4 | sign-off bench |
-| correction latency | at most 111 cycles | 61 (104 after a sink stall), 63 with one lane | sign-off bench, `make lanes` (full pass 3, same RTL) |
-| bench, coverage | all pass, 90% | 17 of 17 items (12 runs), 99.70% lines, 99.14% branches | sign-off bench, coverage |
-| APB phases | PREADY in the access phase of the answered transfer, or for one cycle after PSEL falls on a transfer abandoned in the cycle before its answer | protocol check in every run; long setup, abandoned, back-to-back and no-setup transfers pass; 7 of 7 bridge mutants killed | `+test=apb_phases`, `make apb-mutants` (release 1.4, same RTL) |
+| correction latency | at most 111 cycles | 61 (104 after a sink stall), 63 with one lane | sign-off bench, `make lanes` (full pass 3, same datapath RTL) |
+| bench, coverage | all pass, 90% | 17 of 17 items (12 runs), 99.70% lines, 99.16% branches | sign-off bench, coverage |
+| APB phases | PREADY in the access phase of the answered transfer, or for one cycle after PSEL falls on a transfer abandoned in the cycle before its answer | protocol check in every run; long setup, abandoned, back-to-back and no-setup transfers pass; 7 of 7 bridge mutants killed | `+test=apb_phases`, `make apb-mutants` (this RTL) |
+| APB answer across a core reset | the answer holds while the bridge may take it; a read returns the value from one side of the reset | 724 trials of core and APB resets, 0 failures, 121 requests opened again (release 1.5's RTL: 150 failures); 6 of 6 mutants caught; also at apb_clk 50, 10 and 2 MHz | `make handshake`, `make handshake-mutants` (runs/apb-reset.rst) |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off mutants |
 | gate-level bench | all pass | 24 of 24 on both netlists | sign-off gatesim |
-| equivalence with release 1.4 | the final netlist equals release 1.4's synthesized RTL | passed, clock gates taken as enables | `make equiv14` |
-| cells | about 32,000 logic cells | 32,770 logic, 41,760 synthesized; 45,416 placed with 612 spares, all free | sign-off size, `flow/checks/utilization.tcl` |
+| equivalence | the final netlist equals the RTL | passed, with scan_en and test_mode low | sign-off equiv, rtl |
+| cells | about 32,000 logic cells | 32,726 logic, 41,774 synthesized; 45,539 placed with 612 spares, all free | sign-off size, `flow/checks/utilization.tcl` |
 | outline | die at most 3,250,000 um2 | 3,804.00 x 854.28 um, 3,249,681 um2 | sign-off goals |
 | utilization | 53% | 50.47% of 3,796.32 x 846.72 um | `flow/checks/utilization.tcl` |
-| spare cells | every cell within about 200 um of a cluster | 36 clusters of 17, 612 cells, 7,838 um2, all free; farthest cell 183.1 um from a cluster | `flow/handoff/spare_cells.py` |
-| setup, slow corner, max RC | 0 ns; release 1.5 at least +0.25 ns | +0.268 ns (release 1.4: +0.257 ns) | sign-off slack |
-| setup, typical and fast | 0 ns | +1.875 and +2.796 ns | sign-off slack |
-| hold, func, capture and bist | 0 ns; release 1.5 at least +0.059 ns | +0.069 ns in each (fast corner; release 1.4: +0.059 ns) | sign-off slack |
-| shift mode | 0 ns; release 1.5 hold at least +0.065 ns | setup +1.195 ns, hold +0.070 ns at a register | sign-off slack |
-| slew, capacitance, fanout, port buffers | clean | clean, clock slew 113.5 ps | sign-off electrical, clocks |
-| skew within core_clk, each shift group | 0.6 ns; release 1.5 targets 0.293 ns at registers in func and capture, 0.282 ns at macros, 0.253 ns a shift group | 0.188 ns (capture 0.198 ns, macros 0.265 ns), 0.125 to 0.169 ns; release 1.4: 0.415 ns (capture 0.447 ns, macros 0.282 ns), 0.179 to 0.253 ns | `flow/checks/skew.tcl` |
-| core_clk insertion, slow corner | below release 1.4's 3.07 to 3.94 ns | 2.58 to 3.31 ns, mean 3.30 ns | hand-off models, `make handoff-tables` |
-| port registers against mean clock arrival | 0.5 ns | passed, port skew 0.063 ns (capture 0.091 ns) | sign-off clocks |
-| hold buffer area | at most 8% | 2.20% (release 1.4: 2.32%) | `flow/checks/hold_buffers.tcl` |
-| power, workload | release 1.5 at most 39.613 mW | 33.99 mW (release 1.4: 43.88 mW) | sign-off power |
-| clock network power, workload | release 1.5 at most 12.814 mW | 7.32 mW (release 1.4: 17.09 mW) | sign-off power |
-| static IR drop, workload | at most 1.6% | 0.31% (VSS), 0.29% (VDD) | sign-off ir |
-| static IR drop, shift at 1.25 x power | at most 2% | 0.22% VDD, 0.23% VSS | `flow/checks/shift_ir.tcl`, maps in doc/ir |
-| static IR drop, workload at 1.25 x power | at most 2% | 0.36% VDD, 0.38% VSS | `flow/checks/shift_ir.tcl -mode func`, maps in doc/ir |
+| setup, slow corner, max RC | 0 ns | +0.355 ns (release 1.5: +0.268 ns) | sign-off slack |
+| setup, typical and fast | 0 ns | +2.100 and +2.918 ns | sign-off slack |
+| hold, func, capture and bist | 0 ns | +0.076 ns in each (fast corner; release 1.5: +0.069 ns) | sign-off slack |
+| shift mode | 0 ns | setup +1.442 ns, hold +0.076 ns at a register (release 1.5: +1.195 and +0.070 ns) | sign-off slack |
+| slew, capacitance, fanout, port buffers | clean; clock slew at most 150 ps | clean, clock slew 136.3 ps (release 1.5: 113.5 ps) | sign-off electrical, clocks |
+| skew within core_clk, each shift group | 0.6 ns; release 1.5's targets 0.293 ns at registers in func and capture, 0.282 ns at macros, 0.253 ns a shift group | 0.304 ns (capture 0.363 ns), both over release 1.5's target; macros 0.175 ns; shift groups 0.154 to 0.211 ns; release 1.5: 0.188 ns (capture 0.198 ns), 0.265 ns, 0.125 to 0.169 ns | `flow/checks/skew.tcl` (FAIL in func and capture) |
+| port registers against mean clock arrival | 0.5 ns | passed, port skew 0.097 ns in func (capture 0.188 ns) | sign-off clocks |
+| hold buffer area | at most 8% | 2.17% (release 1.5: 2.20%) | `flow/checks/hold_buffers.tcl` |
+| power, workload | none in the specification | 33.77 mW (release 1.5: 33.99 mW) | sign-off power |
+| clock network power, workload | none in the specification | 7.34 mW (release 1.5: 7.32 mW) | sign-off power |
+| static IR drop, workload | at most 1.6% | 0.33% (VSS), 0.30% (VDD) | sign-off ir |
+| static IR drop, shift at 1.25 x power | at most 2% | 0.21% VDD, 0.23% VSS | `flow/checks/shift_ir.tcl`, maps in doc/ir |
+| static IR drop, workload at 1.25 x power | at most 2% | 0.38% VDD, 0.41% VSS | `flow/checks/shift_ir.tcl -mode func`, maps in doc/ir |
 | routing, antenna, LVS, DRC | clean | 0 router faults, passed, passed, 0 markers | sign-off |
-| scan chains | 8, within 5% | 8 x 538 to 540, shift and capture pass, 4,314 of 4,314 registers captured, 87 of 87 clock gates opened, spares on no chain | `tests/scan/run.sh` |
+| scan chains | 8, within 5% | 8 x 539 to 541, shift and capture pass, 4,318 of 4,318 registers captured, 87 of 87 clock gates opened, spares on no chain | `tests/scan/run.sh` |
 | memory test | passes, fault found | passes, both injected faults found | `tests/mbist/run.sh` |
-| write bus | repeaters at each bank and on the trunks | passed, longest hop 479 um | `flow/checks/write_bus.tcl` |
+| write bus | repeaters at each bank and on the trunks | passed, longest hop 514 um | `flow/checks/write_bus.tcl` |
 | hand-off views | read back | every view read back; 396 port arcs of the models within 10 ps of the flat block, the late and early models with 5% OCV | `make handoff` |
-| metal-only change ready | a spare trial keeps the base layers and placement | frozen check passed on t8 (equal to the release), one spare buffer joined, 3 nets rerouted | `make spare-trial VARIANT=t8` |
+| metal-only change ready | a spare trial keeps the base layers and placement | frozen check passed on the development run of commit 9972ba7, one spare buffer (spare_c23_buf0) joined into net _12524_, 3 nets rerouted, setup and hold unchanged | `make spare-trial VARIANT=base` (runs/release-1.6.rst) |
 
 ## Documents
 
@@ -80,7 +80,7 @@ figure is given beside it where release 1.5 set out to change it
 | doc/verification.rst | reference model, bench cases, testbench runs, survivors |
 | doc/design_review.rst | the review table DR-1 to DR-20 |
 | runs/ | the run table and a record of each run that decided something |
-| signoff/pending | open sign-off items with their figures and causes (empty at release 1.5) |
+| signoff/pending | open sign-off items with their figures and causes (empty at release 1.6) |
 
 ## Tools
 
@@ -96,27 +96,29 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's self-test, the four-state check, `signoff run
+It runs the model's self-test, the four-state check, the handshake test and
+its mutants (`make handshake`, `make handshake-mutants`), `signoff run
 signoff/moco.toml --only lock,design,bench,coverage,mutants`, the flow through
 global placement with its floorplan, scan and spare cell check
 (`flow/check_placed.py`), and `signoff run --early` on the placed database.
 It takes about 12 minutes.
 
-`make release` builds release 1.5 from a clean checkout in one piece: the
+`make release` builds the release from a clean checkout in one piece: the
 whole flow from the RTL to GDS (variant base), `signoff run
 signoff/moco.toml --release`, which compares the main figures with
 `runs/signoff.csv` (a development run of the same flow records them first,
-with `--record`), `make equiv14`, which synthesizes release 1.4's RTL
-(`flow/base/rtl`) and proves the final netlist equivalent to it with clock
-gates taken as enables (`signoff/equiv14.toml`), the project's own checks
+with `--record`), the project's own checks
 (`make checks`: utilization, hold buffer area, clock skew in func, capture and
 shift, the write-bus repeaters, the scan and memory-test simulations on the
 final netlist, and the static drop of the shift and functional workloads with
 their maps) and `make handoff`, which builds the views for chip integration
 into `build/handoff/VARIANT` and reads each one back (`tests/handoff/run.sh`).
-At 4 threads it took 1 hour 50 minutes for release 1.5, 67 minutes of
-them for the flow (runs/release-1.5.rst). `make signoff` runs the flow, the
-sign-off run and the own checks for any variant. Release 1.4's metal-only
+`make signoff` runs the flow, the sign-off run and the own checks for any
+variant. At commit ce7dba9 (release 1.5's layout), `make equiv14`
+synthesizes release 1.4's RTL (`flow/base/rtl`) and proves the final netlist
+equivalent to it with clock gates taken as enables (`signoff/equiv14.toml`).
+The RTL of the handshake differs from release 1.6 on, so it no longer runs
+in a release. Release 1.4's metal-only
 recipe (`flow/eco/eco.mk`) runs as released at commit 414d8e4; its tools
 (`flow/eco/derive_patch.py`, `patch_eco.tcl`, `spare_route.tcl`,
 `mask_diff.py`) are kept for the next metal-only change.
@@ -164,11 +166,13 @@ gives the estimate's error at the registers (runs/clock-skew.rst).
 
 ## Status
 
-RTL freeze stands. The one RTL change after it is release 1.4's APB bridge
-(doc/design_review.rst, DR-14), made in metal alone on release 1.3's base
-layers and synthesized with the rest of the logic from release 1.5 on.
-Release 1.5 changes no RTL: its clock work is in the flow, and the bench and
-its cases are locked as they stood in release 1.4. The outline is fixed from
+RTL freeze stands. Two RTL changes came after it, both in the APB
+handshake: release 1.4's bridge, which reads PENABLE (doc/design_review.rst,
+DR-14), made in metal alone on release 1.3's base layers, and release 1.6's
+core_ready, which holds the answer while the bridge may take it across a
+core reset (DR-12, runs/apb-reset.rst), laid out by the whole flow. The
+bench and its cases are locked as they stood in release 1.4, and the
+handshake has a test of its own beside them (`tests/handshake`). The outline is fixed from
 the measured cell area, as derived in the specification's Floorplan section:
 core 3,796.32 x 846.72 um, die 3,804.00 x 854.28 um.
 
@@ -191,8 +195,22 @@ Closure fixed each class of miss of full pass 3 at its cause:
 | skew (release 1.5) | the placement estimate's clock error (0.17 to 0.27 ns on the new trees) is beyond what the tree stage can balance | the ECO balances the tree again on the routed extraction | runs/clock-power.rst |
 | port hold in the ECO (release 1.5) | the ECO timed the port budgets against the tree stage's reference register | the ECO sources the constraints on the routed tree | runs/release-1.5.rst |
 | ECO margins (release 1.5) | sign-off reads up to 6 ps below the ECO | margins of 0.26 and 0.075 ns, 10 ps above the bars | doc/design_review.rst, DR-18 |
+| clock slew (release 1.6) | a balancing chain's sg13g2_buf_4 left driving three registers 770 um apart, 171 ps at the typical corner against 150 ps | the ECO sizes up a clock driver above 0.22 ns at the slow corner (`flow/scripts/clock_slew.tcl`) | runs/apb-reset.rst |
 
 Open and weak points, none of them a sign-off item:
+
+- Release 1.6 misses release 1.5's skew targets of the own check
+  (`flow/checks/skew.tcl`): 0.304 ns in func and 0.363 ns in capture
+  against 0.293 ns, so its `make release` ended with exit status 1. The
+  specification's 0.6 ns and sign-off's clocks check (0.333 ns) are met. In
+  func the earliest registers hang on the clock driver that the ECO's slew
+  step sized up after the balancing. In capture the APB bridge's registers
+  are the latest, at 3.562 ns, since the flow balances their tree only
+  against shift_clk0 in shift. Running the slew step ahead of the balancing
+  (trial f1) brought func to 0.285 ns and capture to 0.343 ns, and was not
+  kept. The ECO's own view after its balancing reads 0.120 ns of spread
+  where `skew.tcl` reads 0.285 ns, and that gap was not looked into
+  (runs/apb-reset.rst, *Skew*).
 
 - The global route does not predict single setup endpoints within 0.1 ns.
   With the fitted layer RC it did on the run it was fitted to, but on later
@@ -204,25 +222,27 @@ Open and weak points, none of them a sign-off item:
   at fault carry less than 60% of their limit. A coupling term in the
   fitted layer capacitance was not tried. `make correlate` fails
   (runs/corners.rst).
-- The balance chains that keep the skew down take 2.58 of the clock
-  network's 7.32 mW. Nearly half of that (1.21 mW) is 264 full-rate cells
+- In release 1.5's tree the balance chains that keep the skew down took
+  2.58 of the clock network's 7.32 mW. Nearly half of that (1.21 mW) is 264 full-rate cells
   ahead of 262 ungated registers. A gated path is only 0.53 ns longer than
   a free one, and successive balancing passes stacked 856 cells inside the
   gates' subtrees (runs/clock-power.rst, *Where the balance chains come
-  from*, which also lists three changes for a later tree). None was tried.
+  from*, which also lists three changes for a later tree). None was tried,
+  and release 1.6's tree was not taken apart.
 - The kit's extra DRC rules are left out of sign-off, as a release leaves
   them out over 10,000 cells, and the latch-up deck alone takes 5 hours.
   What stands in is the sign-off command's own run of them apart (`make -f
   flow/checks/extra_rules.mk extra-rules`). On the GDS of trial t8, which
   equals release 1.5's on every layer, all six decks found nothing, LU.c and
-  LU.c1 included (19:58 to 00:58 UTC, runs/extra-rules.rst).
+  LU.c1 included (19:58 to 00:58 UTC, runs/extra-rules.rst). They were not
+  run on release 1.6's GDS.
 - The hand-off GDS has no transistor-level comparison with `moco_supply.v`
   at the top. The kit's LVS deck in deep mode ran to its end for the first
   time on release 1.5's `moco.gds` (3.4 hours): every standard cell and
   every SRAM sub-cell matched but one, the SRAM's `RSC_IHPSG13_CDLYX1_DUMMY`,
   whose layout and the kit's CDL differ, so the deck skipped the SRAM and
-  with it the top (runs/handoff-lvs.rst). Sign-off's LVS against the
-  database passed.
+  with it the top (runs/handoff-lvs.rst). It was not run on release 1.6's
+  GDS. Sign-off's LVS against the database passed.
 - The block carries no fill, so the kit's density rules, which sign-off does
   not run, fail on every metal layer and Activ. The fill of the block's area
   is left to the chip (doc/integration.rst).
@@ -238,8 +258,16 @@ Open and weak points, none of them a sign-off item:
   `flow/diagnose/clock_net_spacing.py` measured all 295 edge to edge: 0.180
   to 0.300 um on Metal1 against the kit's 0.18 um (M1.b) and 0.220 to
   0.416 um on Metal2 against 0.21 um (M2.b), each pair against the two
-  sources that the marker names only.
+  sources that the marker names only. Release 1.6's markers were not
+  measured.
 - The scan test's gate-opening loads drive in_valid high and out_ready low in
   capture. The capture values are predicted from the netlist's own D pins,
   so the logic itself is left to the equivalence check.
 - Two mutants survive, as doc/verification.rst explains.
+- A core reset asserted within the setup window of the core_clk edge at
+  which the core serves an APB request can make the answer's clock gate
+  load a mixture of old and new read data while the reset cuts ack short.
+  The bridge takes that answer only if its synchronizer catches the
+  shortened ack. No RTL simulation shows this reset-domain hazard, and the
+  sign-off command does not judge reset-domain crossings
+  (doc/verification.rst, *Handshake against resets*).

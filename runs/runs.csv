@@ -38,3 +38,5 @@ release-1.5,f984e03,"make release from a clean checkout at 4 threads: whole flow
 spare-trial-t8,f984e03,"full sign-off of the spare trial on t8 (spare_c24_buf0 joined into _14207_), --record: SIGNOFF PASS, 30 passed, frozen passed",+0.268 (sign-off),0.0,+0.069 (sign-off),0,0,665803 std cells,clock-power.rst
 core-ready-1,4dde550,"whole flow from the core-ready RTL at 4 threads (variant base); sign-off 28 passed, clocks failed: 171.19 ps clock slew at the typical corner on one balancing chain's net",+0.351 (sign-off),0.0,+0.076 (sign-off),0,0,665774 std cells,apb-reset.rst
 core-ready-2,9972ba7,"ECO stage again with clock_slew.tcl (clkbalance_100 to sg13g2_buf_8); SIGNOFF PASS 29, --record; own skew check failed (func 0.304, capture 0.363 ns against 0.293)",+0.355 (sign-off),0.0,+0.076 (sign-off),0,0,665776 std cells,apb-reset.rst
+f1,9972ba7,"trial: ECO with the slew step ahead of the balancing, on a copy of core-ready-2's database before the ECO; skew.tcl func 0.285, capture 0.343 ns; not kept",,,,0,not run,,apb-reset.rst
+release-1.6,9972ba7,"make release from a clean clone at 4 threads: whole flow (DEF and netlist equal to core-ready-2); SIGNOFF PASS with the release bars and the record (19 of 19); own checks failed in skew.tcl only; hand-off passed",+0.355 (sign-off),0.0,+0.076 (sign-off),0,0,665776 std cells,release-1.6.rst

@@ -22,7 +22,7 @@ clean checkout at 4 threads (runs/release-1.6.rst) ended in SIGNOFF PASS
 with the release bars and the record, and every hand-off view read back.
 Every own check passed but the skew check, which misses release 1.5's
 targets (0.304 ns in func and 0.363 ns in capture against 0.293 ns, within
-the specification's 0.6 ns), so the target ended with exit status 1. The
+the specification's 0.6 ns), so `make release` failed (exit status 2). The
 table below gives its figures, with release 1.5's beside those that moved.
 Releases 1.5, 1.4, 1.3 and 1.2 (commits f984e03, 414d8e4, 1b48480 and
 ff877c9) stay buildable from their commits.
@@ -201,7 +201,7 @@ Open and weak points, none of them a sign-off item:
 
 - Release 1.6 misses release 1.5's skew targets of the own check
   (`flow/checks/skew.tcl`): 0.304 ns in func and 0.363 ns in capture
-  against 0.293 ns, so its `make release` ended with exit status 1. The
+  against 0.293 ns, so its `make release` failed (exit status 2). The
   specification's 0.6 ns and sign-off's clocks check (0.333 ns) are met. In
   func the earliest registers hang on the clock driver that the ECO's slew
   step sized up after the balancing. In capture the APB bridge's registers

@@ -330,8 +330,8 @@ PSEL falls, and your master must ignore it. An abandoned write lands if the
 bridge had already opened its request, and not if PSEL fell while the core
 was still finishing the previous access, so assume neither outcome. The
 normal access takes 5 to 8 apb_clk cycles. The interface specification gives
-the length after a long setup phase, an abandoned access or an APB reset,
-and what happens to an access phase without a setup phase.
+the length after a long setup phase, an abandoned access, an APB reset or a
+core reset, and what happens to an access phase without a setup phase.
 
 An access that is open at a core reset waits with PREADY low until the core
 has left reset. If the bridge had not yet seen the core's acknowledge, it

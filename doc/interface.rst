@@ -82,6 +82,8 @@ setup phase of one cycle                   5 to 8
 setup phase of S cycles                    5 to max(8, S + 2)
 first transfer after an abandoned access   at most 16
 first transfer after apb_rst_n rises       7 to 8, counted from the cycle in which apb_rst_n rises
+first transfer after core_rst_n rises      at most 14, counted from the cycle in which core_rst_n rises; a transfer
+                                           that begins in the next cycle can take a second handshake
 ========================================== ==================================================
 
 The bridge leaves reset at the second apb_clk edge after apb_rst_n rises and
@@ -89,6 +91,25 @@ can open its first request at the third. A transfer that has begun by then
 ends in the 7th or 8th cycle counted from the one in which apb_rst_n rises,
 up to two cycles later than a normal access. A later transfer has the normal
 length.
+
+The register file serves requests only while core_ready is high. A core reset
+clears core_ready at once, and the register file sets it again once it has
+seen req low after the reset. The bridge sees core_ready through a two-stage
+synchronizer. The register file leaves reset at the second core_clk edge after
+core_rst_n rises and takes its first sample of req at the third. A transfer
+whose setup phase begins in the first cycle after the one in which core_rst_n
+rises can take a second handshake: the bridge opens its request at the end of
+that cycle, while it still sees core_ready high from before the reset, and
+when the request reaches the register file before that first sample, the
+register file never sees req low and does not serve it. Counting the cycle in
+which core_rst_n rises as the first, the bridge drops req at the end of the
+5th, sees core_ready high and opens the same request again at the end of the
+8th or 9th, and answers in the 12th to 14th. This needs apb_clk faster than 40
+MHz. Otherwise the request is served when first opened, or is opened only once
+the bridge sees core_ready high, and a transfer that begins in the 2nd to 4th
+cycle ends by the 11th. A later transfer has the normal length. These counts
+take the first stage of each synchronizer to capture a change at the first
+clock edge after it.
 
 A transfer is abandoned when PSEL falls before its PREADY, as a master reset
 does. Where requests meet gives what becomes of an abandoned write. Reads

@@ -554,3 +554,60 @@ The following were not checked for t8:
   patch. ``clock_net_spacing.py`` reads a patch's offsets from the wire's
   own data.
 - The sign-off DRC was not run again for this record.
+
+Release 1.6
+~~~~~~~~~~~
+
+The same reading ran on release 1.6's final database, ``6_final.odb`` of the
+release clone of commit 9972ba7 (run record *Release 1.6*), in a scratch
+folder with 4 threads, from 14:45:17 to 14:51:40 UTC on 2026-12-26::
+
+    read_db <release 1.6 build>/flow/results/ihp-sg13g2/moco/base/6_final.odb
+    set_thread_count 4
+    detailed_route -output_drc final_dr0.rpt -droute_end_iter 1 -verbose 1
+
+    [INFO DRT-0199]   Number of violations = 244.
+    Viol/Layer      Metal1 Metal2
+    Metal Spacing      129    115
+
+Both iterations found the same 244 markers. ``clock_net_spacing.py``
+measured every one of them, from 14:56:21 to 14:56:30 UTC::
+
+    openroad -python -threads 4 flow/diagnose/clock_net_spacing.py \
+        <release 1.6 build>/flow/results/ihp-sg13g2/moco/base/6_final.odb \
+        final_dr0.rpt final_markers.tsv
+
+    clock_net_spacing: 244 markers in .../clock-spacing-16/final_dr0.rpt, 0 unparsed lines
+    clock_net_spacing: clock-cell: 15 markers on Metal1, 15 measured, 0.200 to 0.290 um (least run), kit rule M1.b 0.180 um, non-default rule 0.360 um
+    clock_net_spacing: clock-clock: 47 markers on Metal2, 47 measured, 0.275 to 0.362 um (least run), kit rule M2.b 0.210 um, non-default rule 0.420 um
+    clock_net_spacing: clock-itself: 40 markers on Metal2, 40 measured, 0.220 to 0.305 um (least notch), kit rule M2.b 0.210 um, non-default rule 0.420 um
+    clock_net_spacing: clock-signal: 28 markers on Metal2, 28 measured, 0.260 to 0.340 um (least run), kit rule M2.b 0.210 um, non-default rule 0.420 um
+    clock_net_spacing: clock-supply: 114 markers on Metal1, 114 measured, 0.180 to 0.300 um (least run), kit rule M1.b 0.180 um, non-default rule 0.360 um
+    clock_net_spacing: PASS, 244 markers measured, none below the kit's rule
+
+====== ===================================== ======= ============== ================ =========
+layer  between                               markers distance (um)  kit minimum (um) rule (um)
+====== ===================================== ======= ============== ================ =========
+Metal1 a clock net and VDD or VSS            114     0.180 to 0.300 0.18 (M1.b)      0.36
+Metal1 a clock net and a cell (inst:)        15      0.200 to 0.290 0.18 (M1.b)      0.36
+Metal2 a clock net and itself                40      0.220 to 0.305 0.21 (M2.b)      0.42
+Metal2 two clock nets                        47      0.275 to 0.362 0.21 (M2.b)      0.42
+Metal2 a clock net and a signal net          28      0.260 to 0.340 0.21 (M2.b)      0.42
+====== ===================================== ======= ============== ================ =========
+
+The longest parallel run of any marker is 0.94 um on Metal1 and 0.795 um on
+Metal2, so no wide-metal rule applies and the kit's minimum is M1.b or M2.b
+throughout. The 0.180 um readings (43 markers) are a clock cell's own pin
+against its supply finger, as on t8. The 15 cell markers name 13 times a
+``sg13g2_buf_8`` and twice a ``sg13g2_dlygate4sd1_1``, whose internal
+Metal1 the library's abstract gives as an obstruction. A scratch KLayout
+comparison of the Metal1 of each of the two masters in the platform's LEF
+(pins and obstructions) with the kit's GDS gave an empty XOR; the same
+comparison of ``sg13g2_dlygate4sd1_1``'s LEF with ``sg13g2_buf_8``'s GDS gave
+9 polygons, so it does see a difference.
+
+None of release 1.6's 244 markers is below the kit's minimum. The limits
+listed for t8 above hold here as well: only the two named sources are
+judged, the kit's deck itself was not run on the markers, and the sign-off
+DRC of release 1.6 (which passed, run record *Release 1.6*) stands for
+every other shape.

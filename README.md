@@ -258,8 +258,10 @@ Open and weak points, none of them a sign-off item:
   `flow/diagnose/clock_net_spacing.py` measured all 295 edge to edge: 0.180
   to 0.300 um on Metal1 against the kit's 0.18 um (M1.b) and 0.220 to
   0.416 um on Metal2 against 0.21 um (M2.b), each pair against the two
-  sources that the marker names only. Release 1.6's markers were not
-  measured.
+  sources that the marker names only. On release 1.6's final database the
+  router reads 129 Metal1 and 115 Metal2 such faults, and the script
+  measured all 244 at 0.180 to 0.300 um on Metal1 and 0.220 to 0.362 um on
+  Metal2, none below the kit's rule (runs/clock-spacing.rst, *Release 1.6*).
 - The scan test's gate-opening loads drive in_valid high and out_ready low in
   capture. The capture values are predicted from the netlist's own D pins,
   so the logic itself is left to the equivalence check.

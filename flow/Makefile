@@ -56,7 +56,7 @@ $(eval $(call stamp_rule,grt,$(addprefix $(FLOW_DIR)/scripts/,layers.tcl global_
 $(eval $(call stamp_rule,route,,OR_SEED FILL_CELLS))
 $(eval $(call stamp_rule,eco,$(addprefix $(FLOW_DIR)/scripts/,eco.tcl eco_parasitics.tcl clock_fanout.tcl clock_rebalance.tcl clock_balance_lib.tcl clock_slew.tcl),\
   HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN ECO_SETUP_SLACK_MARGIN ECO_HOLD_SLACK_MARGIN CAP_MARGIN SLEW_MARGIN CLOCK_MAX_FANOUT RC_CAP_FACTOR_SLOW RC_CAP_FACTOR_FAST \
-  OR_SEED DETAILED_ROUTE_END_ITERATION ECO_CLOCK_BALANCE_NS CLOCK_SLEW_LIMIT_NS))
+  OR_SEED DETAILED_ROUTE_END_ITERATION ECO_CLOCK_BALANCE_NS ECO_CLOCK_BALANCE_ROUNDS CLOCK_SLEW_LIMIT_NS))
 
 .PHONY: synth floorplan gp place cts grt drt route final gds reports routed-picture check ci-flow clean
 synth: $(RESULTS)/1_synth.odb
@@ -120,10 +120,17 @@ $(RESULTS)/5_2_drt.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.stamp
 # ECO on the routed database in two rounds, then fill cells. The repair
 # sees no parasitics on the nets that it creates, so the second round
 # repairs what those nets break once they are routed and extracted (two
-# macro enable pins over the slew limit after one round).
+# macro enable pins over the slew limit after one round). With
+# ECO_CLOCK_BALANCE_ROUNDS at 2 the second round balances the clock again,
+# and a third round repairs after it.
 $(RESULTS)/5_route.odb: $(RESULTS)/5_2_drt.odb $(STAMPS)/eco.stamp
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_2_eco ECO_INPUT=5_2_drt ECO_OUTPUT=5_2_eco1
+ifeq ($(ECO_CLOCK_BALANCE_ROUNDS),2)
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_2_eco2 ECO_INPUT=5_2_eco1 ECO_OUTPUT=5_2_eco2
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_2_eco3 ECO_INPUT=5_2_eco2 ECO_OUTPUT=5_2_route
+else
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_2_eco2 ECO_INPUT=5_2_eco1 ECO_OUTPUT=5_2_route
+endif
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, reports and GDS

@@ -146,6 +146,10 @@ export ECO_HOLD_SLACK_MARGIN = 0.075
 # Tolerance of the clock balancing on the routed database's extraction, in
 # the ECO's first round (0 leaves it out)
 export ECO_CLOCK_BALANCE_NS = 0.1
+# ECO rounds that balance: 1, or 2 to balance again in the second round on
+# the extraction of the first round's routed chains, with a third round
+# that repairs what the second round's chains break once they are routed
+export ECO_CLOCK_BALANCE_ROUNDS = 1
 # Slew at a register's or macro's clock pin above which the ECO sizes up the
 # net's driver, at the slow corner (0.22 ns reads about 0.13 ns at the
 # typical corner, against sign-off's 150 ps)

@@ -24,7 +24,7 @@ foreach net [concat $rebalance_roots [list $rebalance_apb]] {
   balance_walk $net
 }
 set ::balance_count 0
-set ::balance_prefix clkrebalance
+set ::balance_prefix $::rebalance_prefix
 sta::find_timing 1
 balance_report "routed, before" $rebalance_roots core_clk
 balance_report "routed, before" [list [lindex $rebalance_roots 0] $rebalance_apb] shift_clk0

@@ -96,9 +96,17 @@ set nets_before [net_pins $block]
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
-# Balance core_clk again on the extracted arrivals, in the first round only
-if {$::env(ECO_CLOCK_BALANCE_NS) > 0 && $eco_output eq "5_2_eco1"} {
-  source $::env(MOCO_FLOW_DIR)/scripts/clock_rebalance.tcl
+# Balance core_clk again on the extracted arrivals, in the first round, and
+# with ECO_CLOCK_BALANCE_ROUNDS at 2 in the second round as well, on the
+# extraction of the first round's routed chains
+if {$::env(ECO_CLOCK_BALANCE_NS) > 0} {
+  if {$eco_output eq "5_2_eco1"} {
+    set ::rebalance_prefix clkrebalance
+    source $::env(MOCO_FLOW_DIR)/scripts/clock_rebalance.tcl
+  } elseif {$eco_output eq "5_2_eco2" && $::env(ECO_CLOCK_BALANCE_ROUNDS) > 1} {
+    set ::rebalance_prefix clkrebalance2
+    source $::env(MOCO_FLOW_DIR)/scripts/clock_rebalance.tcl
+  }
 }
 
 # Size up clock drivers over the slew limit

@@ -143,5 +143,69 @@ capture read 0.3432 ns (u_correlator.later2[31] at 3.218 ns against
 u_apb_bridge.prdata[16] at 3.562 ns), so the change was not kept. The ECO's
 own view after its balancing puts every register between 3.351 and
 3.471 ns, against 3.218 to 3.503 ns in ``skew.tcl`` on the routed result.
-That gap, and a capture-mode balancing of the APB tree, were not looked
-into further.
+
+Where the ECO's view and skew.tcl part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``skew.tcl`` in func mode was run on the development run's databases
+(variant base, 2026-12-26, 14:47 to 14:51 UTC), with its own extraction and
+with the ECO's slow-corner SPEF of the same database::
+
+    5_2_eco1.odb, own extraction          0.3045 ns  3.200 to 3.505 ns
+    5_2_eco1.odb, 5_2_eco1_slow.spef      0.3119 ns  3.299 to 3.611 ns
+    6_final.odb,  5_2_route_slow.spef     0.3114 ns  3.298 to 3.610 ns
+
+The two extractions put every arrival about 0.1 ns apart but give the same
+spread, so the gap is not the extraction. It opens within the first ECO
+round: the balancing reads 0.120 ns, and the same round's routed result,
+extracted, reads 0.312 ns. ``clock_rebalance.tcl`` times the chains that it
+inserts without wires, since they are routed only later in the round, and
+the net ahead of each chain loses its extracted wire at the same time, so
+the balancing does not see the wire delay of its own 419 cells.
+
+Trial f2: balancing again in the second round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ECO_CLOCK_BALANCE_ROUNDS`` (flow/config.mk, 1 by default, as in release
+1.6) at 2 makes the ECO balance again in its second round, on the
+extraction of the first round's routed chains, and adds a third round that
+repairs what the second round's chains break once they are routed. Trial
+f2 copied the development run's database before the ECO and ran::
+
+    make gds VARIANT=f2 JOBS=4 ECO_CLOCK_BALANCE_ROUNDS=2    (14:51 to 15:58 UTC)
+
+The first round's log equals the development run's line for line. The
+second round read 3.299 to 3.611 ns (0.312 ns), inserted 381 more cells and
+read 3.466 to 3.614 ns after them; routed, it left hold at +0.057 ns, which
+the third round repaired to +0.076 ns. ``make -k checks VARIANT=f2`` and
+``signoff run signoff/moco.toml -D variant=f2 -j 4 --out build/signoff/f2``
+(16:01 to 16:25 UTC) gave:
+
+=============================== ================ ================
+figure                          release 1.6      trial f2
+=============================== ================ ================
+skew.tcl, func                  0.3040 ns, FAIL  0.1910 ns, pass
+skew.tcl, capture               0.3625 ns, FAIL  0.3084 ns, FAIL
+skew.tcl, shift (worst clock)   pass             0.1904 ns, pass
+sign-off clock skew             0.333 ns         0.269 ns
+sign-off setup / hold           +0.355 / +0.076  +0.322 / +0.072
+power / clock network           33.77 / 7.34 mW  34.22 / 7.78 mW
+utilization                     50.47%           50.59%
+hold buffers                    2.17%            2.22%
+sign-off verdict                SIGNOFF PASS     SIGNOFF PASS
+=============================== ================ ================
+
+The release 1.6 column is its release run (run record *Release 1.6*). The
+sign-off run of f2 passed 30 checks, the release run's 29 and the lock
+check, which the release clone finds not applicable; the record check
+passed 19 of 19. Every other own check passed on f2. Capture still fails: its earliest register is
+u_tracker.u_cordic.iteration[0] at 3.399 ns and its latest the APB bridge's
+state_q[0] at 3.707 ns. In capture core_clk reaches the output of
+u_apb_clock_mux at 1.427 ns and those of the four group multiplexers at
+1.291 to 1.400 ns, and the second round's shift_clk0 pass delayed ten
+branches of the APB tree further, to match group 0 in shift. Below the
+multiplexers one tree serves both modes, so a delay that the APB tree needs
+in shift lands in capture as well; balancing both would need the shift
+path delayed ahead of the APB multiplexer's shift input, which was not
+tried. Since capture still misses the target and the clock network takes
+0.44 mW more, f2 is not made a release, and the setting stays at 1.

@@ -40,3 +40,4 @@ core-ready-1,4dde550,"whole flow from the core-ready RTL at 4 threads (variant b
 core-ready-2,9972ba7,"ECO stage again with clock_slew.tcl (clkbalance_100 to sg13g2_buf_8); SIGNOFF PASS 29, --record; own skew check failed (func 0.304, capture 0.363 ns against 0.293)",+0.355 (sign-off),0.0,+0.076 (sign-off),0,0,665776 std cells,apb-reset.rst
 f1,9972ba7,"trial: ECO with the slew step ahead of the balancing, on a copy of core-ready-2's database before the ECO; skew.tcl func 0.285, capture 0.343 ns; not kept",,,,0,not run,,apb-reset.rst
 release-1.6,9972ba7,"make release from a clean clone at 4 threads: whole flow (DEF and netlist equal to core-ready-2); SIGNOFF PASS with the release bars and the record (19 of 19); own checks failed in skew.tcl only; hand-off passed",+0.355 (sign-off),0.0,+0.076 (sign-off),0,0,665776 std cells,release-1.6.rst
+f2,1ba8d47,"trial: ECO balancing in its second round too (ECO_CLOCK_BALANCE_ROUNDS=2, third repair round), on a copy of core-ready-2's database before the ECO; SIGNOFF PASS 30; skew.tcl func 0.191, capture 0.308 ns (fail); clock network 7.78 mW; not kept",+0.322 (sign-off),0.0,+0.072 (sign-off),0,0,669671 std cells,apb-reset.rst

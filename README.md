@@ -208,9 +208,13 @@ Open and weak points, none of them a sign-off item:
   are the latest, at 3.562 ns, since the flow balances their tree only
   against shift_clk0 in shift. Running the slew step ahead of the balancing
   (trial f1) brought func to 0.285 ns and capture to 0.343 ns, and was not
-  kept. The ECO's own view after its balancing reads 0.120 ns of spread
-  where `skew.tcl` reads 0.285 ns, and that gap was not looked into
-  (runs/apb-reset.rst, *Skew*).
+  kept. The ECO's balancing reads 0.120 ns of spread and the routed result
+  0.31 ns, because it times the chains that it inserts without their
+  wires. Trial f2 balanced again in the ECO's second round
+  (`ECO_CLOCK_BALANCE_ROUNDS=2` in flow/config.mk, 1 by default): func came
+  to 0.191 ns, but capture stayed at 0.308 ns, since the APB tree, delayed
+  to match group 0 in shift, is late in capture, and the clock network took
+  0.44 mW more, so f2 was not made a release (runs/apb-reset.rst, *Skew*).
 
 - The global route does not predict single setup endpoints within 0.1 ns.
   With the fitted layer RC it did on the run it was fitted to, but on later

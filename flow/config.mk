@@ -126,6 +126,10 @@ export CLOCK_SIZE_LOAD_FF = 23
 export CLOCK_BALANCE_TOLERANCE_NS = 0.15
 export CLOCK_BALANCE_DRIVER = sg13g2_buf_4
 export CLOCK_BALANCE_MACRO_DRIVER = sg13g2_buf_8
+# 1 balances the APB tree in capture (core_clk) and in shift (shift_clk0),
+# the tree in the mode that needs less delay and the other mode's input of
+# u_apb_clock_mux after it; 0 balances it in shift alone
+export CLOCK_BALANCE_APB_CAPTURE = 0
 
 # Repair after the tree from the constraints, read again once the tree
 # gives the port budgets

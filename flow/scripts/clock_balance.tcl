@@ -45,9 +45,14 @@ set cells [balance_passes $group_roots core_clk $group_roots $tolerance]
 
 # In shift the APB registers take shift_clk0 with group 0, through their
 # own multiplexer at the west end. Delay their tree to group 0's latest
-# shift_clk0 arrival.
+# shift_clk0 arrival, or with CLOCK_BALANCE_APB_CAPTURE at 1 balance it in
+# capture as well, where it takes core_clk (balance_apb).
 set group0_root [lindex $group_roots 0]
-incr cells [balance_passes [list $apb_root] shift_clk0 [list $group0_root] $tolerance]
+if {$::env(CLOCK_BALANCE_APB_CAPTURE)} {
+  incr cells [balance_apb $apb_root $group_roots $tolerance 3]
+} else {
+  incr cells [balance_passes [list $apb_root] shift_clk0 [list $group0_root] $tolerance]
+}
 balance_report after [list $group0_root $apb_root] shift_clk0
 
 # Bring every macro to one arrival just ahead of the earliest register. The

@@ -93,7 +93,7 @@ proc balance_latest {net clock} {
 # cells' slow-corner delays at a light load.
 # Above a macro only buffers go in, since the macro clock taps climb the tree
 # through buffers alone.
-proc balance_delay {net delay macros loads} {
+proc balance_delay {net delay macros loads {location ""}} {
   set block [ord::get_db_block]
   set steps {}
 
@@ -123,7 +123,9 @@ proc balance_delay {net delay macros loads} {
     lappend steps sg13g2_buf_2
     set left [expr {$left - 0.14e-9}]
   }
-  set location [[$driver getInst] getLocation]
+  if {$location eq ""} {
+    set location [[$driver getInst] getLocation]
+  }
   if {$driver_input ne ""} {
     if {![llength $steps]} {
       return 0
@@ -269,6 +271,72 @@ proc balance_passes {roots clock reference tolerance {passes 3}} {
       balance_walk $net
     }
     balance_report "after pass $pass" [lsort -unique [concat $reference $roots]] $clock
+  }
+  return $cells
+}
+
+# The APB registers take core_clk in capture and shift_clk0 in shift through
+# one multiplexer, u_apb_clock_mux, whose mode multiplexer's A1 takes core_clk
+# and whose shift multiplexer's A1 takes shift_clk0; below it one tree serves
+# both modes. The tree is balanced in the mode that needs the smaller delay:
+# in capture to the groups' latest core_clk register, in shift to group 0's
+# latest shift_clk0 register. The other mode's multiplexer input is then
+# delayed by what that mode still lacks, which moves neither the tree nor
+# the first mode. Where the tree comes out late in both modes nothing here
+# can bring it back, and the report below says so.
+proc balance_apb {apb_root group_roots tolerance passes} {
+  set block [ord::get_db_block]
+  set shift_mux [$block findInst u_apb_clock_mux.u_shift_mux]
+  set mode_mux [$block findInst u_apb_clock_mux.u_mode_mux]
+  if {$shift_mux eq "NULL" || $mode_mux eq "NULL"} {
+    utl::error FLW 945 "No APB clock multiplexer"
+  }
+  set group0_root [lindex $group_roots 0]
+  set modes [dict create \
+    core_clk   [list $group_roots [$mode_mux findITerm A1]] \
+    shift_clk0 [list [list $group0_root] [$shift_mux findITerm A1]]]
+  set gaps {}
+  dict for {clock mode} $modes {
+    lassign $mode reference
+    lassign [balance_spread $reference $clock] earliest target
+    set latest [balance_latest $apb_root $clock]
+    if {$latest eq ""} {
+      utl::error FLW 946 "No $clock arrival at the APB registers"
+    }
+    lappend gaps [expr {$target - $latest}] $clock
+    puts [format "clock_balance: APB tree, %s latest %.3f ns against %.3f ns" \
+      $clock [expr {$latest * 1e9}] [expr {$target * 1e9}]]
+  }
+  set gaps [lsort -real -stride 2 -index 0 $gaps]
+  lassign $gaps tree_gap tree_clock input_gap input_clock
+  lassign [dict get $modes $tree_clock] tree_reference
+  set cells [balance_passes [list $apb_root] $tree_clock $tree_reference $tolerance $passes]
+
+  # then the other mode's multiplexer input, placed at the multiplexer
+  lassign [dict get $modes $input_clock] input_reference input_pin
+  set location [[$input_pin getInst] getLocation]
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    lassign [balance_spread $input_reference $input_clock] earliest target
+    set delay [expr {$target - [balance_latest $apb_root $input_clock]}]
+    if {$delay <= $tolerance} {
+      break
+    }
+    set inserted [balance_delay [$input_pin getNet] [expr {$delay - $::balance_margin}] 0 [list $input_pin] $location]
+    incr cells $inserted
+    puts [format "clock_balance: APB %s input delayed by %.3f ns, %d cells" \
+      "[[$input_pin getInst] getName]/[[$input_pin getMTerm] getName]" [expr {$delay * 1e9}] $inserted]
+    if {$::balance_estimate} {
+      estimate_parasitics -placement
+    }
+    sta::find_timing 1
+  }
+  dict for {clock mode} $modes {
+    lassign $mode reference
+    lassign [balance_spread $reference $clock] earliest target
+    set latest [balance_latest $apb_root $clock]
+    puts [format "clock_balance: APB tree after, %s latest %.3f ns against %.3f ns%s" \
+      $clock [expr {$latest * 1e9}] [expr {$target * 1e9}] \
+      [expr {$latest - $target > $tolerance ? ", late" : ""}]]
   }
   return $cells
 }

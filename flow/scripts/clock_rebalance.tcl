@@ -30,13 +30,17 @@ balance_report "routed, before" $rebalance_roots core_clk
 balance_report "routed, before" [list [lindex $rebalance_roots 0] $rebalance_apb] shift_clk0
 
 # Delay the early branches to the latest register, then the APB tree to
-# group 0 in shift. One pass takes most of the spread (0.435 to 0.193 ns on
+# group 0 in shift (or in capture and shift, clock_balance.tcl). One pass takes most of the spread (0.435 to 0.193 ns on
 # closing run 7's routed tree); two more passes took it to 0.172 ns and
 # raised the latest register by 0.09 ns.
 set ::balance_margin 0.02e-9
 set rebalance_tolerance [expr {$::env(ECO_CLOCK_BALANCE_NS) * 1e-9}]
 set rebalance_cells [balance_passes $rebalance_roots core_clk $rebalance_roots $rebalance_tolerance 1]
-incr rebalance_cells [balance_passes [list $rebalance_apb] shift_clk0 [list [lindex $rebalance_roots 0]] $rebalance_tolerance 1]
+if {$::env(CLOCK_BALANCE_APB_CAPTURE)} {
+  incr rebalance_cells [balance_apb $rebalance_apb $rebalance_roots $rebalance_tolerance 1]
+} else {
+  incr rebalance_cells [balance_passes [list $rebalance_apb] shift_clk0 [list [lindex $rebalance_roots 0]] $rebalance_tolerance 1]
+}
 balance_report "routed, after" $rebalance_roots core_clk
 balance_report "routed, after" [list [lindex $rebalance_roots 0] $rebalance_apb] shift_clk0
 puts "clock_rebalance: $rebalance_cells cells inserted"

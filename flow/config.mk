@@ -129,7 +129,7 @@ export CLOCK_BALANCE_MACRO_DRIVER = sg13g2_buf_8
 # 1 balances the APB tree in capture (core_clk) and in shift (shift_clk0),
 # the tree in the mode that needs less delay and the other mode's input of
 # u_apb_clock_mux after it; 0 balances it in shift alone
-export CLOCK_BALANCE_APB_CAPTURE = 0
+export CLOCK_BALANCE_APB_CAPTURE = 1
 
 # Repair after the tree from the constraints, read again once the tree
 # gives the port budgets

@@ -209,3 +209,70 @@ in shift lands in capture as well; balancing both would need the shift
 path delayed ahead of the APB multiplexer's shift input, which was not
 tried. Since capture still misses the target and the clock network takes
 0.44 mW more, f2 is not made a release, and the setting stays at 1.
+
+Trials a1 and a2: the APB tree balanced in capture as well
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``CLOCK_BALANCE_APB_CAPTURE`` (flow/config.mk) at 1 makes the tree stage
+and the ECO balance the APB tree in the mode that needs the smaller delay,
+and then delay the other mode's input of u_apb_clock_mux, with the chain
+placed at the multiplexer (``balance_apb`` in
+``flow/scripts/clock_balance_lib.tcl``). The A1 input of the mode
+multiplexer takes core_clk in capture alone, and the A1 input of the shift
+multiplexer takes shift_clk0 in shift alone, so a chain there moves one mode
+and leaves the tree and the other mode where they are.
+
+A development run of commit c93fc4c, with the setting at 0 as in release
+1.6 (``make gds VARIANT=base JOBS=4``, 2026-12-26, 18:58 to 20:38 UTC),
+repeated release 1.6's figures where they were read: its ECO's first round
+logged the same balancing (0.432 to 0.120 ns, 419 cells), and ``skew.tcl``
+read 0.3040 ns in func and 0.3625 ns in capture at the same registers as
+the release run. Trials a1 and a2 copied its placed database and ran from
+the tree stage (19:11 to 20:39 UTC for a2, to 20:57 for a1)::
+
+    make gds VARIANT=a2 JOBS=4 CLOCK_BALANCE_APB_CAPTURE=1
+    make gds VARIANT=a1 JOBS=4 CLOCK_BALANCE_APB_CAPTURE=1 ECO_CLOCK_BALANCE_ROUNDS=2
+
+The tree stage, the same in both, found the APB tree's latest register at
+2.087 ns in core_clk against the groups' 3.445 ns, and at 1.666 ns in
+shift_clk0 against group 0's 3.114 ns. It balanced the tree in capture, to
+3.392 ns; shift_clk0 then read 2.972 ns, within the stage's tolerance of
+0.15 ns, so the shift input took no chain. On the extraction of the routed
+tree the ECO's first round found the APB tree at 3.349 against 3.458 ns in
+core_clk and at 2.880 against 3.172 ns in shift_clk0; it delayed the tree
+in capture (latest 3.478 ns) and put one cell ahead of the shift
+multiplexer's A1 (0.163 ns asked), after which shift_clk0 read 3.123 ns.
+
+``make -k checks VARIANT=a2`` (20:41 to 21:00 UTC) passed every own check.
+``signoff run signoff/moco.toml -D variant=a2 --record -j 4 --out
+build/signoff/a2`` (20:41 to 20:59 UTC) gave SIGNOFF PASS with 29 checks
+passed and wrote its figures to ``runs/signoff.csv``. a1 had ``skew.tcl``
+and ``signoff run ... -D variant=a1 -j 4`` (SIGNOFF PASS, 30 passed, the
+record against a2's figures included), but not ``make checks``:
+
+=============================== ================ ================ ================
+figure                          release 1.6      a2               a1
+=============================== ================ ================ ================
+skew.tcl, func                  0.3040 ns, FAIL  0.2631 ns, pass  0.2005 ns, pass
+skew.tcl, capture               0.3625 ns, FAIL  0.2631 ns, pass  0.2006 ns, pass
+skew.tcl, shift (worst group)   0.2113 ns, pass  0.1976 ns, pass  0.2090 ns, pass
+sign-off clock skew             0.333 ns         0.257 ns         0.232 ns
+sign-off setup, slow corner     +0.355 ns        +0.479 ns        +0.372 ns
+sign-off hold, fast corner      +0.076 ns        +0.071 ns        +0.069 ns
+power / clock network           33.77 / 7.34 mW  33.76 / 7.34 mW  34.24 / 7.81 mW
+standard-cell area              665,776 um2      665,725 um2      669,505 um2
+=============================== ================ ================ ================
+
+The release 1.6 column is its release run, but for the shift line, which
+is the development run of commit c93fc4c (equal to release 1.6 in func and
+capture). In capture the APB registers are no longer the latest: a2's
+latest register in both func and capture is
+u_readout.g_entry[3].entry_data[59] at 3.476 ns, its earliest
+u_mbist.bist_wdata[65] at 3.213 ns. a2's worst hold, +0.071 ns, is in
+capture, from u_regs.ack_rdata[27] to u_apb_bridge.prdata[27], where the
+APB registers now take core_clk earlier than before; the other modes read
++0.075 ns. a1, which also balances in the ECO's second round, reaches
+0.200 ns but takes 0.48 mW more and leaves setup and hold lower, so a2 is
+the one kept: ``CLOCK_BALANCE_APB_CAPTURE`` is 1 from commit 61730b0 on,
+with ``ECO_CLOCK_BALANCE_ROUNDS`` at 1, and its figures are release 1.7's
+development run (run record *Release 1.7*).

@@ -265,3 +265,11 @@ hold slack at each. Shift setup, output hold and pulse width, and every func,
 capture and bist figure, are unchanged. The 12 diode pins have left the timed
 end points (41,200 to 41,188) and the excepted ones (3,150 to 3,126). The
 block's worst hold is now +0.055 ns, in capture at the fast corner.
+
+Release 1.7 rebuilt every layer with the APB clock tree balanced in capture
+as well as in shift (run record *Release 1.7*). Its release run passed every
+timing check in all four modes at the three corners: setup +0.479 ns at the
+slow corner, hold +0.075 ns at the fast corner in func, bist and shift and
++0.071 ns in capture, between ``u_regs.ack_rdata[27]`` and
+``u_apb_bridge.prdata[27]``. The constraints themselves did not change. It
+timed 41,241 end points, 3,210 of them excepted.

@@ -184,9 +184,10 @@ the bench run or flow check that covers it. Bench runs are named by their
        capture has the block's lowest hold.
      - medium
      - The skew check judges capture over every sink of core_clk against the
-       func limit.
-     - ``flow/checks/skew.tcl`` (capture), 0.447 ns on release 1.4 and
-       0.198 ns on release 1.5
+       func limit, and the flow balances the APB tree in capture as well as
+       in shift (``CLOCK_BALANCE_APB_CAPTURE``).
+     - ``flow/checks/skew.tcl`` (capture), 0.447 ns on release 1.4, 0.198 ns
+       on release 1.5, 0.363 ns on release 1.6 and 0.263 ns on release 1.7
    * - DR-18
      - The routed-database ECO stops at its own margins of +0.25 and +0.065
        ns and sign-off has read up to 6 ps lower, so bars at those figures

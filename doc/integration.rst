@@ -7,20 +7,24 @@ you how to connect, power, time, program and test it. The ports and registers
 are given in the interface specification, and the function in the block
 specification.
 
-The block is signed off. Release 1.6 was built by ``make release`` from a
-clean checkout of commit 9972ba7 (run record *Release 1.6*).
+The block is signed off. Release 1.7 was built by ``make release`` from a
+clean checkout of commit 61730b0 (run record *Release 1.7*). Its RTL is
+release 1.6's. Its layout is drawn again by the whole flow with one change:
+the APB registers' clock tree, which takes core_clk in capture and
+shift_clk0 in shift, is balanced in both modes, so in capture the APB
+registers are no longer late against the rest of the block (run record
+*APB read across a core reset*, *Trials a1 and a2*).
 
-Release 1.6 mends the APB handshake across a core reset. After a core reset
+Release 1.6 mended the APB handshake across a core reset. After a core reset
 the register file serves no request until it has seen req low, and a new
 level, core_ready, tells the bridge so. A bridge that is waiting for an
 acknowledge and sees core_ready low drops its request and opens the same
 request again once core_ready is high. The core's answer therefore holds
 while the bridge may take it, and a read across a core reset returns the
 value from one side of the reset (run record *APB read across a core
-reset*). The rest of the function is release 1.5's. The layout is drawn
-again by the whole flow from the new RTL, with release 1.5's settings and
-one more step in the ECO, which sizes up the driver of a clock net whose slew
-is over its limit (``flow/scripts/clock_slew.tcl``).
+reset*). The rest of the function is release 1.5's. Since release 1.6 the
+ECO also sizes up the driver of a clock net whose slew is over its limit
+(``flow/scripts/clock_slew.tcl``).
 
 Unless a figure names another run, it comes from the release run and from the
 hand-off views built from its database and read back. Take the views from the
@@ -29,9 +33,9 @@ release build. The items that remain open for you are listed at the end.
 Changed masks
 -------------
 
-Release 1.6 is laid out again by the whole flow, so any layer can differ from
-release 1.5's, and a chip that has the masks of release 1.5 or of an earlier
-release needs a new set. Release 1.5's GDS was not rebuilt for this release,
+Release 1.7 is laid out again by the whole flow, so any layer can differ from
+release 1.6's, and a chip that has the masks of release 1.6 or of an earlier
+release needs a new set. Release 1.6's GDS was not rebuilt for this release,
 so no layer-by-layer comparison with it was run. The floorplan scripts are
 unchanged, and the outline, pins and supply taps are where release 1.5 had
 them.
@@ -230,13 +234,13 @@ VSS    x = 636 to 642 um     x = 1,904 to 1,910 um x = 3,172 to 3,178 um
 
 Join every tap from your TopMetal2 straps through TopVia2. The block's own
 static drop is held to 1.6% of the supply at its sign-off power, which is 2%
-at 1.25 times that power. In the release run sign-off found 33.77 mW on the
+at 1.25 times that power. In the release run sign-off found 33.76 mW on the
 sustained workload at the typical corner, of which the clock network took
 7.34 mW, and a drop of 0.30% (VDD) and 0.33% (VSS) at that power. The block's
-own checks at the slow corner found 27.37 mW for the functional workload and
-17.26 mW for random data shifted through all chains. At 1.25 times those
+own checks at the slow corner found 27.36 mW for the functional workload and
+17.27 mW for random data shifted through all chains. At 1.25 times those
 powers the drop was 0.375% (VDD) and 0.412% (VSS) in functional mode and
-0.212% (VDD) and 0.225% (VSS) in shift. The maps show where it falls. The
+0.213% (VDD) and 0.226% (VSS) in shift. The maps show where it falls. The
 drop of your grid adds to the block's, so share out your own limit with that
 in mind.
 
@@ -253,23 +257,22 @@ clock pin, as the constraints assume.
 ========== ============================ ============================ ============================
 clock      slow: insertion, mean        typical: insertion, mean     fast: insertion, mean
 ========== ============================ ============================ ============================
-core_clk   2.57 to 3.33 ns, 3.28 ns     1.62 to 2.11 ns, 2.05 ns     1.08 to 1.41 ns, 1.35 ns
-apb_clk    2.44 to 2.64 ns, 2.51 ns     1.53 to 1.65 ns, 1.57 ns     1.02 to 1.09 ns, 1.04 ns
-test_clk   0.22 to 4.19 ns              0.14 to 2.56 ns              0.10 to 1.66 ns
-shift_clk  3.00, 3.95, 4.18, 3.78 ns    1.87, 2.41, 2.56, 2.35 ns    1.25, 1.54, 1.66, 1.54 ns
+core_clk   2.57 to 3.33 ns, 3.28 ns     1.61 to 2.11 ns, 2.05 ns     1.08 to 1.41 ns, 1.35 ns
+apb_clk    2.33 to 2.48 ns, 2.39 ns     1.46 to 1.55 ns, 1.49 ns     0.97 to 1.02 ns, 0.99 ns
+test_clk   0.22 to 4.19 ns              0.14 to 2.57 ns              0.10 to 1.69 ns
+shift_clk  3.00, 3.91, 4.21, 3.77 ns    1.87, 2.39, 2.58, 2.34 ns    1.25, 1.53, 1.67, 1.53 ns
 ========== ============================ ============================ ============================
 
 The earliest test_clk arrival is at the shift clock divider. The shift_clk
 row gives the mean arrival of groups 0 to 3 from the test_clk edge that
 starts each shift clock.
 
-Within the block, core_clk's skew at the registers is 0.304 ns in functional
-mode and 0.363 ns in capture, its skew at the macros is 0.175 ns, and the
-shift groups' skew is 0.154 to 0.211 ns (``flow/checks/skew.tcl`` in the
-release run's own checks). The skew at the registers misses that check's
-target of 0.293 ns, which release 1.5 set, so the check reports FAIL in func
-and capture. It is within the specification's limit of 0.6 ns, and
-sign-off's clocks check passed, with a clock skew of 0.333 ns.
+Within the block, core_clk's skew at the registers is 0.263 ns in functional
+mode and in capture, its skew at the macros is 0.172 ns, and the shift
+groups' skew is 0.156 to 0.198 ns (``flow/checks/skew.tcl`` in the release
+run's own checks), within that check's targets of 0.293, 0.282 and 0.253 ns,
+which release 1.5 set, and the specification's limit of 0.6 ns. Sign-off's
+clocks check passed, with a clock skew of 0.257 ns.
 
 Both resets are asserted asynchronously and can be asserted at any time
 without a clock. Hold core_rst_n low for at least two core_clk cycles
@@ -295,16 +298,16 @@ mode, and in shift mode for the scan ports, from the release's models.
 ==================== ============ ============ ============ ============
 pins                 arc          slow ns      typical ns   fast ns
 ==================== ============ ============ ============ ============
-input link           setup, hold  0.06, 2.39   -0.05, 1.54  -0.09, 1.04
-out_ready            setup, hold  0.02, 2.42   -0.04, 1.53  -0.11, 1.04
-APB inputs           setup, hold  0.49, 1.52   0.26, 0.95   0.15, 0.63
-in_ready             clock to out 4.02 to 4.07 2.49 to 2.53 1.65 to 1.67
-output link          clock to out 3.57 to 4.50 2.24 to 2.76 1.49 to 1.78
-APB outputs          clock to out 2.96 to 3.46 1.85 to 2.13 1.23 to 1.38
-bist_done, bist_fail clock to out 3.63 to 3.79 2.27 to 2.37 1.52 to 1.58
-scan_in (shift)      setup, hold  -1.75, 3.20  -1.11, 1.94  -0.76, 1.27
-scan_out (shift)     clock to out 3.49 to 5.83 2.17 to 3.56 1.45 to 2.29
-test_phase (shift)   clock to out 1.13 to 1.19 0.67 to 0.71 0.43 to 0.45
+input link           setup, hold  0.05, 2.39   -0.06, 1.54  -0.10, 1.04
+out_ready            setup, hold  0.01, 2.42   -0.05, 1.52  -0.11, 1.04
+APB inputs           setup, hold  0.84, 1.53   0.44, 0.98   0.22, 0.67
+in_ready             clock to out 3.99 to 4.04 2.47 to 2.51 1.64 to 1.66
+output link          clock to out 3.62 to 4.52 2.26 to 2.77 1.50 to 1.79
+APB outputs          clock to out 2.86 to 3.36 1.78 to 2.06 1.18 to 1.34
+bist_done, bist_fail clock to out 3.64 to 3.77 2.28 to 2.36 1.52 to 1.57
+scan_in (shift)      setup, hold  -1.70, 3.26  -1.09, 1.97  -0.75, 1.28
+scan_out (shift)     clock to out 3.49 to 5.88 2.17 to 3.58 1.45 to 2.30
+test_phase (shift)   clock to out 1.12 to 1.19 0.67 to 0.71 0.43 to 0.45
 ==================== ============ ============ ============ ============
 
 The table's figures come from ``make handoff-tables``
@@ -438,14 +441,13 @@ double-spacing rule (faults of its reading, not of the layout: run record
 ``make spare-trial`` routes the touched nets in a scratch session in which
 every other net is special wiring, releases only a neighbour that blocks
 them, and loads the new wires back (``flow/eco/spare_route.tcl``,
-``flow/eco/wire_transfer.tcl``). On a copy of the routed database of the
-development run of commit 9972ba7, whose layout the release repeats, it
-joined one spare buffer into a live net, rerouted 3 nets, and passed
-sign-off's frozen check with the base layers and placement held (run record
-*Release 1.6*). A register that a change takes must be stitched into a chain
+``flow/eco/wire_transfer.tcl``). On a copy of the routed database of
+release 1.7's development run, it joined one spare buffer into a live net,
+rerouted 3 nets, and passed sign-off's frozen check with the base layers
+and placement held (run record *Release 1.7*). A register that a change takes must be stitched into a chain
 if it is to be tested.
 
-Every spare of release 1.6 is free.
+Every spare of release 1.7 is free.
 
 Open items
 ----------
@@ -461,7 +463,7 @@ Open items
   on release 1.5's layout (the GDS of development trial t8, which equals
   release 1.5's on every layer), where all six decks found nothing, the
   latch-up rules LU.c and LU.c1 included (record *The kit's extra DRC
-  rules*). They have not been run on release 1.6's GDS. The block carries no
+  rules*). They have not been run on the GDS of release 1.6 or 1.7. The block carries no
   metal or Activ fill. The kit's density rules, run apart on closing run 1's
   GDS, fail on global Activ, Metal1 to Metal5 and TopMetal1 density and on
   the 800 um window coverage of Metal1 to Metal5, so you must fill the
@@ -474,8 +476,8 @@ Open items
   from its ``moco_supply.v`` (``flow/handoff/lvs_netlist.py``). It matched
   every standard cell but skipped the top, because the SRAM's dummy delay
   cell differs between the kit's layout and its CDL (record *LVS of the
-  hand-off GDS against the supply netlist*). It has not been run on release
-  1.6's GDS.
+  hand-off GDS against the supply netlist*). It has not been run on the GDS
+  of release 1.6 or 1.7.
 - The abstract gives no antenna metal area inside the block.
 - The drop maps are copied from the own checks (``make checks``), which must
   have run on the same database. ``make handoff`` refuses maps older than the

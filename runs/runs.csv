@@ -44,3 +44,4 @@ f2,1ba8d47,"trial: ECO balancing in its second round too (ECO_CLOCK_BALANCE_ROUN
 base-c93,c93fc4c,"development run at CLOCK_BALANCE_APB_CAPTURE=0 (release 1.6's flow): ECO balancing log and skew.tcl (func 0.304, capture 0.363 ns) equal to release 1.6's; no sign-off run",,,,0,not run,,apb-reset.rst
 a2,c93fc4c,"trial and development run of release 1.7: APB tree balanced in capture and shift (CLOCK_BALANCE_APB_CAPTURE=1), from base-c93's placement; SIGNOFF PASS 29 with --record; every own check passed; skew.tcl func and capture 0.263 ns; clock network 7.34 mW; kept",+0.479 (sign-off),0.0,+0.071 (sign-off),0,0,665725 std cells,apb-reset.rst
 a1,c93fc4c,"trial: as a2 with ECO_CLOCK_BALANCE_ROUNDS=2; SIGNOFF PASS 30; skew.tcl func and capture 0.200 ns; clock network 7.81 mW; make checks not run; not kept",+0.372 (sign-off),0.0,+0.069 (sign-off),0,0,669505 std cells,apb-reset.rst
+release-1.7,61730b0,"make release from a clean clone at 4 threads, exit status 0: whole flow (DEF, netlist and SDC equal to a2); SIGNOFF PASS with the release bars and the record (19 of 19); every own check passed (skew.tcl func and capture 0.263 ns); hand-off passed",+0.479 (sign-off),0.0,+0.071 (sign-off),0,0,665725 std cells,release-1.7.rst

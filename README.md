@@ -10,31 +10,33 @@ single-port SRAM macros and two rotator lanes.
 
 ![Routed layout](doc/routed.png)
 
-Release 1.6 (commit 9972ba7) is the block's signed-off release. It mends
-the APB handshake across a core reset: the core serves no request after a
-reset until it has seen req low (core_ready), and the bridge drops and
-reopens a request that it had no acknowledge for, so the answer holds while
-the bridge may take it and a read returns the value from one side of the
-reset (runs/apb-reset.rst, doc/design_review.rst DR-12). The whole flow laid
-it out again from its RTL with release 1.5's settings, and the ECO now sizes
-up a clock driver whose slew is over its limit. Its `make release` from a
-clean checkout at 4 threads (runs/release-1.6.rst) ended in SIGNOFF PASS
-with the release bars and the record, and every hand-off view read back.
-Every own check passed but the skew check, which misses release 1.5's
-targets (0.304 ns in func and 0.363 ns in capture against 0.293 ns, within
-the specification's 0.6 ns), so `make release` failed (exit status 2). The
-table below gives its figures, with release 1.5's beside those that moved.
-Releases 1.5, 1.4, 1.3 and 1.2 (commits f984e03, 414d8e4, 1b48480 and
+Release 1.7 (commit 61730b0) is the block's signed-off release. It lays
+release 1.6's RTL out again with one change to the flow: the APB clock
+tree, which takes core_clk in capture and shift_clk0 in shift through one
+multiplexer, is balanced in both modes (`CLOCK_BALANCE_APB_CAPTURE`,
+runs/apb-reset.rst, *Trials a1 and a2*), so the own skew check meets
+release 1.5's targets again (0.263 ns in func and capture against 0.293
+ns). Release 1.6 (commit 9972ba7) mended the APB handshake across a core
+reset: the core serves no request after a reset until it has seen req low
+(core_ready), and the bridge drops and reopens a request that it had no
+acknowledge for, so the answer holds while the bridge may take it and a
+read returns the value from one side of the reset (runs/apb-reset.rst,
+doc/design_review.rst DR-12). Release 1.7's `make release` from a clean
+checkout at 4 threads (runs/release-1.7.rst) ended with exit status 0:
+SIGNOFF PASS with the release bars and the record, every own check passed,
+and every hand-off view read back. Its DEF, netlist and SDC equal those of
+the development run a2. Releases 1.6,
+1.5, 1.4, 1.3 and 1.2 (commits 9972ba7, f984e03, 414d8e4, 1b48480 and
 ff877c9) stay buildable from their commits.
 
 `signoff/pending` is empty. What stays open is listed under *Open items*.
 
 ## Targets and results
 
-Every figure is release 1.6's and comes from its `make release` run from a
-clean checkout of commit 9972ba7 at 4 threads on 2026-12-26
-(runs/release-1.6.rst), unless the run column names another. Release 1.5's
-figure (runs/release-1.5.rst) is given beside it where it moved.
+Every figure is release 1.7's and comes from its `make release` run from a
+clean checkout of commit 61730b0 at 4 threads on 2026-12-26
+(runs/release-1.7.rst), unless the run column names another. Release 1.6's
+figure (runs/release-1.6.rst) is given beside it where it moved.
 
 | target | limit | result | run |
 |---|---|---|---|
@@ -46,19 +48,19 @@ figure (runs/release-1.5.rst) is given beside it where it moved.
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off mutants |
 | gate-level bench | all pass | 24 of 24 on both netlists | sign-off gatesim |
 | equivalence | the final netlist equals the RTL | passed, with scan_en and test_mode low | sign-off equiv, rtl |
-| cells | about 32,000 logic cells | 32,726 logic, 41,774 synthesized; 45,539 placed with 612 spares, all free | sign-off size, `flow/checks/utilization.tcl` |
+| cells | about 32,000 logic cells | 32,726 logic, 41,774 synthesized; 45,545 placed with 612 spares, all free (release 1.6: 45,539) | sign-off size, `flow/checks/utilization.tcl` |
 | outline | die at most 3,250,000 um2 | 3,804.00 x 854.28 um, 3,249,681 um2 | sign-off goals |
 | utilization | 53% | 50.47% of 3,796.32 x 846.72 um | `flow/checks/utilization.tcl` |
-| setup, slow corner, max RC | 0 ns | +0.355 ns (release 1.5: +0.268 ns) | sign-off slack |
-| setup, typical and fast | 0 ns | +2.100 and +2.918 ns | sign-off slack |
-| hold, func, capture and bist | 0 ns | +0.076 ns in each (fast corner; release 1.5: +0.069 ns) | sign-off slack |
-| shift mode | 0 ns | setup +1.442 ns, hold +0.076 ns at a register (release 1.5: +1.195 and +0.070 ns) | sign-off slack |
-| slew, capacitance, fanout, port buffers | clean; clock slew at most 150 ps | clean, clock slew 136.3 ps (release 1.5: 113.5 ps) | sign-off electrical, clocks |
-| skew within core_clk, each shift group | 0.6 ns; release 1.5's targets 0.293 ns at registers in func and capture, 0.282 ns at macros, 0.253 ns a shift group | 0.304 ns (capture 0.363 ns), both over release 1.5's target; macros 0.175 ns; shift groups 0.154 to 0.211 ns; release 1.5: 0.188 ns (capture 0.198 ns), 0.265 ns, 0.125 to 0.169 ns | `flow/checks/skew.tcl` (FAIL in func and capture) |
-| port registers against mean clock arrival | 0.5 ns | passed, port skew 0.097 ns in func (capture 0.188 ns) | sign-off clocks |
-| hold buffer area | at most 8% | 2.17% (release 1.5: 2.20%) | `flow/checks/hold_buffers.tcl` |
-| power, workload | none in the specification | 33.77 mW (release 1.5: 33.99 mW) | sign-off power |
-| clock network power, workload | none in the specification | 7.34 mW (release 1.5: 7.32 mW) | sign-off power |
+| setup, slow corner, max RC | 0 ns | +0.479 ns (release 1.6: +0.355 ns) | sign-off slack |
+| setup, typical and fast | 0 ns | +2.113 and +2.925 ns (release 1.6: +2.100 and +2.918 ns) | sign-off slack |
+| hold, func, capture and bist | 0 ns | +0.075 ns in func and bist, +0.071 ns in capture (fast corner; release 1.6: +0.076 ns in each) | sign-off slack |
+| shift mode | 0 ns | setup +2.543 ns, hold +0.075 ns at a register (release 1.6: +1.442 and +0.076 ns) | sign-off slack |
+| slew, capacitance, fanout, port buffers | clean; clock slew at most 150 ps | clean, clock slew 124.6 ps (release 1.6: 136.3 ps) | sign-off electrical, clocks |
+| skew within core_clk, each shift group | 0.6 ns; release 1.5's targets 0.293 ns at registers in func and capture, 0.282 ns at macros, 0.253 ns a shift group | 0.263 ns in func and capture; macros 0.172 ns; shift groups 0.156 to 0.198 ns; release 1.6: 0.304 ns (capture 0.363 ns), both over the target, 0.175 ns, 0.154 to 0.211 ns | `flow/checks/skew.tcl` |
+| port registers against mean clock arrival | 0.5 ns | passed, port skew 0.105 ns in func and capture (release 1.6: 0.097 and 0.188 ns) | sign-off clocks |
+| hold buffer area | at most 8% | 2.13% (release 1.6: 2.17%) | `flow/checks/hold_buffers.tcl` |
+| power, workload | none in the specification | 33.76 mW (release 1.6: 33.77 mW) | sign-off power |
+| clock network power, workload | none in the specification | 7.34 mW | sign-off power |
 | static IR drop, workload | at most 1.6% | 0.33% (VSS), 0.30% (VDD) | sign-off ir |
 | static IR drop, shift at 1.25 x power | at most 2% | 0.21% VDD, 0.23% VSS | `flow/checks/shift_ir.tcl`, maps in doc/ir |
 | static IR drop, workload at 1.25 x power | at most 2% | 0.38% VDD, 0.41% VSS | `flow/checks/shift_ir.tcl -mode func`, maps in doc/ir |
@@ -67,7 +69,7 @@ figure (runs/release-1.5.rst) is given beside it where it moved.
 | memory test | passes, fault found | passes, both injected faults found | `tests/mbist/run.sh` |
 | write bus | repeaters at each bank and on the trunks | passed, longest hop 514 um | `flow/checks/write_bus.tcl` |
 | hand-off views | read back | every view read back; 396 port arcs of the models within 10 ps of the flat block, the late and early models with 5% OCV | `make handoff` |
-| metal-only change ready | a spare trial keeps the base layers and placement | frozen check passed on the development run of commit 9972ba7, one spare buffer (spare_c23_buf0) joined into net _12524_, 3 nets rerouted, setup and hold unchanged | `make spare-trial VARIANT=base` (runs/release-1.6.rst) |
+| metal-only change ready | a spare trial keeps the base layers and placement | frozen check passed on release 1.7's development run (a2), one spare buffer (spare_c23_buf0) joined into net _12524_, 3 nets rerouted, setup and hold in the trial's own view unchanged | `make spare-trial VARIANT=a2` (runs/release-1.7.rst) |
 
 ## Documents
 
@@ -80,7 +82,7 @@ figure (runs/release-1.5.rst) is given beside it where it moved.
 | doc/verification.rst | reference model, bench cases, testbench runs, survivors |
 | doc/design_review.rst | the review table DR-1 to DR-20 |
 | runs/ | the run table and a record of each run that decided something |
-| signoff/pending | open sign-off items with their figures and causes (empty at release 1.6) |
+| signoff/pending | open sign-off items with their figures and causes (empty at release 1.7) |
 
 ## Tools
 
@@ -196,25 +198,18 @@ Closure fixed each class of miss of full pass 3 at its cause:
 | port hold in the ECO (release 1.5) | the ECO timed the port budgets against the tree stage's reference register | the ECO sources the constraints on the routed tree | runs/release-1.5.rst |
 | ECO margins (release 1.5) | sign-off reads up to 6 ps below the ECO | margins of 0.26 and 0.075 ns, 10 ps above the bars | doc/design_review.rst, DR-18 |
 | clock slew (release 1.6) | a balancing chain's sg13g2_buf_4 left driving three registers 770 um apart, 171 ps at the typical corner against 150 ps | the ECO sizes up a clock driver above 0.22 ns at the slow corner (`flow/scripts/clock_slew.tcl`) | runs/apb-reset.rst |
+| skew in capture (release 1.7) | the APB registers take core_clk in capture and shift_clk0 in shift through one multiplexer, and the flow balanced their tree in shift alone, so in capture they were the latest registers (3.562 ns against 3.199 ns) | the tree is balanced in the mode that needs less delay, and the other mode's multiplexer input is delayed (`CLOCK_BALANCE_APB_CAPTURE`) | runs/apb-reset.rst |
 
 Open and weak points, none of them a sign-off item:
 
-- Release 1.6 misses release 1.5's skew targets of the own check
-  (`flow/checks/skew.tcl`): 0.304 ns in func and 0.363 ns in capture
-  against 0.293 ns, so its `make release` failed (exit status 2). The
-  specification's 0.6 ns and sign-off's clocks check (0.333 ns) are met. In
-  func the earliest registers hang on the clock driver that the ECO's slew
-  step sized up after the balancing. In capture the APB bridge's registers
-  are the latest, at 3.562 ns, since the flow balances their tree only
-  against shift_clk0 in shift. Running the slew step ahead of the balancing
-  (trial f1) brought func to 0.285 ns and capture to 0.343 ns, and was not
-  kept. The ECO's balancing reads 0.120 ns of spread and the routed result
-  0.31 ns, because it times the chains that it inserts without their
-  wires. Trial f2 balanced again in the ECO's second round
-  (`ECO_CLOCK_BALANCE_ROUNDS=2` in flow/config.mk, 1 by default): func came
-  to 0.191 ns, but capture stayed at 0.308 ns, since the APB tree, delayed
-  to match group 0 in shift, is late in capture, and the clock network took
-  0.44 mW more, so f2 was not made a release (runs/apb-reset.rst, *Skew*).
+- The ECO's clock balancing times the chains that it inserts without their
+  wires, so its own view reads less spread than the routed result (0.120
+  ns against 0.31 ns on release 1.6's tree). Release 1.7 meets release
+  1.5's skew targets of the own check with 0.030 ns to spare (0.263 ns
+  against 0.293 ns). Balancing again in the ECO's second round
+  (`ECO_CLOCK_BALANCE_ROUNDS=2`, trial a1) reached 0.200 ns but took 0.48
+  mW more clock power and left setup and hold lower, so it is not the
+  default (runs/apb-reset.rst, *Skew*).
 
 - The global route does not predict single setup endpoints within 0.1 ns.
   With the fitted layer RC it did on the run it was fitted to, but on later
@@ -239,14 +234,14 @@ Open and weak points, none of them a sign-off item:
   flow/checks/extra_rules.mk extra-rules`). On the GDS of trial t8, which
   equals release 1.5's on every layer, all six decks found nothing, LU.c and
   LU.c1 included (19:58 to 00:58 UTC, runs/extra-rules.rst). They were not
-  run on release 1.6's GDS.
+  run to their end on the GDS of release 1.6 or 1.7.
 - The hand-off GDS has no transistor-level comparison with `moco_supply.v`
   at the top. The kit's LVS deck in deep mode ran to its end for the first
   time on release 1.5's `moco.gds` (3.4 hours): every standard cell and
   every SRAM sub-cell matched but one, the SRAM's `RSC_IHPSG13_CDLYX1_DUMMY`,
   whose layout and the kit's CDL differ, so the deck skipped the SRAM and
-  with it the top (runs/handoff-lvs.rst). It was not run on release 1.6's
-  GDS. Sign-off's LVS against the database passed.
+  with it the top (runs/handoff-lvs.rst). It was not run to its end on the
+  GDS of release 1.6 or 1.7. Sign-off's LVS against the database passed.
 - The block carries no fill, so the kit's density rules, which sign-off does
   not run, fail on every metal layer and Activ. The fill of the block's area
   is left to the chip (doc/integration.rst).
@@ -265,7 +260,15 @@ Open and weak points, none of them a sign-off item:
   sources that the marker names only. On release 1.6's final database the
   router reads 129 Metal1 and 115 Metal2 such faults, and the script
   measured all 244 at 0.180 to 0.300 um on Metal1 and 0.220 to 0.362 um on
-  Metal2, none below the kit's rule (runs/clock-spacing.rst, *Release 1.6*).
+  Metal2, none below the kit's rule (runs/clock-spacing.rst, *Release 1.6*). They
+  were not measured on release 1.7's database.
+- The spare trial times its nets against the flow's written SDC, whose port
+  budgets name one reference register, chosen in the ECO's session. On
+  release 1.7's development run that register (u_tracker.u_cordic.iteration[1])
+  reads 0.16 ns ahead of u_writer.wr_data[127] at the fast corner, so the
+  trial's own view reads hold +0.037 ns at in_data[127], before and after
+  its change, where sign-off, which picks its reference register on the
+  extraction, reads +0.071 ns for the whole block (runs/release-1.7.rst).
 - The scan test's gate-opening loads drive in_valid high and out_ready low in
   capture. The capture values are predicted from the netlist's own D pins,
   so the logic itself is left to the equivalence check.

@@ -9,7 +9,7 @@ RESULTS = build/flow/results/ihp-sg13g2/moco/$(VARIANT)
 PLACED = $(RESULTS)/3_3_place_gp.odb
 FINAL = $(RESULTS)/6_final.odb
 
-.PHONY: cases model-test bench mutants apb-mutants handshake handshake-mutants lanes xcheck synth floorplan place cts route gds reports ci-flow early ci checks signoff release layer-rc correlate spare-trial wire-transfer-test spacing-test equiv14
+.PHONY: antenna-deck cases model-test bench mutants apb-mutants handshake handshake-mutants lanes xcheck synth floorplan place cts route gds reports ci-flow early ci checks signoff release layer-rc correlate spare-trial wire-transfer-test spacing-test equiv14
 
 # reference model and bench cases
 cases:
@@ -92,12 +92,18 @@ checks:
 	run flow/checks/shift_ir.tcl $(FINAL) -mode func -activity build/checks/func/func.vcd -maps build/checks/maps; \
 	if [ -n "$$failed" ]; then echo "checks: FAIL in$$failed"; exit 1; fi; echo "checks: PASS, every own check"
 
+# The strict antenna deck that the sign-off configuration runs (a run-time
+# copy of the kit's deck, under build/decks)
+antenna-deck:
+	signoff/decks/antenna_strict.sh build/decks/antenna_strict.drc
+
 # Whole flow to GDS from a clean checkout, the sign-off command and the own
 # checks. Both verdicts are reported before the target fails. RELEASE=1
 # holds the run to the release bars.
 signoff:
 	$(FLOW) gds
 	status=0; \
+	$(MAKE) antenna-deck || status=1; \
 	$(SIGNOFF) $(if $(RELEASE),--release) -D variant=$(VARIANT) --out build/signoff/full || status=1; \
 	$(MAKE) -k checks VARIANT=$(VARIANT) || status=1; \
 	exit $$status
@@ -111,6 +117,7 @@ signoff:
 release:
 	$(FLOW) gds
 	status=0; \
+	$(MAKE) antenna-deck || status=1; \
 	$(SIGNOFF) --release -D variant=$(VARIANT) --out build/signoff/full || status=1; \
 	$(MAKE) -k checks VARIANT=$(VARIANT) || status=1; \
 	$(MAKE) -j 4 handoff VARIANT=$(VARIANT) || status=1; \

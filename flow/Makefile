@@ -51,12 +51,12 @@ $(eval $(call stamp_rule,place,$(FLOW_DIR)/scripts/place_repair.tcl $(FLOW_DIR)/
   SETUP_SLACK_MARGIN CAP_MARGIN SLEW_MARGIN))
 $(eval $(call stamp_rule,cts,$(addprefix $(FLOW_DIR)/scripts/,clock_place.tcl cts_finish.tcl clock_size.tcl clock_balance.tcl clock_balance_lib.tcl cts_repair.tcl macro_clock.tcl clock_fanout.tcl),\
   CLOCK_MAX_FANOUT MACRO_CLOCK_LEAD_NS CTS_ARGS CLOCK_BALANCE_TOLERANCE_NS CLOCK_BALANCE_DRIVER CLOCK_BALANCE_MACRO_DRIVER CLOCK_BALANCE_APB_CAPTURE CLOCK_SIZE_LOAD_FF CLOCK_SIZE_SCOPE SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN))
-$(eval $(call stamp_rule,grt,$(addprefix $(FLOW_DIR)/scripts/,layers.tcl global_route_start.tcl global_route_finish.tcl report_endpoints.tcl),\
-  HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN CAP_MARGIN GRT_CAP_MARGIN SLEW_MARGIN))
+$(eval $(call stamp_rule,grt,$(addprefix $(FLOW_DIR)/scripts/,layers.tcl global_route_start.tcl macro_diodes.tcl global_route_finish.tcl report_endpoints.tcl),\
+  HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN CAP_MARGIN GRT_CAP_MARGIN SLEW_MARGIN MACRO_HALO_UM CLOCK_MAX_FANOUT))
 $(eval $(call stamp_rule,route,,OR_SEED FILL_CELLS))
-$(eval $(call stamp_rule,eco,$(addprefix $(FLOW_DIR)/scripts/,eco.tcl eco_parasitics.tcl clock_fanout.tcl clock_rebalance.tcl clock_balance_lib.tcl clock_slew.tcl),\
+$(eval $(call stamp_rule,eco,$(addprefix $(FLOW_DIR)/scripts/,eco.tcl eco_parasitics.tcl macro_diodes.tcl clock_fanout.tcl clock_rebalance.tcl clock_balance_lib.tcl clock_slew.tcl),\
   HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN ECO_SETUP_SLACK_MARGIN ECO_HOLD_SLACK_MARGIN CAP_MARGIN SLEW_MARGIN CLOCK_MAX_FANOUT RC_CAP_FACTOR_SLOW RC_CAP_FACTOR_FAST \
-  OR_SEED DETAILED_ROUTE_END_ITERATION ECO_CLOCK_BALANCE_NS ECO_CLOCK_BALANCE_ROUNDS CLOCK_BALANCE_APB_CAPTURE CLOCK_SLEW_LIMIT_NS))
+  OR_SEED DETAILED_ROUTE_END_ITERATION ECO_CLOCK_BALANCE_NS ECO_CLOCK_BALANCE_ROUNDS CLOCK_BALANCE_APB_CAPTURE CLOCK_SLEW_LIMIT_NS ANTENNA_RATIO_MARGIN))
 
 .PHONY: synth floorplan gp place cts grt drt route final gds reports routed-picture check ci-flow clean
 synth: $(RESULTS)/1_synth.odb

@@ -158,6 +158,9 @@ export ECO_CLOCK_BALANCE_ROUNDS = 1
 # net's driver, at the slow corner (0.22 ns reads about 0.13 ns at the
 # typical corner, against sign-off's 150 ps)
 export CLOCK_SLEW_LIMIT_NS = 0.22
+# Antenna repair in the ECO to ratios this many percent below the technology
+# LEF's, for the metal and gate that the LEF's abstracts leave out
+export ANTENNA_RATIO_MARGIN = 10
 
 # Repair at global route with room for the coupling that the estimate
 # leaves out (runs/spare-cells.rst), and report the worst endpoints for the

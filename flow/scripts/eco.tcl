@@ -118,6 +118,13 @@ source $::env(MOCO_FLOW_DIR)/scripts/clock_slew.tcl
 set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_SLACK_MARGIN)
 set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_SLACK_MARGIN)
 
+# Antenna diodes for the bank pins and the cells that the banks drive whose
+# nets the last round or the global route's repair changed (a buffer in
+# front of a pin puts it on a new net), ahead of the repair, which then
+# counts their load
+source $::env(MOCO_FLOW_DIR)/scripts/macro_diodes.tcl
+moco_macro_diodes moco_diode_${eco_output}_a
+
 # Repair slew and capacitance, then hold, then setup
 repair_design_helper
 repair_timing_helper -hold
@@ -125,8 +132,15 @@ repair_timing_helper -setup
 
 # Repair slew, capacitance and fanout once more, since removing buffers for
 # setup merges their loads (fanout up to 12 on the routed database of the
-# first closing run)
-repair_design_helper
+# first closing run). Diodes go to the pins whose nets this round's repair
+# changed, and the repair runs again on their load, until no diode is added
+# (three passes at most). Diodes left by the third pass are not repaired for.
+for {set pass 1} {$pass <= 3} {incr pass} {
+  repair_design_helper
+  if {[moco_macro_diodes moco_diode_${eco_output}_$pass] == 0} {
+    break
+  }
+}
 source $::env(MOCO_FLOW_DIR)/scripts/clock_fanout.tcl
 
 # Legalize only the new and resized cells
@@ -262,6 +276,19 @@ if {[dict size $reroute] > 0} {
     check_route $drc_report
     incr rounds
   }
+
+  # Repair again with the ratios ANTENNA_RATIO_MARGIN percent below the
+  # technology LEF's. The GDS holds slightly more metal or less gate than the
+  # LEF's abstracts: on the development run d1 a write-bus net read 199.26
+  # here and 200.21 in the strict antenna deck, against 200.
+  # One round: repair_antennas returns true with no violation left, and
+  # each detailed_route on the whole database reroutes the clock nets again
+  # (trial d6: five rounds, setup +0.071 ns after the first ECO round against
+  # +0.297 ns).
+  repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+  detailed_route {*}$route_args
+  check_route $drc_report
+  puts "eco: one round of antenna repair at a margin of $::env(ANTENNA_RATIO_MARGIN)%"
   check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 }
 

@@ -479,6 +479,16 @@ Open items
   hand-off GDS against the supply netlist*). It has not been run on the GDS
   of release 1.6 or 1.7.
 - The abstract gives no antenna metal area inside the block.
+- Release 1.7's GDS breaks the technology LEF's cumulative antenna ratio of
+  200 on three nets into its SRAM banks when a diode or driver counts only
+  from the metal layer that joins it to the gate: 242.37 up to Metal2 on
+  net14721 (g_bank[10]'s A_ADDR[6]), 217.74 and 200.78 up to Metal4 at
+  g_bank[5] and g_bank[6]. Sign-off's ``check_antennas`` and the kit's
+  antenna deck pass them; the strict copy of the kit's deck that sign-off now
+  runs finds them (record *Antennas at the SRAM banks*). The gates are inside
+  the banks, on wiring of the block, so a chip-level check of release 1.7's
+  GDS with that rule will find them. The flow after release 1.7 puts antenna
+  diodes at the banks' inputs; no release has them yet.
 - The drop maps are copied from the own checks (``make checks``), which must
   have run on the same database. ``make handoff`` refuses maps older than the
   database.

@@ -45,3 +45,8 @@ base-c93,c93fc4c,"development run at CLOCK_BALANCE_APB_CAPTURE=0 (release 1.6's 
 a2,c93fc4c,"trial and development run of release 1.7: APB tree balanced in capture and shift (CLOCK_BALANCE_APB_CAPTURE=1), from base-c93's placement; SIGNOFF PASS 29 with --record; every own check passed; skew.tcl func and capture 0.263 ns; clock network 7.34 mW; kept",+0.479 (sign-off),0.0,+0.071 (sign-off),0,0,665725 std cells,apb-reset.rst
 a1,c93fc4c,"trial: as a2 with ECO_CLOCK_BALANCE_ROUNDS=2; SIGNOFF PASS 30; skew.tcl func and capture 0.200 ns; clock network 7.81 mW; make checks not run; not kept",+0.372 (sign-off),0.0,+0.069 (sign-off),0,0,669505 std cells,apb-reset.rst
 release-1.7,61730b0,"make release from a clean clone at 4 threads, exit status 0: whole flow (DEF, netlist and SDC equal to a2); SIGNOFF PASS with the release bars and the record (19 of 19); every own check passed (skew.tcl func and capture 0.263 ns); hand-off passed",+0.479 (sign-off),0.0,+0.071 (sign-off),0,0,665725 std cells,release-1.7.rst
+r17,8d1911d,"release 1.7's commit built again (make gds JOBS=4, 06:35-08:22 UTC); skew.tcl func 0.2631 ns as release 1.7; signoff run --only drc with the strict antenna deck FAIL: 3 nets into banks at 242.37 (Metal2), 217.74 and 200.78 (Metal4) against 200",not run,not run,not run,0,strict antenna deck 3 nets,,antenna.rst
+d1,f4f8253's first version,"development run: diodes at the banks before global route and after each ECO round's repair (2,256 + 152 + 110); signoff --record FAIL (not kept): strict deck 1 net at 200.21 (write bus, check_antennas 199.26), 13 slew pins at bank 7's A_BIST_DIN; skew.tcl func 0.3613 ns FAIL",+0.299 (sign-off),0.0,+0.071 (sign-off),0,strict antenna deck 1 net,681572 std cells,antenna.rst
+d2,f4f8253's second version,"trial from d1's route: ECO diodes before and after repair; stopped in the first ECO round: 50 diodes and 34 fanout repairs in each pass",not run,not run,not run,0,not run,,antenna.rst
+d6,f4f8253's third version,"trial from d1's route: diodes moved or removed, antenna repair at a 10% margin in a loop; stopped in the second ECO round: five repair rounds, setup +0.071 ns after the first ECO round",+0.071 (ECO),0.0,+0.031 (ECO),0,not run,,antenna.rst
+d7,f4f8253,"development run: the committed ECO on d1's global and detailed route; 2,209 of 2,256 targets with a diode, 47 bank pins on nets at the fanout limit without; signoff --record FAIL (not kept): 27 passed, drc: strict deck 1 net at 200.21 (wbus_net_4_9, not a bank pin); make checks: skew.tcl FAIL (func 0.3639, capture 0.3640, shift_clk2 0.2865 ns), every other own check passed",+0.290 (sign-off),0.0,+0.072 (sign-off),0,strict antenna deck 1 net,679580 std cells,antenna.rst

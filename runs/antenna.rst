@@ -1,0 +1,189 @@
+Antennas at the SRAM banks
+==========================
+
+Sign-off's antenna check is OpenROAD's ``check_antennas`` by the technology
+LEF's rules. Of a bank it sees only what the SRAM's LEF states: one gate
+area and one partial metal area on Metal2 for each pin. The metal and the
+gates inside the bank, and the rule that a driver or diode protects a gate
+only from the metal layer that joins them, are seen only on the GDS. The
+kit's antenna deck measures the GDS, but it takes a net as protected on
+every layer once any diode or driver is on it. This record measures the
+layout with a strict copy of the kit's deck, finds three nets into banks
+over the limit on the layout of release 1.7, and gives the flow's change
+that mends them.
+
+The strict deck
+---------------
+
+``signoff/decks/antenna_strict.sh`` writes ``build/decks/antenna_strict.drc``
+at run time from the kit's ``antenna.drc``, with the three edits that the
+sign-off command's notes for ihp-sg13g2 give: the diode flag is 0 for every
+net, so no net is judged by the "with diode" limits, and each layer's ratio
+is left out where a diode or driver is joined to the gate through that
+layer. Cumulative ratios are then held to the kit's 200 (Ant.b) and 20 for
+vias (Ant.d). The script fails when an edit did not take; it was seen to
+fail on a deck without the patterns. The sign-off configuration runs the copy
+under ``[decks] own`` (``signoff/main_rules.toml``), so each rule is an item
+``own/antenna_strict/RULE`` of the drc check. ``make antenna-deck``,
+``make signoff`` and ``make release`` write it before the sign-off run. The
+sign-off command runs it on one thread; on this die it takes about 13
+minutes.
+
+Release 1.7's layout
+--------------------
+
+Commit 8d1911d (release 1.7's record; its flow is release 1.7's) was built
+again on this machine, ``make gds VARIANT=base JOBS=4``, on 2026-12-27 from
+06:35 to 08:22 UTC. ``flow/checks/skew.tcl`` read 0.2631 ns in func, as in
+the release record. ``signoff run signoff/moco.toml --only drc`` with the
+strict deck on its GDS (run r17, 1,387 s) failed only on the strict deck:
+
+========================== ============== ========================= ==================
+net                        bank           first layer over 200       cumulative ratio
+========================== ============== ========================= ==================
+net14721 (A_ADDR[6])       g_bank[10]     Metal2                     242.37
+into a pin at x = 3,150 um g_bank[5]      Metal3 (208.22)            217.74 to Metal4
+into a pin at x = 633 um   g_bank[6]      Metal4                     200.78
+========================== ============== ========================= ==================
+
+Each marker is a gate inside the bank (two gate polygons each). The pins
+of the second and third
+were not traced further than the bank's pins within 3 um of the gate
+(A_ADDR[0], A_ADDR[1], A_CLK, A_MEN, A_REN, A_WEN, A_BIST_EN, A_BIST_CLK and
+A_BIST_MEN of g_bank[5]; A_ADDR[6], A_ADDR[7], A_BIST_ADDR[6] and
+A_BIST_ADDR[7] of g_bank[6]). ``check_antennas`` passes on the same layout.
+The flow's own ``repair_antennas`` sees the pins' LEF gate area but none of
+the bank's own metal: A_ADDR[6]'s LEF gives 10.95 um2 of Metal2 inside the
+bank on a gate of 0.20085 um2, a ratio of 54.5 before any wire outside.
+
+Diodes at the banks
+-------------------
+
+``flow/scripts/macro_diodes.tcl`` gives every signal input of a bank an
+``sg13g2_antennanp`` just outside the bank's 20 um keep-out, in line with the
+pin, and every cell input that a bank output drives one at its cell: 2,256
+targets, 1,872 bank inputs (12 x 156, clock pins included) and 384 cell
+inputs (12 x 32, the read registers). It runs before global routing, where
+the cells are legalized with every other cell held (``global_route_start.tcl``),
+and in each ECO round (``eco.tcl``). A target is served by the nearest
+unused diode of its net within 80 um of a bank target or 40 um of a cell,
+which covers the legalizer's displacement (28,171 um in all over 2,256
+diodes, at most 33.2 um, at global route). A target left without one takes
+over the nearest diode within reach that no target of its own net took, a
+new diode is placed only then, and a diode that serves no target is
+removed.
+
+Development run d1
+------------------
+
+The first version placed the diodes before global routing and again at the
+end of each ECO round, after the repair. Run d1 (``make gds VARIANT=base
+JOBS=4`` in a work tree of this change, 06:37 to 08:39 UTC) placed 2,256
+diodes before global routing and 152 and 110 in the two ECO rounds; every
+one of the 1,872 bank inputs had a diode on its net 20 to 70 um from the
+pin. ``signoff run --record`` (not kept) failed on three counts:
+
+- drc: the strict deck found no net into a bank. One net was over the
+  limit, at 200.21 up to Metal4: ``wbus_net_4_9``, a write-bus net into the D
+  pin of ``g_bank[4].u_bank.macro_data[9]``, whose driver joins it only on
+  Metal5. ``check_antennas -net wbus_net_4_9 -verbose`` read 199.26 up to
+  Metal4 for that pin.
+- electrical: 13 pins over the slew limit, worst 0.6348 ns against 0.5952 ns
+  at ``g_bank[7].u_bank.u_sram.u_macro/A_BIST_DIN[17]``: the diodes of the
+  last ECO round came after its repair.
+- ``flow/checks/skew.tcl``: core_clk at the registers 0.3613 ns against the
+  own target of 0.293 ns (0.2631 ns on release 1.7's layout). The ECO's
+  balancer read 0.131 ns after its pass (0.112 ns on release 1.7's) from a
+  routed spread of 0.453 ns (0.425 ns).
+
+Setup was +0.299 ns (release 1.7: +0.479 ns), hold +0.071 ns, power 33.825
+mW, and every other own check passed.
+
+What changed after d1
+---------------------
+
+- The ECO places the diodes before its repair, which then counts their
+  load, and again after ``repair_design`` for the pins whose nets the repair
+  changed, with ``repair_design`` after each pass until no diode changes
+  (three passes at most).
+- Trial d2 (that order alone, stopped in its first ECO round) did not
+  settle: each pass added 50 diodes and ``repair_design`` found 34 fanout
+  violations. The resizer counts a diode as fanout, where sign-off does not,
+  and the diodes left on a net whose pin the repair had moved kept that net
+  over the limit. Trial d6 (a diode moved to its pin's new net, or removed)
+  still moved 49 diodes and repaired 32 to 34 fanouts in each pass. So in the
+  ECO a net at ``CLOCK_MAX_FANOUT`` (8) input pins, diodes included, gets no
+  more diodes, and the pins so left out are counted in the log. Before global
+  routing every target gets one, and the global route's repair splits the
+  nets that they take over the limit before any wire is drawn.
+- The ECO repairs antennas once more with the ratios 10% below the
+  technology LEF's (``ANTENNA_RATIO_MARGIN``), for the metal and gate that
+  the LEF's abstracts leave out, as on ``wbus_net_4_9``, and routes once.
+  In trial d6 a loop of such rounds ran all five: ``repair_antennas``
+  returned true with no violation left (6 nets at the margin in the first
+  round, none after), and each whole-database ``detailed_route`` reroutes the
+  clock nets; setup after the first ECO round was +0.071 ns against d1's
+  +0.297 ns.
+- Trials d3, d4 and d5 were stopped before a result when the code they ran
+  changed. d4 and d5 ran the global route stage of the same code at the same
+  time: d5's database equalled d1's byte for byte, d4's differed in 56 bytes.
+
+Development runs d7 and d8
+--------------------------
+
+Both take d1's global and detailed route and run this change's ECO on it,
+d7 with one balancing round and d8 with ``ECO_CLOCK_BALANCE_ROUNDS=2``. d5
+ran the global route stage with the diode script as it stood then and gave
+d1's database byte for byte. The script as committed places the same 2,256
+diodes, with the same names, at the same targets on the tree stage's
+database (a scratch session on d1's ``4_cts.odb``), but its global route
+stage was not run again, so d7 stands for a run of the committed flow only
+as far as the global route stage is repeatable.
+
+d7's ECO (``make gds VARIANT=d7 JOBS=4``, 10:29 to 11:44 UTC): in the first
+round the diode passes moved 24 and 6 diodes, added 4 and removed 51, and
+settled in the third pass with 2,209 of the 2,256 targets served and 47
+bank pins left without a diode on nets at the fanout limit; the second
+round moved 4 and settled again. The repair at the 10% margin found 5 nets
+and inserted 6 diodes. The ECO's own view after the second round: setup
++0.290 ns, hold +0.075 ns, no slew or capacitance miss.
+
+``signoff run signoff/moco.toml -D variant=d7 --record -j 4`` (11:44 to
+12:12 UTC; its figures were not kept in ``runs/signoff.csv``) passed 27
+checks and failed drc alone: the strict deck found no net into a bank, and
+one net over the limit, ``wbus_net_4_9`` into the D pin of
+``g_bank[4].u_bank.macro_data[9]``, at 200.21 up to Metal4, as on d1. The
+repair at the 10% margin did not change it. It stands in
+``signoff/pending``.
+
+=========================== =================== ===============
+figure                      d7                  release 1.7
+=========================== =================== ===============
+setup, slow corner          +0.290 ns           +0.479 ns
+hold                        +0.072 ns           +0.071 ns
+power, workload             33.82 mW            33.76 mW
+cell area                   679,580 um2         665,725 um2
+utilization (own check)     50.902%             50.471%
+hold buffers (own check)    2.14%               2.13%
+=========================== =================== ===============
+
+``flow/checks/skew.tcl`` on d7 (``make -k checks VARIANT=d7``) fails:
+
+=================== ========= ========= ===============
+clock, mode         d7        target    release 1.7
+=================== ========= ========= ===============
+core_clk, func      0.3639    0.293     0.2631
+core_clk, capture   0.3640    0.293     0.263
+shift_clk2, shift   0.2865    0.253     0.1925
+macros, func        0.2230    0.282     0.1717
+=================== ========= ========= ===============
+
+The latest register in all three modes is
+``u_readout.g_entry[2].entry_data[125]`` (3.585 ns in func, 4.374 ns in
+shift), near the south edge at x = 2,145 um, far from the banks, behind the
+clock gate of readout entry 2; its leaf is an sg13g2_buf_2 driving four
+registers. The ECO's balancer read the tree at 0.131 ns after its pass. Why
+that branch came out late after the ECO's routing was not traced.
+
+Trial d8 (the same ECO with ``ECO_CLOCK_BALANCE_ROUNDS=2``) had not reached
+its own checks when this record was written.

@@ -29,7 +29,23 @@ the development run a2. Releases 1.6,
 1.5, 1.4, 1.3 and 1.2 (commits 9972ba7, f984e03, 414d8e4, 1b48480 and
 ff877c9) stay buildable from their commits.
 
-`signoff/pending` is empty. What stays open is listed under *Open items*.
+After release 1.7, sign-off also runs a strict copy of the kit's antenna
+deck on the GDS, which counts a diode or driver only from the metal layer
+that joins it to the gate and sees the metal and gates inside the SRAM
+banks (`signoff/decks/antenna_strict.sh`, runs/antenna.rst). On release
+1.7's layout, built again from its commit, it finds three nets into banks
+over the technology LEF's cumulative ratio of 200 (242.37 up to Metal2 at
+g_bank[10]'s A_ADDR[6], 217.74 and 200.78 up to Metal4), where
+`check_antennas` and the kit's own deck pass. The flow on main puts an
+antenna diode at each bank input and at each cell that a bank output
+drives (`flow/scripts/macro_diodes.tcl`), and the ECO repairs antennas once
+more 10% below the LEF's ratios (`ANTENNA_RATIO_MARGIN`). No release has
+been built with them yet; *Open items* gives what the development runs
+showed.
+
+`signoff/pending` has one row: the one net that the strict antenna deck finds
+over the limit on the flow's own layout (development run d7). What stays
+open is listed under *Open items*.
 
 ## Targets and results
 
@@ -65,6 +81,7 @@ figure (runs/release-1.6.rst) is given beside it where it moved.
 | static IR drop, shift at 1.25 x power | at most 2% | 0.21% VDD, 0.23% VSS | `flow/checks/shift_ir.tcl`, maps in doc/ir |
 | static IR drop, workload at 1.25 x power | at most 2% | 0.38% VDD, 0.41% VSS | `flow/checks/shift_ir.tcl -mode func`, maps in doc/ir |
 | routing, antenna, LVS, DRC | clean | 0 router faults, passed, passed, 0 markers | sign-off |
+| antenna on the GDS, a diode or driver counted from the metal that joins it | cumulative ratio at most 200 (technology LEF) | **missed**: 3 nets into banks, 242.37, 217.74 and 200.78 | strict antenna deck, added after the release, on the layout of release 1.7's commit built again (run r17, runs/antenna.rst) |
 | scan chains | 8, within 5% | 8 x 539 to 541, shift and capture pass, 4,318 of 4,318 registers captured, 87 of 87 clock gates opened, spares on no chain | `tests/scan/run.sh` |
 | memory test | passes, fault found | passes, both injected faults found | `tests/mbist/run.sh` |
 | write bus | repeaters at each bank and on the trunks | passed, longest hop 514 um | `flow/checks/write_bus.tcl` |
@@ -89,7 +106,8 @@ figure (runs/release-1.6.rst) is given beside it where it moved.
 You need the installed `signoff` command, which is the project's sign-off,
 and OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang), Verilator,
 Icarus Verilog, KLayout, z3 (for the scan test's gate-opening loads), Python 3
-and the IHP SG13G2 kit in `$PDK_ROOT`. Make `build/` a link to a scratch
+and the IHP SG13G2 kit in `$PDK_ROOT` (its KLayout antenna deck, which the
+strict antenna deck is written from at run time). Make `build/` a link to a scratch
 folder if you want the build outside the checkout.
 
 ## Running
@@ -116,7 +134,11 @@ final netlist, and the static drop of the shift and functional workloads with
 their maps) and `make handoff`, which builds the views for chip integration
 into `build/handoff/VARIANT` and reads each one back (`tests/handoff/run.sh`).
 `make signoff` runs the flow, the sign-off run and the own checks for any
-variant. At commit ce7dba9 (release 1.5's layout), `make equiv14`
+variant. `make antenna-deck` writes the strict antenna deck that the
+sign-off configuration runs (`build/decks/antenna_strict.drc`, a run-time
+copy of the kit's deck with three edits, `signoff/decks/antenna_strict.sh`);
+`make signoff` and `make release` write it first, and a `signoff run` by
+hand needs it written, since a missing deck fails the drc check. At commit ce7dba9 (release 1.5's layout), `make equiv14`
 synthesizes release 1.4's RTL (`flow/base/rtl`) and proves the final netlist
 equivalent to it with clock gates taken as enables (`signoff/equiv14.toml`).
 The RTL of the handshake differs from release 1.6 on, so it no longer runs
@@ -199,8 +221,27 @@ Closure fixed each class of miss of full pass 3 at its cause:
 | ECO margins (release 1.5) | sign-off reads up to 6 ps below the ECO | margins of 0.26 and 0.075 ns, 10 ps above the bars | doc/design_review.rst, DR-18 |
 | clock slew (release 1.6) | a balancing chain's sg13g2_buf_4 left driving three registers 770 um apart, 171 ps at the typical corner against 150 ps | the ECO sizes up a clock driver above 0.22 ns at the slow corner (`flow/scripts/clock_slew.tcl`) | runs/apb-reset.rst |
 | skew in capture (release 1.7) | the APB registers take core_clk in capture and shift_clk0 in shift through one multiplexer, and the flow balanced their tree in shift alone, so in capture they were the latest registers (3.562 ns against 3.199 ns) | the tree is balanced in the mode that needs less delay, and the other mode's multiplexer input is delayed (`CLOCK_BALANCE_APB_CAPTURE`) | runs/apb-reset.rst |
+| antenna at the banks (main after release 1.7, not released) | `check_antennas` knows a bank by its LEF alone, and the kit's deck takes a net as protected on every layer once any diode is on it, so three nets into banks broke the ratio on the GDS with both checks passed | a diode at each bank input and at each cell that a bank output drives, an ECO antenna repair 10% below the LEF's ratios, and a strict antenna deck in sign-off | runs/antenna.rst |
 
-Open and weak points, none of them a sign-off item:
+Open and weak points:
+
+- Antennas at the banks (runs/antenna.rst). Release 1.7's layout misses
+  the strict antenna ratio on three nets into banks (see the table). The
+  flow on main puts diodes at the banks; no release has been built with it,
+  and it has not run from the tree stage to the GDS in its committed form.
+  Development run d7 took the global and detailed route of run d1 (whose
+  diode placement before global routing the committed script repeats) and
+  ran the committed ECO on it: `signoff run --record` (not kept) passed 27 checks and failed only drc, where the strict deck found no net into a bank and one write-bus net, `wbus_net_4_9` into the D pin of `g_bank[4].u_bank.macro_data[9]`, at 200.21 up to Metal4 (check_antennas 199.26; the ECO's repair at the 10% margin left it unchanged); it is the pending row. Setup +0.290 ns, hold +0.072 ns, power 33.82 mW. It holds 2,209 of the 2,256 targets
+  with a diode; 47 bank pins on nets that the resizer already counts at its
+  fanout limit of 8 (diodes included) have none. `flow/checks/skew.tcl`
+  **fails** on d7: core_clk at the registers 0.3639 ns in func and 0.3640 ns
+  in capture against the own target of 0.293 ns, and shift_clk2 0.2865 ns
+  against 0.253 ns (release 1.7: 0.263 ns, 0.263 ns and 0.1925 ns). The
+  latest register in each mode is `u_readout.g_entry[2].entry_data[125]`
+  (3.585 ns in func against a mean near 3.35 ns), far from the banks; the
+  ECO's balancer read 0.131 ns after its pass, and the cause of the late
+  branch was not traced. The specification's limit of 0.6 ns is met.
+  Trial d8 (the same ECO with `ECO_CLOCK_BALANCE_ROUNDS=2`) did not reach its own checks before this record.
 
 - The ECO's clock balancing times the chains that it inserts without their
   wires, so its own view reads less spread than the routed result (0.120

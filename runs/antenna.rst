@@ -185,5 +185,11 @@ clock gate of readout entry 2; its leaf is an sg13g2_buf_2 driving four
 registers. The ECO's balancer read the tree at 0.131 ns after its pass. Why
 that branch came out late after the ECO's routing was not traced.
 
-Trial d8 (the same ECO with ``ECO_CLOCK_BALANCE_ROUNDS=2``) had not reached
-its own checks when this record was written.
+Trial d8 (the same ECO with ``ECO_CLOCK_BALANCE_ROUNDS=2``, d1's routes,
+10:30 to 12:17 UTC) balances the tree again on the first round's routed
+chains. ``flow/checks/skew.tcl`` on d8 passes: core_clk 0.2522 ns in func and
+0.2523 ns in capture, macros 0.2292 ns, shift_clk0 to shift_clk2 0.1327,
+0.1770 and 0.2468 ns and shift_clk3 0.1679 ns against 0.253 ns. Its
+ECO view reads setup +0.365 ns and hold +0.075 ns. Sign-off, the strict deck
+and the other own checks were not run on d8 before this record, so
+``ECO_CLOCK_BALANCE_ROUNDS`` stays 1.

@@ -241,7 +241,7 @@ Open and weak points:
   (3.585 ns in func against a mean near 3.35 ns), far from the banks; the
   ECO's balancer read 0.131 ns after its pass, and the cause of the late
   branch was not traced. The specification's limit of 0.6 ns is met.
-  Trial d8 (the same ECO with `ECO_CLOCK_BALANCE_ROUNDS=2`) did not reach its own checks before this record.
+  Trial d8 (the same ECO with `ECO_CLOCK_BALANCE_ROUNDS=2`, a second balancing on the first round's routed chains) passes `flow/checks/skew.tcl`: 0.2522 ns in func, 0.2523 ns in capture, shift groups 0.1327 to 0.2468 ns (PASS in every mode); its ECO view reads setup +0.365 ns and hold +0.075 ns. Neither sign-off nor the other own checks ran on d8, so it is not the default.
 
 - The ECO's clock balancing times the chains that it inserts without their
   wires, so its own view reads less spread than the routed result (0.120
